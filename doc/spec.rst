@@ -815,40 +815,50 @@ and the trial outline of section 7.1 is derived from the measured area.
 7.1 Outline
 -----------
 
-The outline of this section rests on the estimate of section 6.6 and is
-kept as the plan. The trial floorplan uses an outline derived from the
-measured area of the first placement, with 20% for the tree and repair and
-shared tie cells: B0 die 3,069.36 x 1,534.68 um and A0 die 3,069.36 x
-1,753.92 um, so B0 gives up a strip of 219.24 um (``runs/a0_trial_outline.rst``).
-The final outline is derived at RTL freeze from the first full pass.
-
 Utilization is standard-cell area (fill and decap excluded) over core area
-less macro area, and is 54% in B0. B0's die is twice as wide as high, and A0's
-die is 8/7 as high as B0's with the same width. The strip that B0 gives up is
-therefore one eighth of A0's height. The core is inset 10 um from the die on
-all four sides for pin access. With a standard-cell area ``A`` and a die
-height ``H``, the B0 core is ``A / 0.54 + 0.889`` mm2 and equals
-``(2H - 20)(H - 20)`` um2. The outline at the current estimate is listed in
-the following table.
+less macro area, and is 54% in B0. B0's die is twice as wide as high, and
+A0's die is 8/7 as high as B0's with the same width, so the strip that B0
+gives up is one eighth of A0's height. The core is inset 11.52 um (24 sites)
+from the die on the west and east and 11.34 um (three rows) on the south
+and north. With a standard-cell area ``A`` and a B0 die height ``H``, the
+B0 core is ``A / 0.54`` plus the macros' 889,114 um2 and equals
+``(2H - 23.04)(H - 22.68)`` um2.
 
-==================== ================ ================
-Figure (estimate)    A = 1.09 mm2     A = 1.14 mm2
-==================== ================ ================
-B0 core area         2.91 mm2         3.00 mm2
-B0 die               2,444 x 1,222 um 2,479 x 1,240 um
-B0 core              2,424 x 1,202 um 2,459 x 1,220 um
-A0 die               2,444 x 1,396 um 2,479 x 1,417 um
-strip given up by B0 175 um           177 um
-==================== ================ ================
+The outline was derived at RTL freeze from the standard-cell area measured
+after the clock trees and repair of the first full pass, tie cells
+included: 1,629,919 um2 in 82,710 cells, 2,279 of them tie cells, on the
+tree checkpoint of ``make cts`` on commit d306868 (``runs/a0_freeze_outline.rst``).
+The estimate of section 6.6 and the trial outline of the first placements
+are no longer used. The derivation is listed in the following table.
 
-At RTL freeze the outline is derived from the standard-cell area measured
-after the clock tree and repair of the first full pass, tie cells included,
-never from this estimate. Sections 7 and 9 use the upper column until then.
+============================================  ==================
+Term                                          Value
+============================================  ==================
+standard-cell area ``A``                      1,629,919 um2
+B0 core less macros at 54%, ``A / 0.54``      3,018,369 um2
+B0 core, plus 889,114 um2 of macros           3,907,483 um2
+die height ``H`` at exactly 54%               1,414.9 um
+============================================  ==================
+
+B0's die is 7k rows (3.78 um) high and A0's 8k rows, so that the strip is k
+whole rows. The exact height needs k = 53.5. k = 54 gives 52.6% and k = 53
+gives 55.3%, over the target, so k = 54. The outline is listed in the
+following table.
+
+======================  ======================  ======================
+Figure                  B0                      A0
+======================  ======================  ======================
+die                     2,857.68 x 1,428.84 um  2,857.68 x 1,632.96 um
+core                    2,834.64 x 1,406.16 um  2,834.64 x 1,610.28 um
+core less macros        3.097 mm2               3.675 mm2
+utilization at ``A``    52.6%                   44.4%
+strip given up by B0    204.12 um (54 rows)
+======================  ======================  ======================
 
 A0 is laid out as B0 with the strip added on the north. All macros, and all
 pins on the west, east and south edges, lie inside the B0 outline, and B0
-keeps them where A0 has them. In A0 the strip is extra placement room for the
-logic of the north strip.
+keeps them where A0 has them. In A0 the strip is extra placement room above
+the entry gap of row N and east of the row.
 
 7.2 Macro rows
 --------------
@@ -862,16 +872,16 @@ has to cross them, along the north and south edges of the B0 core with
 their pins inward, and as one back-to-back pair at the east end of the
 middle between the two ports' regions (``runs/a0_edge_floorplan.rst``).
 All macros are in R0 or MX orientation, since their supply pins run upright
-on Metal4 and are crossed by Metal5 straps. The rows of the trial outline
-are listed in the following table from the north, with positions from the
+on Metal4 and are crossed by Metal5 straps. The rows of the outline of RTL
+freeze are listed in the following table from the north, with positions from the
 die's south-west corner.
 
 ===== ============================================ ======= ====================== ===================
 Row   Macros (west to east)                        Orient  x (um)                 y (um)
 ===== ============================================ ======= ====================== ===================
-N     ``u_sense``, entry gap, port 0 banks 0 and 1 R0      11.5, 986.0, 1,772.9   1,402.4 to 1,521.2
-upper port 0 banks 2 and 3                         MX      1,285.0, 2,169.5       765.2 to 883.9
-lower port 1 banks 2 and 3                         R0      1,285.0, 2,169.5       646.4 to 765.2
+N     ``u_sense``, entry gap, port 0 banks 0 and 1 R0      11.5, 986.0, 1,772.9   1,296.5 to 1,415.3
+upper port 0 banks 2 and 3                         MX      1,058.5, 1,943.0       712.2 to 831.0
+lower port 1 banks 2 and 3                         R0      1,058.5, 1,943.0       593.5 to 712.2
 S     ``u_context``, entry gap, port 1 banks 0, 1  MX      11.5, 986.0, 1,772.9   11.3 to 130.1
 ===== ============================================ ======= ====================== ===================
 
@@ -904,7 +914,7 @@ Region                 Extent                          Units
 ====================== =============================== =================================
 west column            x under 956 um, full height     ``usb_ingress``, ``usb_egress``,
                                                        parser, tag tables, channel
-middle west            x under 1,255 um, y 646 to 884  decoders, issue queues, status
+middle west            x under 1,028 um, y 593 to 831  decoders, issue queues, status
                                                        builder, scheduler
 port 0 region          between row N and the upper row ``u_port0``
 port 1 region          between the lower row and row S ``u_port1``
@@ -919,8 +929,10 @@ only registers with their unit's name (``runs/a0_edge_floorplan.rst``).
 -----------
 
 Signals use Metal2 to Metal5, since Metal1 holds the cells' pins and rails.
-Global routing holds back 65% of Metal2, 50% of Metal3 and 15% of Metal4 and
-Metal5. The long buses of each port run inside its region, on Metal3 and
+Global routing holds back 55% of Metal2, 35% of Metal3, 15% of Metal4 and
+10% of Metal5, since the block's demand is mostly east to west and the kit's
+suggested 50% on Metal3 left horizontal overflow in the outline of RTL
+freeze (``runs/a0_freeze_outline.rst``). The long buses of each port run inside its region, on Metal3 and
 Metal5 east to west and on Metal2 and Metal4 to the pin edges, and need no
 track over a macro. A net that joins both ports' regions crosses the middle
 pair through one of its channels or west of it. A channel of 100 um offers
@@ -937,9 +949,9 @@ of the port list.
 ===== ================================ ==== ========================================
 Edge  Ports                            Pins Span (um from the die's corner)
 ===== ================================ ==== ========================================
-west  ``usb_``                         612  465 to 1,065, centred on the middle
-east  ``sata0_``                       135  980 to 1,300, in the port 0 region
-east  ``sata1_``                       135  225 to 545, in the port 1 region
+west  ``usb_``                         612  412 to 1,012, centred on the pair
+east  ``sata0_``                       135  904 to 1,224, in the port 0 region
+east  ``sata1_``                       135  202 to 522, in the port 1 region
 north ``mcu_rx_``, ``mcu_tx_``         71   812 to 980, in the entry gap of row N
 south ``clk`` at 896, ``mcu_clk`` at   38   812 to 980, in the entry gap of row S
       872, ``rst_n``, ``mcu_rst_n``,

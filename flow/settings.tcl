@@ -34,22 +34,22 @@ set tie_low          {sg13g2_tielo L_LO}
 # Outline
 # ----------------------------------------------------------------------------
 
-# Trial outline from the first placement of the full RTL (TAG_ENTRIES 32).
-# The final outline is derived at RTL freeze from the first full pass.
+# Outline at RTL freeze, derived from the standard-cell area after the
+# first full pass's clock trees and repair (make cts on commit d306868,
+# build a0, 7_cts.odb), tie cells included:
 #
-#   cells after placement and repair, tie cells left out   1,618,842 um2
-#   tree and repair, 20 %                                     323,768 um2
-#   shared tie cells, 2,826 of 7.258 um2                       20,511 um2
-#   standard-cell area A                                    1,963,122 um2
-#   B0 core at 54 %, A / 0.54 + 889,114 um2 of macros       4,524,524 um2
-#   (2H - 23.28)(H - 22.68) = core area                     H = 1,521.3 um
+#   standard-cell area A, 82,710 cells, 2,279 of them ties   1,629,919 um2
+#   B0 core less macros at 54 %, A / 0.54                    3,018,369 um2
+#   B0 core, plus 889,114 um2 of macros                      3,907,483 um2
+#   (2H - 23.04)(H - 22.68) = core area                      H = 1,414.9 um
 #
-# B0's die height is 7k rows and A0's 8k rows, so the strip that B0 gives up
-# is k whole rows. H needs k = 57.5, so k = 58: the B0 die is 3,069.36 x
-# 1,534.68 um, its core 3,046.08 x 1,512.00 um (52.8 % at A), and the A0 die
-# is 1,753.92 um high with a strip of 219.24 um.
-set b0_die         {0 0 3069.36 1534.68}
-set strip_height   219.24
+# B0's die height is 7k rows and A0's 8k rows, so that the strip that B0
+# gives up is k whole rows. H needs k = 53.5: k = 54 gives 52.6 % and
+# k = 53 gives 55.3 %, over the target, so k = 54. The B0 die is 2,857.68 x
+# 1,428.84 um, its core 2,834.64 x 1,406.16 um, and the A0 die is 1,632.96 um
+# high with a strip of 204.12 um.
+set b0_die         {0 0 2857.68 1428.84}
+set strip_height   204.12
 set core_margin_x  11.52
 set core_margin_y  11.34
 
@@ -105,13 +105,15 @@ set pin_layer_horizontal  Metal3
 set pin_layer_vertical    Metal2
 
 # Spans are in um along the edge from the die's south or west corner. The
-# west span is centred on the middle, each east span on its port's region,
-# and the north and south pins lie in the entry gaps of the edge rows.
+# west span is centred on the middle pair (y 712.2), each east span on its
+# port's region between the edge row and the pair (port 0: y 831.0 to
+# 1,296.5, port 1: y 130.1 to 593.5), and the north and south pins lie in
+# the entry gaps of the edge rows (x 796.0 to 986.0).
 # edge    patterns                                          span
 set pin_edges {
-  west    {usb_*}                                            {465.0 1065.0}
-  east    {sata0_*}                                          {980.0 1300.0}
-  east    {sata1_*}                                          {225.0 545.0}
+  west    {usb_*}                                            {412.0 1012.0}
+  east    {sata0_*}                                          {904.0 1224.0}
+  east    {sata1_*}                                          {202.0 522.0}
   north   {mcu_rx_* mcu_tx_*}                                {812.0 980.0}
   south   {clk rst_n mcu_clk mcu_rst_n test_mode scan_en scan_in* scan_out*} {812.0 980.0}
 }
@@ -132,7 +134,8 @@ set clock_pins {
 set rail_width           0.44
 set strap_tm1_width      2.2
 set strap_tm1_pitch      75.6
-set strap_tm1_offset     [expr {20.0 - $core_margin_x}]
+set strap_tm1_offset_die 20.0
+set strap_tm1_offset     [expr {$strap_tm1_offset_die - $core_margin_x}]
 
 # A Metal5 strap over a Metal1 rail blocks that rail's via stacks to
 # TopMetal1, so the logic's straps lie midway between two rails, 0.67 um
@@ -149,6 +152,15 @@ set sram_m5_straps {
   RM_IHPSG13_1P_64x64_c2_bm_bist   {VDD {12 55}     VSS {30 42}}
 }
 set supply_top_layer     TopMetal1
+
+# The chip grid over the block, from the specification's power grid
+# section: TopMetal2 straps east to west, centred from the die's south edge
+# (the same in A0 and B0). The block is fed where they cross its TopMetal1
+# straps of the same net (scripts/feed_points.py).
+set chip_tm2_width       10.0
+set chip_tm2_pitch       151.2
+set chip_tm2_vdd_offset  40.0
+set chip_tm2_vss_offset  115.6
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -180,12 +192,10 @@ set sram_clock_buffer     sg13g2_buf_2
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Setup repair is bounded to a share of the failing endpoints and a number
-# of passes while the RTL is being retimed, since the paths that it would
-# work on are about to change.
+# Setup repair works on every failing endpoint from RTL freeze on.
 set setup_margin             0.0
-set setup_repair_tns_percent 10
-set setup_repair_passes      10
+set setup_repair_tns_percent 100
+set setup_repair_passes      100
 set hold_margin              0.03
 set hold_max_buffer_percent  20
 
@@ -197,18 +207,26 @@ set signal_bottom_layer  Metal1
 set signal_top_layer     Metal5
 set route_bottom_layer   Metal2
 
-# Share of each layer's tracks held back in global routing
+# Share of each layer's tracks held back in global routing. The kit's notes
+# give 0.65 on Metal2, 0.5 on Metal3 and 0.15 above. In the outline of RTL
+# freeze those left 599 of overflow, most of it horizontal, in the port 0
+# region west of the middle pair, where each TopMetal1 strap's via stacks
+# take horizontal tracks, while Metal4 was used to only 25 %. The two
+# horizontal layers are therefore held back less, and Metal2 a little less
+# for the pin nets at the pair's corners.
 set route_reductions {
-  Metal2  0.65
-  Metal3  0.5
+  Metal2  0.55
+  Metal3  0.35
   Metal4  0.15
-  Metal5  0.15
+  Metal5  0.10
 }
 
-# Rip-up rounds after the first route. Five took 31 min on the trial
-# placement. Ten had not ended after 52 min, because the router repeats its
-# rounds each time it drops the tree's non-default rules (GRT-0273).
-set route_congestion_iterations 5
+# Rip-up rounds after the first route. Five left 14 of overflow at the
+# west end of the middle pair, and 30 cleared it in nine rounds. The earlier
+# limit of five was set while the tool's tree added non-default rules that
+# the router kept dropping and starting again (GRT-0273); the own tree adds
+# none.
+set route_congestion_iterations 30
 
 # ----------------------------------------------------------------------------
 # Scan
