@@ -68,7 +68,7 @@ endef
 FORCE:
 
 OPENROAD_STAMPS = $(addprefix $(STAMPS)/,floorplan.hash scan.hash pdn.hash global_place.hash detail_place.hash place_timing.hash \
-                  cts.hash clock_report.hash global_route.hash)
+                  cts.hash clock_report.hash route_repair.hash global_route.hash)
 $(OPENROAD_STAMPS): $(SRAM_VIEWS)
 
 # ----------------------------------------------------------------------------
@@ -171,8 +171,14 @@ $(STAMPS)/clock_report_%.done: $(STAMPS)/clock_report.hash
 # Global routing
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/global_route.hash: FORCE $(STAMPS)/cts.done
-	$(call hash_inputs,$(BUILD_DIR)/7_cts.odb flow/global_route.tcl $(COMMON_TCL) $(SDC_FILES))
+$(STAMPS)/route_repair.hash: FORCE $(STAMPS)/cts.done
+	$(call hash_inputs,$(BUILD_DIR)/7_cts.odb flow/route_repair.tcl $(COMMON_TCL) $(SDC_FILES))
+
+$(STAMPS)/route_repair.done: $(STAMPS)/route_repair.hash
+	$(call run_stage,route_repair,$(OPENROAD) flow/route_repair.tcl,$(BUILD_DIR)/8_repair.odb)
+
+$(STAMPS)/global_route.hash: FORCE $(STAMPS)/route_repair.done
+	$(call hash_inputs,$(BUILD_DIR)/8_repair.odb flow/global_route.tcl $(COMMON_TCL) $(SDC_FILES))
 
 $(STAMPS)/global_route.done: $(STAMPS)/global_route.hash
 	$(call run_stage,global_route,$(OPENROAD) flow/global_route.tcl,$(BUILD_DIR)/8_global_route.odb)
@@ -182,7 +188,7 @@ $(STAMPS)/global_route.done: $(STAMPS)/global_route.hash
 # ----------------------------------------------------------------------------
 
 .PHONY: synth floorplan scan pdn global_place place place-timing place-image flow-ci flow-clean \
-        cts clock-report global_route route-image
+        cts clock-report route_repair global_route route-image
 
 synth:        $(STAMPS)/synth.done
 floorplan:    $(STAMPS)/floorplan.done
@@ -195,6 +201,7 @@ place-timing: $(STAMPS)/place_timing_func.done $(STAMPS)/place_timing_shift.done
 # The clock tree and global routing stay outside CI for their run time.
 cts:          $(STAMPS)/cts.done
 clock-report: $(STAMPS)/clock_report_slow.done $(STAMPS)/clock_report_fast.done
+route_repair: $(STAMPS)/route_repair.done
 global_route: $(STAMPS)/global_route.done
 
 # Both checks run, so that one failure does not hide the other.

@@ -1,10 +1,10 @@
 # ============================================================================
-# global_route.tcl : global routing, congestion report and timing
+# global_route.tcl : global routing of the repaired placement, congestion and timing
 # ============================================================================
 
 source flow/load.tcl
 
-load_checkpoint 7_cts.odb {slow fast}
+load_checkpoint 8_repair.odb {slow fast}
 set ::clock_tree_built 1
 read_constraints func free
 
@@ -45,6 +45,7 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+report_design_area
 report_checks -path_delay max -scenes slow -digits 3
 report_checks -path_delay min -scenes fast -digits 3
 
