@@ -2,7 +2,7 @@
 # satl_a0.toml : sign-off configuration, revision A0
 # ============================================================================
 
-include = "signoff/satl_a0.limits.toml"
+include = ["signoff/satl_a0.limits.toml", "signoff/satl_a0.power.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------

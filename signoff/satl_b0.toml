@@ -1,0 +1,135 @@
+# ============================================================================
+# satl_b0.toml : sign-off configuration, revision B0
+# ============================================================================
+
+include = ["signoff/satl_b0.limits.toml", "signoff/satl_b0.power.toml"]
+design  = "design.json"
+
+# ----------------------------------------------------------------------------
+# Build outputs
+# ----------------------------------------------------------------------------
+
+# B0 is laid out from A0's netlist, so equivalence is proved against the
+# same synthesis.
+[files]
+synth = "build/a0/1_synth.v"
+odb   = "build/b0/11_final.odb"
+gds   = "build/b0/11_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen against A0
+# ----------------------------------------------------------------------------
+
+# The specification's B0 stepping section: B0 starts from A0's scan-inserted
+# netlist, whose logic stays equivalent, chain order included, and keeps the
+# order of the pins on each edge. Floorplan, placement, sizing, buffering and
+# the clock tree are redone, and the north pins move down with the edge, so
+# placement, clock tree and pin shapes are not frozen.
+[frozen]
+start  = "build/a0/11_final.odb"
+keep   = ["logic", "ports", "pin_order"]
+reason = "B0 is A0's netlist in the B0 outline"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/satl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/satl_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# The scan ports have no budget in the specification. They are timed against
+# their chain's clock in both modes.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Shift keeps the functional budgets on the functional ports, so that every
+# path into and out of the block stays timed at 25 MHz.
+[[timing.port]]
+name      = "usb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name      = "sata*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "mcu_*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[timing.macro_pin]]
+name   = ["u_*.u_sram/A_DOUT*"]
+reason = "the SRAM views give the output capacitance limit in farads against a picofarad unit, so it reads as zero; the SDC's limit holds these pins instead"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are replaced by scan flip-flops after the floorplan and stitched into chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Channel crossings
+# ----------------------------------------------------------------------------
+
+# The top bit of a Gray pointer equals that of its binary count, and
+# synthesis keeps one register for both, under the binary name.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mcu.u_rx_fifo.write_gray", "u_mcu.u_rx_fifo.read_gray",
+          "u_mcu.u_tx_fifo.write_gray", "u_mcu.u_tx_fifo.read_gray",
+          "u_mcu.u_rx_fifo.write_binary[3]", "u_mcu.u_rx_fifo.read_binary[3]",
+          "u_mcu.u_tx_fifo.write_binary[3]", "u_mcu.u_tx_fifo.read_binary[3]"]
+reason = "Gray-coded FIFO pointers, which change one bit for each word"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mcu.core_request", "u_mcu.core_ack", "u_mcu.mcu_request", "u_mcu.mcu_ack"]
+reason = "reset handshake levels, each held until the other domain acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mcu.u_rx_fifo.storage*", "u_mcu.u_tx_fifo.storage*"]
+reason = "FIFO words, loaded into the read register only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "mcu_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, released through their reset synchronizers"
