@@ -20,7 +20,7 @@ test-model:
 	$(PYTHON) -m pytest -q tests
 
 signoff-ci:
-	signoff run signoff/satl_a0.toml --only lock,design,bench,mutants
+	signoff run signoff/satl_a0.toml --only lock,design,bench,mutants,coverage
 
 bench:
 	signoff run signoff/satl_a0.toml --only design,bench -v
