@@ -17,9 +17,11 @@ sizes and margins, and their fixes are part of that specification. A high
 fault breaks the function or a target, a medium fault puts a target or a
 budget at risk or costs much area, and a low fault leaves a margin or a rule
 unstated. The findings are listed in the following table, with the
-testbench run or flow run that covers each. For cases T1 to T11 the covering
-run is planned and has not yet been checked against the bench, and T11 is
-not built.
+testbench run or flow run that covers each. The tests named for cases T1 to
+T11 and M1 to M3 were read against the testbench source, and each names the
+run and the check in it that would fail if the fault were present. A row
+marked as having no bench check, or only a partial one, is a listed gap.
+T11 is not built.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +68,9 @@ not built.
      - Decoders retire into an issue queue for each port and do not wait on a
        port. The taskfile waits in the pending slot of its port, and later IUs
        for that port are held in their tag-table entries.
-     - bench ``nonqueued`` (``iu_interval_cycles`` and the rate of port 1)
+     - bench ``nonqueued``. While a pass-through to LUN 0 waits behind four
+       queued reads and port 1 streams, IUs must be accepted at most two cycles
+       apart and the media of port 1 must never idle with commands waiting.
    * - R5. After ``mcu_rst_n`` alone the write pointer of a channel FIFO went
        to 0 against a read pointer of 5, and the core saw 11 entries of stale
        words. After ``rst_n`` alone the core read old configuration packets
@@ -184,7 +188,11 @@ not built.
        0.21 mm2 at 65%, sit within 600 um. The other fields, about 9 bits an
        entry, sit in the band. SATL bridge design specification, sections 2.3
        and 7.3.
-     - planned, not yet checked against the bench: synthesis (area by unit), trial placement (distance from the parser)
+     - No bench check, since the case concerns area and distance. It needs the
+       area of the tag tables and the parser from synthesis and the distance of
+       the check flip-flops from the parser in the placement of the current
+       floorplan. No run record gives either yet, and the placer is not fenced
+       (SATL bridge design specification, section 7.3).
    * - T2. A burst of 32 READ IUs for port 0 arrives at one every two cycles,
        while the drive answers each Register FIS after six cycles or more.
        Since decoders do not wait on a port, the issue queue must take all 32.
@@ -195,7 +203,12 @@ not built.
        port). The LBA and length of every read and write go to the context
        memory at decode and are read at issue, and decoder writes come first
        at that memory. SATL bridge design specification, sections 2.3 and 5.3.
-     - planned, not yet checked against the bench: bench ``iu_burst``, synthesis (flip-flop count)
+     - Bench ``iu_burst``, last step. One read for each tag-table entry of port
+       0 is sent back to back while the drive takes a beat on ``sata0_tx_`` in
+       only 20% of cycles, and the run fails if two of these IUs are accepted
+       more than two cycles apart. At the chosen ``TAG_ENTRIES`` of 16 the
+       burst is 16 IUs, not 32. No run record gives the flip-flop count of the
+       issue queue yet.
    * - T3. ``rst_n`` is asserted at beat 20 of a 64-beat data-out packet.
        After the release the USB layer, which is not reset, still offers beat
        21. No request is outstanding, the scheduler routes the beat nowhere,
@@ -205,7 +218,14 @@ not built.
        and dropped up to their ``last``. SATL bridge design specification,
        section 2.5. The SATL bridge interface specification, section 6.1, does
        not state it yet.
-     - planned, not yet checked against the bench: bench ``core_reset`` (data-out packet cut by the reset)
+     - Bench ``core_reset``, step "a data-out packet cut by the reset". A
+       32-block write on port 1 is cut by ``rst_n`` (8 cycles) once at least 8
+       beats of a packet have been taken, and the host model offers the rest of
+       that packet after the release. Register 03h must then read 13h (bit 4, a
+       dropped beat) and then 03h, a later write on port 1 must end with its
+       data checked at the drive, and the final checks fail on a requested
+       packet left untaken. The wait for the rest of the packet has no failure
+       of its own and relies on these checks.
    * - T4. ``mcu_rst_n`` is asserted after 10 of the 64 beats of a forwarded
        response on ``usb_din_``. The rest never comes, the packet stays open,
        and since data-in packets change only at packet boundaries, every later
@@ -215,7 +235,13 @@ not built.
        length, and the command ends with CHECK CONDITION, ABORTED COMMAND,
        29h/00h. SATL bridge design specification, section 4.2. The SATL bridge
        interface specification, section 6.2, does not state it yet.
-     - planned, not yet checked against the bench: bench ``mcu`` (channel reset during response data)
+     - Bench ``mcu``, step "reset while a 1 KB answer crosses the receive
+       FIFO". ``mcu_rst_n`` is asserted once at least 10 beats of a 1,024-byte
+       forwarded response have been taken on ``usb_din_``, and the run fails if
+       the packet is not open at that point. Each later beat must be zero or
+       the response's own data, ``last`` must come at beat 64, and the Sense IU
+       must follow the packet with ABORTED COMMAND, 29h/00h. Reads and writes
+       in flight must then complete.
    * - T5. ``rst_n`` is asserted while word 3 of a five-word packet 10h is on
        ``mcu_tx_``. The clear empties the FIFO, but ``mcu_tx_abort`` stays
        low, and after link up the header of the next packet arrives as word 4
@@ -229,7 +255,19 @@ not built.
        a header. SATL bridge design specification, section 4.1. The SATL
        bridge interface specification, sections 6.1 and 6.3, does not state it
        yet.
-     - planned, not yet checked against the bench: bench ``core_reset``, ``mcu``
+     - Bench ``core_reset``, step "a core reset while a forwarded command is
+       half taken on ``mcu_tx_``". The microcontroller model stops taking
+       ``mcu_tx_`` after word 3 of a five-word packet 10h and holds back the
+       value word of a register write, which would decode as a write to
+       register 01h. ``rst_n`` is low for 4 cycles. The run fails if
+       ``mcu_tx_abort`` does not rise within 200 cycles or is still high 6,000
+       cycles later, and registers 01h and 02h must then read their reset
+       values. Partial, because the model drops its unfinished ``mcu_rx_``
+       packet on ``mcu_tx_abort`` instead of restarting it with its header, and
+       only the rise and fall of ``mcu_tx_abort`` are checked, not that it
+       stays high until link up. Under ``mcu_rst_n`` the model is reset itself,
+       so ``mcu`` checks only that ``mcu_tx_abort`` is high during the channel
+       reset.
    * - T6. ``rst_n`` is low for 10 ns. The core side leaves reset two ``clk``
        edges after the release, by 24 ns, but the clear reaches the channel
        side only after two or three ``mcu_clk`` edges, by 43 ns. In between,
@@ -241,8 +279,16 @@ not built.
        FIFOs only after it has seen the other side's clear asserted and
        released. ``mcu_link_up`` rises after the exchange. SATL bridge design
        specification, section 4.3.
-     - planned, not yet checked against the bench: bench ``mcu`` (a pulse of each reset shorter than one ``mcu_clk``
-       period)
+     - Bench ``core_reset``, step "a one-edge reset, shorter than a channel
+       clock period". ``rst_n`` is low for one ``clk`` period (7.1 ns) just
+       after both words of a write of 0909h to register 02h were taken on
+       ``mcu_rx_``. After link up register 02h must read its reset value and
+       register 00h its identification, so a stale word taken as a packet shows
+       as a wrong value or as unexpected or missing read data. A stale word of
+       an unknown type would be dropped unseen. Bench ``mcu`` gives
+       ``mcu_rst_n`` a 4 ns pulse across one ``mcu_clk`` edge and checks the
+       same reads, but with no word in flight, so it is only a partial check of
+       the channel side.
    * - T7. Port 0 sends read R on ``usb_din_`` from one segment while a
        prefetched write fills the other from ``usb_dout_`` and the drive
        delivers the data of R. The host read takes two banks, the host write
@@ -253,7 +299,16 @@ not built.
      - The SATA side is served first, and a host read and a host write that
        meet take turns. SATL bridge design specification, sections 2.4 and
        6.2.
-     - planned, not yet checked against the bench: bench ``read_write``, ``workload`` (mixed)
+     - No bench check of the turn-taking. Host reads, host writes and SATA
+       beats of one port meet in ``segments`` (step "segments bank conflicts",
+       both ports, four rounds), in ``read_write`` (reads and writes through
+       both segments of one port) and in the mixed phase of ``workload``, but
+       these runs check only data and completion. A fixed order that holds one
+       host stream for 256 cycles, or a SATA side that is not served first,
+       would pass them. A check needs a bound on the wait of a host beat at the
+       banks, taken from the bank grants of the drive port or from how long
+       ``usb_dout_ready`` stays low while ``usb_din_`` carries data of the same
+       port.
    * - T8. With a minimum input delay of 0 ns, an input may change at the
        clock edge, while its first register sees the clock after the insertion
        delay of the tree, estimated at 0.5 to 0.8 ns at the fast corner. Hold
@@ -263,8 +318,9 @@ not built.
        mean arrival of the tree, which sign-off checks. About 1,000 to 1,400
        delay cells near the pins are allowed for in the repair share. SATL
        bridge design specification, section 8.
-     - planned, not yet checked against the bench: no run before the first full pass, then hold at the fast corner at
-       sign-off
+     - No bench check, since the case is hold at the input ports. It needs hold
+       at the fast corner with the propagated clock tree at sign-off, after the
+       first full pass.
    * - T9. A 64 KB write has ERDY(1, stream, 4) outstanding for its prefetch
        when a Set Device Bits FIS with ERR for another tag starts recovery.
        The write ends as aborted, its segment is freed, and the four packets
@@ -274,7 +330,15 @@ not built.
      - A segment with room reserved for requested packets is freed only after
        all of them have been taken, and packets of a command that has ended
        are taken and dropped. SATL bridge design specification, section 2.4.
-     - planned, not yet checked against the bench: bench ``ncq_error`` (recovery with a prefetch outstanding)
+     - Bench ``ncq_error``, step "recovery while a write's first packets are
+       requested and not yet delivered". A 64 KB write and a 4-block read wait
+       at port 0 without a DMA Setup while ``usb_dout_`` is held, and a Set
+       Device Bits FIS with ERR for the read comes once the write has asked for
+       data (the run fails if it has not). The write's status must come only
+       after every requested packet has been taken, the write must end with
+       ABORTED COMMAND, 47h/00h, and later writes on both ports must complete
+       with their data checked at the drives. The bench waits for one requested
+       packet, not for an ERDY count of 4.
    * - T10. A read packet ends with its last beat in the egress register while
        ``usb_din_ready`` is low, and the scheduler already holds a one-beat
        forwarded response, such as READ CAPACITY data. The single
@@ -286,8 +350,12 @@ not built.
        has been accepted. This costs up to three cycles a packet, 4.5% of
        ``usb_din_`` at 64-beat packets, and leaves 2,140 MB/s against the
        1,200 MB/s needed. SATL bridge design specification, section 2.2.
-     - planned, not yet checked against the bench: bench ``mcu`` (one-beat response behind a read packet, with
-       ``usb_din_ready`` held low)
+     - Bench ``mcu``, step "a one-beat answer waits while the last beat of a
+       read packet stays in the egress". For each port the host stops a
+       one-block read with its last beat not yet accepted, and a 16-byte
+       forwarded response is then released. The run fails if either Sense IU
+       leaves before the data-in of its command has been accepted, or if a GOOD
+       status comes with data missing.
    * - T11. An UNMAP descriptor of FFFF_FFFFh blocks needs 65,537 TRIM entries
        in 1,025 blocks, and the 255 such descriptors that fit in a 4,096-byte
        list need 261,124 blocks, beyond the 16-bit COUNT of DATA SET
@@ -300,7 +368,13 @@ not built.
        REQUEST, INVALID FIELD IN PARAMETER LIST (26h/00h) without a command to
        the drive. This needs a configuration register and a rule in the SATL
        bridge interface specification, sections 3.3 and 5.2, which are open.
-     - planned, not yet checked against the bench: bench ``unmap`` (a list above the limit)
+     - No bench check, since the limit is not built (SATL bridge design
+       specification, section 13). The lists of ``unmap`` give at most 86
+       blocks of entries. A check needs the limit register and an UNMAP above a
+       limit set through it, answered with ILLEGAL REQUEST, 26h/00h and no FIS
+       to the drive. The 16-bit COUNT itself needs a list of at least 64
+       descriptors of FFFF_FFFFh, beyond the eight that the bench's list maker
+       takes.
    * - M1. The plan also compared an IU's tag with the IU of the previous check
        cycle. Held until the next check, that register rejects a host that
        reuses a tag right after its status with response code 0Ah (message
@@ -310,8 +384,10 @@ not built.
        has been taken. It remains for IUs answered at the check without a
        claim (TASK SET FULL, invalid IU). SATL bridge interface specification,
        section 3.2.
-     - message model; bench ``iu_burst`` for overlap, reuse right after status
-       not yet a bench case
+     - Message model. Bench ``iu_burst`` overlaps back-to-back IUs, and its
+       step "a tag used again by the next IU, after its command ended" follows
+       a read and a forwarded command at once with an IU of the same tag, which
+       must end GOOD and not with 0Ah.
    * - M2. A second non-queued IU for a port, checked two cycles after the
        first, passes a limit that is counted at the pending slot, since the
        first is still in its decoder (pipeline model, planted copy
@@ -319,7 +395,9 @@ not built.
      - high
      - The limit of one non-queued command per port counts from the check
        cycle until the status IU has been taken.
-     - pipeline model; bench ``nonqueued``
+     - Pipeline model. Bench ``nonqueued`` sends a second pass-through to LUN 0
+       directly behind the first, and it must be answered with TASK SET FULL
+       while the first still waits.
    * - M3. A write ended by NCQ recovery before its DMA Setup still has
        data-out packets requested. If its status leaves first, the host sends
        data for a stream that has ended (message model, planted copy
@@ -328,7 +406,9 @@ not built.
      - The status of a command ended by recovery waits until every requested
        data-out packet has been taken and dropped. SATL bridge design
        specification, section 12.
-     - message model; not yet a bench case
+     - Message model. Bench ``ncq_error``, in the step of T9, fails if the
+       aborted write's status comes before its requested data-out packets have
+       been taken.
    * - P1. The first synthesis gave 69,684 logic cells at 32 entries and
        63,376 at 16, about twice the 32,000 planned, and the first placement
        filled 99% of the planned B0 core less macros against 54%.
