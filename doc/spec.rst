@@ -19,6 +19,12 @@ interface specification, which this document does not repeat. Figures marked
 as estimates rest on counts made before synthesis. Measured figures replace
 them and name the run they come from.
 
+The RTL is frozen at commit 8fcc1c1, the last commit that changed ``rtl/``
+or ``design.json``. From then on an RTL change needs a reason from a
+report, a review or a failing test, and the reason is recorded in the run
+records or in the design review table. The outline of section 7.1 rests on
+the first full pass of this RTL.
+
 1.1 Data flow
 -------------
 
@@ -987,7 +993,7 @@ The tool's tree builder was tried first. It put the 120 clock gates and the
 SRAMs on a tree of their own and delayed the register tree to match, which
 left a spread of 0.95 ns at the registers, against 0.47 ns for the own tree
 on the same placement (``runs/a0_clock_tree.rst``). The skew target of 150
-ps is not met, and the measured figures are given in section 14. With a
+ps is not met, and the measured figures are given in the run records of the clock report. With a
 minimum input delay of 0 ns, each input path needs delay at the fast corner
 to meet hold, and the hold repair places it near the pins (SATL bridge
 design review, T8).
@@ -1031,18 +1037,19 @@ horizontally, 10 um wide, centred at ``y = 40.0 + 151.2 k`` um for VDD and
 ``y = 115.6 + 151.2 k`` um for VSS, measured from the block's south die edge,
 which stays at the same place in A0 and B0. The block is fed at each
 crossing of a chip TopMetal2 strap with a block TopMetal1 strap of the same
-net inside the block's outline. The feed points at the upper estimate are
-listed in the following table.
+net inside the block's core, where the TopMetal1 straps run. The feed points
+of the outline of section 7.1 are listed in the following table.
 
 ====== ================ ================ ========== ==========
 Layout TopMetal1 straps TopMetal2 straps VDD points VSS points
 ====== ================ ================ ========== ==========
-B0     33 VDD, 32 VSS   8 VDD, 8 VSS     264        256
-A0     33 VDD, 32 VSS   10 VDD, 9 VSS    330        288
+B0     38 VDD, 37 VSS   10 VDD, 9 VSS    380        333
+A0     38 VDD, 37 VSS   11 VDD, 10 VSS   418        370
 ====== ================ ================ ========== ==========
 
-The counts change with the outline at RTL freeze, and the rule does not.
-Sign-off is given these points as the supply sources.
+Sign-off is given these points as the supply sources. They are generated
+from the flow settings by ``scripts/feed_points.py``, and a test fails when
+the committed points differ from what the settings give.
 
 9.3 IR-drop budget
 ------------------
@@ -1065,10 +1072,11 @@ workload, replaces this estimate.
 10. Scan
 ========
 
-Scan uses 16 chains. Chains 0 to 14 hold the ``clk`` domain, about 750
-flip-flops each, and chain 15 holds the ``mcu_clk`` domain, about 380
-flip-flops (estimate), and no chain crosses clocks. At 25 MHz a chain of 750
-loads in 30 us. Flip-flops are replaced by scan flip-flops before the power
+Scan uses 16 chains. Chains 0 to 14 hold the ``clk`` domain, 966 or 967
+flip-flops each, and chain 15 holds the ``mcu_clk`` domain with 476
+flip-flops, 14,968 in all, and no chain crosses clocks (floorplan check of
+the placement in the outline of RTL freeze). At 25 MHz a chain of 967 loads
+in 39 us. Flip-flops are replaced by scan flip-flops before the power
 grid is built and stitched in placement order. No chain ends on the first
 stage of a synchronizer. Clock gates take ``scan_en`` as their test enable,
 and ``test_mode`` routes ``rst_n`` and ``mcu_rst_n`` around their
@@ -1128,13 +1136,12 @@ review table says so.
 
 The following points are open.
 
-- The outline, row heights and feed-point counts of sections 7 and 9 rest on
-  the estimate of section 6.6. The trial floorplan uses an outline derived
-  from the measured area, and the final outline is derived at RTL freeze from
-  the area after the first full pass's clock tree and repair.
 - An UNMAP whose TRIM entries need more than 65,535 blocks of 512 bytes is
   sent with a truncated COUNT. The internal contract has no end kind that
   maps to INVALID FIELD IN PARAMETER LIST (26h/00h), and the interface
   specification has no rule for it yet (design review, T11).
-- The power, insertion delay and IR-drop figures are estimates until the
-  first full pass.
+- The power and IR-drop figures of section 9.3 are estimates until the
+  sign-off run of the routed A0 measures them.
+- The ``clk`` tree misses the skew target of 150 ps. Its spread at the
+  registers is about 1.0 ns at the slow corner before repair, 0.77 ns
+  between the 1st and 99th percentiles (``runs/a0_freeze_outline.rst``).

@@ -26,6 +26,11 @@ a0_trial_placement (a8d2106)  placement             -2.11     -409.26    -0.71  
 a0_trial_placement (c772596)  placement             -1.63     -371.58    -0.71      n/a       n/a  1.491
 a0_clock_tree                 clock tree            -2.10     -493.51    -0.11      n/a       n/a  1.955
 a0_global_route               global route, failed  n/a       n/a        n/a        39,487    n/a  1.955
+a0_edge_floorplan (d306868)   global route, failed  -0.33     -1.70      -0.44      35        n/a  1.630
+a0_freeze_outline B           global route, failed  -0.05     n/a        +0.02      1,279     n/a  1.658
+a0_freeze_outline C1          global route, failed  -0.03     -0.03      -0.03      45        n/a  n/a
+a0_freeze_outline C2          global route          -0.65     -2.39      -0.16      0         n/a  1.659
+a0_freeze_outline D (f9c20ab) global route          -0.10     -0.18      -0.17      0         n/a  1.657
 ============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -35,20 +40,33 @@ runs and the trial outline run were made on commit de9704b with the
 uncommitted retiming of six command-unit files (``TAG_ENTRIES`` 32), before
 commit c772596. The global route run ended with overflow after five rip-up
 rounds, so its timing is not given. DRC needs detailed routing, which no
-run has reached. ``a0_flow_checks`` records how each stop of the flow was
+run has reached. From ``a0_edge_floorplan`` on, timing is given at global
+route with global-route parasitics and propagated clocks, and area includes
+the tree and repair buffers. For runs B and C1 the figures are those of the
+repair stage on its incremental routes, since their final route failed; C2
+ran at six threads, and its final route is the repeat with 30 rip-up
+rounds. ``a0_flow_checks`` records how each stop of the flow was
 made to fail once.
 
 2. Picture
 ==========
 
-``a0_place.png`` shows the placed A0 of ``a0_trial_placement`` on commit
-c772596. It is
+``a0_place.png`` shows the placed A0 of run D of ``a0_freeze_outline`` on
+commit f9c20ab, in the outline of RTL freeze, before the clock tree. It is
 generated from the placed DEF by ``scripts/layout_image.py`` through
 ``make place-image``. Cells are green, SRAMs purple and
-the partial blockage of the centre gap orange.
+the placement blockages (channels of the middle pair, A0 strip above row N)
+hatched in orange.
 
 ``a0_congestion.png`` shows the overflow of ``a0_global_route`` per 20 um
 tile, on a square-root scale from dark blue (none) to red (59, the worst
 tile), with the macro outlines in white. It is drawn from the router's
 congestion report and the placed DEF by ``scripts/congestion_map.py``
 through ``make route-image``.
+
+``a0_freeze_congestion.png`` shows, in the same way, the overflow of run B of
+``a0_freeze_outline`` after its incremental route of the repaired nets
+(1,279, worst tile 11): the vertical stripes over the middle pair are wires
+laid where no track is free, and the cluster north-west of the pair is the
+horizontal overflow that the layer reductions then removed. Runs C2 and D
+ended with no overflow, so their maps are empty.
