@@ -187,6 +187,35 @@ proc fanout {net} {
   return $count
 }
 
+# Output of a main-tree buffer of the given stage with a free output near
+# a point, or of a new tap buffer there. Far stages are searched without a
+# distance limit, since the main tree has few buffers there.
+proc tap_net {clock level x y top root first_main} {
+  global clock_stages cts_max_wire_length dbu
+  if {$level > $top} {
+    return $root
+  }
+  set limit [expr {$level >= $top - 1 ? 1e30 : $cts_max_wire_length * $dbu}]
+  set best ""
+  set best_distance 0
+  foreach {stage entry} [lrange [dict get $clock_stages $clock] $first_main end] {
+    if {$stage != $level} continue
+    lassign $entry inst output
+    if {[fanout $output] >= 8} continue
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$distance <= $limit && ($best eq "" || $distance < $best_distance)} {
+      set best $output
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+  set input [tap_net $clock [expr {$level + 1}] $x $y $top $root $first_main]
+  return [add_clock_buffer $clock $x $y $input $level]
+}
+
 proc build_clock_tree {clock} {
   global block dbu core clock_stages cts_max_wire_length
   set root [[$block findBTerm $clock] getNet]
@@ -211,37 +240,24 @@ proc build_clock_tree {clock} {
     }
   }
 
-  # Main tree over the registers and SRAMs
+  # Main tree over the registers and SRAMs. Only its buffers may drive a
+  # gate, since a gate hung on another gate's tree would be enabled by both.
+  set first_main [expr {[dict exists $clock_stages $clock] ? [llength [dict get $clock_stages $clock]] : 0}]
   set items [sink_items $root [lmap gate $gates {lindex $gate 0}]]
   set top   [build_tree $clock $items $root]
 
   # A gate whose own tree is s stages deep takes the place of a buffer of
-  # stage s + 1, so it hangs on the nearest buffer of stage s + 2 with a
-  # free output. Gates as deep as the main tree hang on the root.
+  # stage s + 1, so it hangs on a buffer of stage s + 2. Where no such
+  # buffer of the main tree has a free output nearby, a tap buffer of that
+  # stage is added beside the gate, itself hung the same way one stage up.
+  # Gates as deep as the main tree hang on the root.
   set hung 0
   foreach gate $gates {
     lassign $gate iterm stage
     lassign [pin_point $iterm] x y
-    set best ""
-    set best_distance 0
-    if {$stage + 1 <= $top && [dict exists $clock_stages $clock]} {
-      foreach {level entry} [dict get $clock_stages $clock] {
-        if {$level != $stage + 1} continue
-        lassign $entry inst output
-        if {[fanout $output] >= 8} continue
-        set box [$inst getBBox]
-        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $output
-          set best_distance $distance
-        }
-      }
-    }
-    if {$best eq ""} {
-      set best $root
-    }
+    set net [tap_net $clock [expr {$stage + 1}] $x $y $top $root $first_main]
     $iterm disconnect
-    $iterm connect $best
+    $iterm connect $net
     incr hung
   }
 
