@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift simulation and A0 to B0 pin comparison
+# checks.mk : scan shift, pin comparison and path shares
 # ============================================================================
 
 REV           ?= a0
@@ -34,3 +34,20 @@ PINS_B0_DEF ?= build/b0/11_final.def
 
 compare-pins:
 	$(CHECKS_PYTHON) scripts/compare_pins.py $(PINS_A0_DEF) $(PINS_B0_DEF)
+
+# ----------------------------------------------------------------------------
+# Worst paths by logic and wire
+# ----------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one, each in a session of
+# its own, on the final checkpoint and its extracted parasitics.
+SHARES_CHECKPOINT ?= 11_final.odb
+SHARES_SPEF       ?= build/$(REV)/11_final.spef
+
+.PHONY: path-shares
+path-shares:
+	@for corner in slow fast; do \
+	  REV=$(REV) TOP=satl THREADS=$(THREADS) BUILD_DIR=build/$(REV) CORNER=$$corner MODE=func \
+	  CHECKPOINT=$(SHARES_CHECKPOINT) SPEF=$(SHARES_SPEF) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/path_shares.tcl | grep '^path_shares' || exit 1; \
+	done

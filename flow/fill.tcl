@@ -4,7 +4,7 @@
 
 source flow/load.tcl
 
-load_checkpoint 9_detail_route.odb
+load_checkpoint 9_eco.odb
 
 # Decap cells break Metal1 spacing beside routed wires here, so the rows get
 # plain filler cells only.

@@ -6,7 +6,7 @@
 
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(LOGS)/$(1).time
 
-FINISH_STAMPS = $(addprefix $(STAMPS)/,detail_route.hash fill.hash final.hash views.hash)
+FINISH_STAMPS = $(addprefix $(STAMPS)/,detail_route.hash extract_route.hash eco.hash fill.hash final.hash views.hash)
 $(FINISH_STAMPS): $(SRAM_VIEWS)
 
 # ----------------------------------------------------------------------------
@@ -23,8 +23,24 @@ $(STAMPS)/detail_route.done: $(STAMPS)/detail_route.hash
 # Fill
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/fill.hash: FORCE $(STAMPS)/detail_route.done
-	$(call hash_inputs,$(BUILD_DIR)/9_detail_route.odb flow/fill.tcl $(COMMON_TCL))
+# ----------------------------------------------------------------------------
+# Timing repair on the routed database
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/extract_route.hash: FORCE $(STAMPS)/detail_route.done
+	$(call hash_inputs,$(BUILD_DIR)/9_detail_route.odb flow/extract.tcl $(COMMON_TCL))
+
+$(STAMPS)/extract_route.done: $(STAMPS)/extract_route.hash
+	$(call run_stage,extract_route,CHECKPOINT=9_detail_route.odb $(OPENROAD) flow/extract.tcl,$(BUILD_DIR)/9_detail_route.spef)
+
+$(STAMPS)/eco.hash: FORCE $(STAMPS)/extract_route.done
+	$(call hash_inputs,$(BUILD_DIR)/9_detail_route.odb $(BUILD_DIR)/9_detail_route.spef flow/eco.tcl $(COMMON_TCL) $(SDC_FILES))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	$(call run_stage,eco,$(call TIMED,eco) $(OPENROAD) flow/eco.tcl,$(BUILD_DIR)/9_eco.odb)
+
+$(STAMPS)/fill.hash: FORCE $(STAMPS)/eco.done
+	$(call hash_inputs,$(BUILD_DIR)/9_eco.odb flow/fill.tcl $(COMMON_TCL))
 
 $(STAMPS)/fill.done: $(STAMPS)/fill.hash
 	$(call run_stage,fill,$(call TIMED,fill) $(OPENROAD) flow/fill.tcl,$(BUILD_DIR)/10_fill.odb)
@@ -88,9 +104,10 @@ $(STAMPS)/views.done: $(STAMPS)/gds.done
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: detail_route fill final gds views finish
+.PHONY: detail_route eco fill final gds views finish
 
 detail_route: $(STAMPS)/detail_route.done
+eco:          $(STAMPS)/eco.done
 fill:         $(STAMPS)/fill.done
 final:        $(STAMPS)/final.done
 gds:          $(STAMPS)/gds.done
