@@ -62,6 +62,7 @@ signoff:
 	$(MAKE) REV=$(REV) THREADS=$(THREADS) finish clock-report || status=1; \
 	signoff run signoff/satl_$(REV).toml || status=1; \
 	$(MAKE) REV=$(REV) scan-shift || status=1; \
+	$(MAKE) REV=$(REV) THREADS=$(THREADS) path-shares || status=1; \
 	$(PYTHON) scripts/check_floorplan.py --def build/$(REV)/11_final.def \
 	  --settings flow/settings.tcl --rev $(REV) --pending signoff/pending || status=1; \
 	$(MAKE) xcheck || status=1; \

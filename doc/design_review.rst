@@ -96,7 +96,7 @@ T11 is not built.
      - Regions are sized from synthesized area at a local density of 65%. The
        band grows into the south strip, the parser and tag check move to the
        west column, and decoders may use the side columns.
-     - synthesis (area by unit), trial placement (density by region)
+     - synthesis (area by unit), trial placement (density by region). In the outline of RTL freeze the floorplan check of run D gave 18 to 61% in the port regions (under 41% at their east ends) and 66 to 70% beside the west end of the middle pair, in tiles of 284 x 119 to 465 um, against the placement density of 65%; the global route of that placement had no overflow (runs/a0_freeze_outline.rst).
    * - R8. Metal1 to Metal4 are blocked over every bank, so a Metal5 net over
        bank 0 reaches a pin of bank 1 or 3 only in the centre gap. A 40 um gap
        gave about 198 usable tracks for rows A and B against 226 or more
@@ -107,7 +107,7 @@ T11 is not built.
        trunk. Channels hold only DOUT capture and DIN staging, skid buffers
        and width conversion move to the side columns, and ``mcu_clk`` and
        north-south routes use a side column.
-     - global route congestion map of the trial placement; the first run (runs/a0_global_route.rst) ended with an overflow of 39,487 over the bank rows, so R8 is open
+     - global route congestion maps in runs/. The row floorplan overflowed by 39,487 over the bank rows (a0_global_route). The macros then moved to the core's edges and a split middle pair (a0_edge_floorplan), and in the outline of RTL freeze the global route ended with no overflow (a0_freeze_outline, run D), so R8 is closed by the floorplan rather than by the centre gap.
    * - R9. A drive model whose link ran at exactly 600 MB/s lost slots at each
        DMA Setup, ERDY and DMA Activate turnaround, about 17 of 8,192 on a 64
        KB write, which gave 598.8 MB/s.
@@ -426,3 +426,22 @@ T11 is not built.
        logic was registered. The cut-through stays at 8 cycles.
      - flow run of the trial placement in runs/; bench ``cut_through``,
        ``iu_burst``
+   * - P3. The own clock tree hung each clock gate on any buffer of the
+       right stage, the other gates' own trees included. Sixty gates ended
+       below a second gate, and their 960 registers were clocked only when
+       both were enabled, so every bench run failed on the layout's netlist.
+     - high
+     - Only main-tree buffers may drive a gate, and a tap buffer of the
+       gate's stage is added where none has a free output nearby.
+     - sign-off ``equiv`` and ``gatesim`` on the tree and global-route
+       checkpoints (runs/a0_gate_on_gate.rst); equivalence passed on the
+       tree of the fixed flow
+   * - P4. The ``clk`` tree spreads by about 1.0 ns at the registers at the
+       slow corner against the 150 ps target, part of it between gated and
+       ungated branches and part inside the main tree.
+     - medium
+     - None yet. Timing repair after the tree and at global route absorbs
+       the skew with hold buffers, and the miss stands in the pending list.
+     - clock report of each run (``make clock-report``), runs/
+       a0_freeze_outline.rst and a0_gate_on_gate.rst
+
