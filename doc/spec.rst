@@ -985,16 +985,24 @@ repeaters joins the pin to the root.
 A clock gate gets a tree of its own below it, is placed beside that tree's
 first buffer, and hangs on the main tree two stages higher than its own
 tree is deep, since the gate and its first buffer take about two stages'
-delay. The SRAM clock pins are then moved up the tree, one buffer at a
-time, until they lead their registers by 0.5 ns at the slow corner, to give
-the offset of section 3.4.
+delay. It hangs only on a buffer of the main tree, because a gate below
+another gate's tree would be enabled by both. Where no main-tree buffer
+of that stage with a free output lies within 400 um, a tap buffer of the
+stage is added beside the gate and hung the same way one stage up. The
+SRAM clock pins are then moved up the tree, one buffer at a time, until
+they lead their registers by 0.5 ns at the slow corner, to give the offset
+of section 3.4.
 
 The tool's tree builder was tried first. It put the 120 clock gates and the
 SRAMs on a tree of their own and delayed the register tree to match, which
-left a spread of 0.95 ns at the registers, against 0.47 ns for the own tree
-on the same placement (``runs/a0_clock_tree.rst``). The skew target of 150
-ps is not met, and the measured figures are given in the run records of the clock report. With a
-minimum input delay of 0 ns, each input path needs delay at the fast corner
+left a spread of 0.95 ns at the registers on the edge floorplan (a build of
+commit d3124a4 that was not kept). The first version of the own tree read 0.47 ns on the same placement, but it
+hung gates below other gates' trees, which changed the logic (SATL bridge
+design review, P3). The fixed tree spreads by 1.03 ns at the slow corner in
+the outline of RTL freeze (``runs/a0_gate_on_gate.rst``), so the skew target
+of 150 ps is not met.
+
+With a minimum input delay of 0 ns, each input path needs delay at the fast corner
 to meet hold, and the hold repair places it near the pins (SATL bridge
 design review, T8).
 
