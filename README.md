@@ -80,7 +80,7 @@ flow through placement with the early sign-off and the floorplan check
 | `make cts`, `clock-report` | clock trees and the own skew, insertion and SRAM lead report |
 | `make route_repair`, `global_route` | repair with global-route parasitics, then a fresh global route |
 | `make finish` | detailed route, fill, final database, GDS and timing views |
-| `make scan-shift`, `compare-pins` | scan shift simulation of every chain; A0 to B0 pin comparison |
+| `make scan-shift`, `compare-pins`, `path-shares` | scan shift simulation of every chain; A0 to B0 pin comparison; worst paths split into logic and wire |
 | `make signoff` | the whole revision from a clean checkout to GDS, then `signoff run` and the own scripts |
 
 Runs repeat exactly only at a fixed thread count. Every layout figure of
