@@ -872,8 +872,19 @@ module satl_tb;
     return {host_word(commands[id].serial, 2 * index + 1), host_word(commands[id].serial, 2 * index)};
   endfunction
 
+  // ERDY handshakes, kept while erdy_record is set
+  logic        erdy_record = 1'b0;
+  int          erdy_seen_cycle  [$];
+  logic [15:0] erdy_seen_stream [$];
+
   always @(posedge clk) begin : erdy_channel
-    if (usb_erdy_valid && usb_erdy_ready) take_erdy(usb_erdy_pipe, usb_erdy_stream, usb_erdy_count);
+    if (usb_erdy_valid && usb_erdy_ready) begin
+      take_erdy(usb_erdy_pipe, usb_erdy_stream, usb_erdy_count);
+      if (erdy_record) begin
+        erdy_seen_cycle.push_back(cycle);
+        erdy_seen_stream.push_back(usb_erdy_stream);
+      end
+    end
     usb_erdy_ready <= !erdy_hold && !chance(RANDOM_HOST, erdy_stall_percent);
   end
 
@@ -2417,6 +2428,20 @@ module satl_tb;
     end
   end
 
+  // The channel reset release passes a synchronizer of at least two stages as well.
+  int channel_release_edges = 3;
+
+  always @(posedge mcu_clk) begin : channel_release_check
+    if (!mcu_rst_n) begin
+      channel_release_edges = 0;
+    end else if (channel_release_edges < 3) begin
+      channel_release_edges++;
+      if (channel_release_edges <= 2 && (!mcu_tx_abort || mcu_rx_ready || mcu_tx_valid))
+        fail($sformatf("channel ports at edge %0d after the channel reset release: abort %b, rx_ready %b, tx_valid %b",
+                       channel_release_edges, mcu_tx_abort, mcu_rx_ready, mcu_tx_valid));
+    end
+  end
+
   // ==========================================================================
   // Traffic helpers
   // ==========================================================================
@@ -3670,6 +3695,71 @@ module satl_tb;
   // Run: microcontroller channel and its reset
   // ==========================================================================
 
+  // The microcontroller's ERDY for a first answer is held at the pins while a second answer waits
+  // behind its data, and the drive of port 0 holds the DMA Setup and Data FIS of a one-block read.
+  // The ERDY is taken erdy_at cycles and the read's FISes are let go read_at cycles after the start.
+  // Gives the cycles of the second answer's and the read's ERDYs, counted from the start.
+  task automatic erdy_turn(int erdy_at, int read_at, output int answer_cycle, output int read_cycle);
+    int first_id, second_id, read_id;
+    int start, base;
+    first_id = make_forward(0, cdb_inquiry(16), fresh_tag(), 16, 8'h00, 4'h0, 8'h00, 8'h00);
+    second_id = make_forward(1, cdb_inquiry(16), fresh_tag(), 16, 8'h00, 4'h0, 8'h00, 8'h00);
+    read_id = make_rw(0, 1'b0, 1'b0, 64'hf400, 32'd1, 1'b0, fresh_tag());
+    answer_cycle = -1;
+    read_cycle = -1;
+
+    // the read reaches its drive, and the drive's FISes to the bridge are then held
+    submit(read_id);
+    wait_received(read_id, 4000, "mcu ERDY turn");
+    start = cycle;
+    while ((drive_fifo[0].size() > 0 || drive_rx_valid[0]) && cycle - start < 4000) @(posedge clk);
+    @(negedge clk);
+    drive_rx_gap[0] = 100;
+    erdy_hold = 1'b1;
+
+    // the second answer crosses the channel while the first one's ERDY waits at the pins
+    commands[first_id].hold_answer = 1'b1;
+    commands[second_id].hold_answer = 1'b1;
+    submit(first_id);
+    submit(second_id);
+    start = cycle;
+    while (!(commands[first_id].mcu_seen && commands[second_id].mcu_seen) && cycle - start < 6000) @(posedge clk);
+    commands[first_id].hold_answer = 1'b0;
+    while (!usb_erdy_valid && cycle - start < 8000) @(posedge clk);
+    commands[second_id].hold_answer = 1'b0;
+    while (!(mcu_answer_id.size() == 0 && mcu_out.size() == 0 && drive_fifo[0].size() == 69) && cycle - start < 10000)
+      @(posedge clk);
+    wait_cycles(40);
+    if (!usb_erdy_valid || usb_erdy_stream != commands[first_id].tag || drive_fifo[0].size() != 69) begin
+      fail("mcu: the ERDY turn never reached its start");
+      erdy_hold = 1'b0;
+      drive_rx_gap[0] = 0;
+      wait_all(20000, "mcu ERDY turn");
+      return;
+    end
+
+    // release both at the chosen cycles
+    erdy_seen_cycle.delete();
+    erdy_seen_stream.delete();
+    erdy_record = 1'b1;
+    @(negedge clk);
+    base = cycle;
+    for (int step = 0; step <= erdy_at || step <= read_at; step++) begin
+      if (step == erdy_at) erdy_hold = 1'b0;
+      if (step == read_at) drive_rx_gap[0] = 0;
+      @(negedge clk);
+    end
+    wait_all(20000, "mcu ERDY turn");
+    erdy_record = 1'b0;
+    foreach (erdy_seen_stream[i]) begin
+      if (erdy_seen_stream[i] == commands[second_id].tag) answer_cycle = erdy_seen_cycle[i] - base;
+      if (erdy_seen_stream[i] == commands[read_id].tag) read_cycle = erdy_seen_cycle[i] - base;
+    end
+    if (erdy_seen_stream.size() != 3 || erdy_seen_stream[0] != commands[first_id].tag)
+      fail($sformatf("mcu: %0d ERDYs in the ERDY turn, the first for stream %h", erdy_seen_stream.size(),
+                     erdy_seen_stream.size() > 0 ? erdy_seen_stream[0] : 16'hffff));
+  endtask
+
   task automatic test_mcu();
     logic [31:0] words [$];
     int ids [$];
@@ -3926,6 +4016,30 @@ module satl_tb;
     wait_channel(6000, "mcu after a short reset");
     submit(make_forward(0, cdb_inquiry(32), fresh_tag(), 32, 8'h00, 4'h0, 8'h00, 8'h00));
     wait_all(20000, "mcu after a short reset");
+
+    // A port's data-in announcement and the microcontroller's next answer reach the ERDY arbiter in
+    // one cycle, just after the microcontroller's own ERDY. Round robin gives the port the turn. The
+    // first pass measures when each request arrives alone, and the second makes them meet.
+    begin
+      int answer_alone, read_alone, answer_cycle, read_cycle;
+      int erdy_at, read_at, meet;
+      random_traffic(0);
+      erdy_turn(0, 1, answer_alone, read_alone);
+      if (answer_alone < 0 || read_alone <= answer_alone) begin
+        fail($sformatf("mcu: ERDY turn measured at cycles %0d and %0d", answer_alone, read_alone));
+      end else begin
+        read_alone = read_alone - 1;
+        meet = read_alone > answer_alone ? read_alone : answer_alone;
+        erdy_at = meet - answer_alone;
+        read_at = meet - read_alone;
+        erdy_turn(erdy_at, read_at, answer_cycle, read_cycle);
+        $display("mcu: ERDY turn, requests %0d and %0d cycles after release, met at %0d: read at %0d, answer at %0d",
+                 answer_alone, read_alone, meet, read_cycle, answer_cycle);
+        if (read_cycle != meet || answer_cycle <= read_cycle)
+          fail($sformatf("mcu: the read's ERDY came at cycle %0d and the answer's at %0d, expected the read's first at %0d",
+                         read_cycle, answer_cycle, meet));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -4205,6 +4319,49 @@ module satl_tb;
     wait_cycles(3000);
     stop_stall_bursts();
     wait_all(60000, "segments random commands");
+
+    // The DMA Setup of a write that took no segment at issue arrives while a later write of the same
+    // port takes its segment at issue. Each pass moves the DMA Setup one cycle later against the
+    // later write's IU, so that one pass meets the claim in its own cycle and one in the next.
+    random_traffic(0);
+    for (int port = 0; port < 2; port++) begin
+      drive_reorder[port] = 1;
+      for (int shift = -2; shift < 16; shift++) begin
+        int early_id, held_id, late_id;
+        int iu_at, setup_at;
+        logic [63:0] lba;
+        lba = 64'h63_0000 + 64'(port * 4096 + (shift + 2) * 64);
+        drive_allow[port] = 0;
+        early_id = make_rw(port, 1'b1, 1'b0, lba, 32'd1, 1'b0, fresh_tag());
+        held_id = make_rw(port, 1'b1, 1'b0, lba + 64'h10, 32'd1, 1'b0, fresh_tag());
+        late_id = make_rw(port, 1'b1, 1'b1, lba + 64'h20, 32'd1, 1'b0, fresh_tag());
+        submit_pair(early_id, held_id);
+        wait_received(early_id, 4000, "segments setup at issue");
+        wait_received(held_id, 4000, "segments setup at issue");
+
+        // the first write uses its segment and frees it
+        drive_pick[port].push_back(early_id);
+        drive_allow[port] = 1;
+        wait_done(early_id, 8000, "segments setup at issue");
+        wait_cycles(20);
+
+        // the second write's DMA Setup goes out shift cycles after the third write's IU is queued
+        iu_at = shift < 0 ? -shift : 0;
+        setup_at = iu_at + shift;
+        @(negedge clk);
+        for (int step = 0; step <= iu_at || step <= setup_at; step++) begin
+          if (step == iu_at) submit(late_id);
+          if (step == setup_at) begin
+            drive_pick[port].push_back(held_id);
+            drive_allow[port] = 1;
+          end
+          @(negedge clk);
+        end
+        wait_done(held_id, 8000, "segments setup at issue");
+        drive_allow[port] = -1;
+        wait_all(8000, "segments setup at issue");
+      end
+    end
   endtask
 
   // ==========================================================================
