@@ -12,9 +12,11 @@ set_routing_layers -signal $route_bottom_layer-$signal_top_layer
 foreach {layer reduction} $route_reductions {
   set_global_routing_layer_adjustment $layer $reduction
 }
-if {![grt::have_routes]} {
-  error "9_detail_route.odb holds no global routes"
-}
+# The antenna diodes of the routing stage joined their nets after global
+# routing, so the saved routes miss their pins (EST-0026) and setup repair
+# on them stopped with a segmentation fault. The routes are made again
+# first; the detailed wires are kept.
+global_route -allow_congestion -congestion_iterations $route_congestion_iterations
 
 set block [ord::get_db_block]
 

@@ -63,7 +63,7 @@ foreach line $lines {
       $startpoint $endpoint $logic [expr {100.0 * $logic / $total}] $wire [expr {100.0 * $wire / $total}] $levels]
     continue
   }
-  if {!$in_data} continue
+  if {!$in_data || [regexp {external delay} $line]} continue
   if {![regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)} $line all delay time pin_name]} continue
 
   # The launching register's clock pin has no delay of its own.
