@@ -1074,8 +1074,11 @@ a read) and about 23 mW of logic. It draws about 1.0 mA on each TopMetal1
 VDD strap. Between feed points 151.2 um apart, a 2.2 um TopMetal1 strap drops
 about 0.02 mV, a Metal1 rail between straps 75.6 um apart about 0.01 mV, and a
 via stack about 0.1 mV. The drop within the block is therefore estimated at
-under 1 mV (0.1%). The drop measured at sign-off, with the power of the
-workload, replaces this estimate.
+under 1 mV (0.1%). Sign-off of the routed A0 measured 146.2 mW on the
+workload at the typical corner, 59.1 mW of it in the clock network and
+63.1 mW in the registers, which the estimate left out, and a static drop of
+2.56 mV (0.21%) on VDD and 0.20% on VSS from the feed points of section 9.2,
+within the block's 1.0% (``runs/a0_full_pass.rst``).
 
 10. Scan
 ========
@@ -1148,8 +1151,9 @@ The following points are open.
   sent with a truncated COUNT. The internal contract has no end kind that
   maps to INVALID FIELD IN PARAMETER LIST (26h/00h), and the interface
   specification has no rule for it yet (design review, T11).
-- The power and IR-drop figures of section 9.3 are estimates until the
-  sign-off run of the routed A0 measures them.
+- The routed A0 misses setup by 0.66 ns at sign-off's slow corner, and
+  its clock tree breaks the capacitance, fanout and clock slew limits
+  (``runs/a0_full_pass.rst``).
 - The ``clk`` tree misses the skew target of 150 ps. Its spread at the
   registers is about 1.0 ns at the slow corner before repair, 0.77 ns
   between the 1st and 99th percentiles (``runs/a0_freeze_outline.rst``).

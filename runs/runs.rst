@@ -31,6 +31,12 @@ a0_freeze_outline B           global route, failed  -0.05     n/a        +0.02  
 a0_freeze_outline C1          global route, failed  -0.03     -0.03      -0.03      45        n/a  n/a
 a0_freeze_outline C2          global route          -0.65     -2.39      -0.16      0         n/a  1.659
 a0_freeze_outline D (f9c20ab) global route          -0.10     -0.18      -0.17      0         n/a  1.657
+a0_gate_on_gate E             clock tree, stopped   -0.06     -0.22      -0.19      n/a       n/a  1.664
+a0_full_pass F                global route          -0.10     -0.48      -0.28      0         n/a  1.655
+a0_full_pass F, routed        detailed route        -0.95     -191.36    -0.16      0         0    1.676
+a0_full_pass F, repaired      routed repair         -0.10     -0.27      +0.02      0         0    1.679
+sign-off of F, routed         sign-off run 1        -1.55     n/a        -0.15      0         n/a  n/a
+sign-off of F, repaired       sign-off run 2        -0.66     -58.26     >= 0       0         n/a  n/a
 ============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -39,14 +45,19 @@ nothing about the design and are not given. The clock tree and global route
 runs and the trial outline run were made on commit de9704b with the
 uncommitted retiming of six command-unit files (``TAG_ENTRIES`` 32), before
 commit c772596. The global route run ended with overflow after five rip-up
-rounds, so its timing is not given. DRC needs detailed routing, which no
-run has reached. From ``a0_edge_floorplan`` on, timing is given at global
+rounds, so its timing is not given. The DRC column gives the detailed
+router's own count; the kit's deck ran only in sign-off run 1. From ``a0_edge_floorplan`` on, timing is given at global
 route with global-route parasitics and propagated clocks, and area includes
 the tree and repair buffers. For runs B and C1 the figures are those of the
 repair stage on its incremental routes, since their final route failed; C2
 ran at six threads, and its final route is the repeat with 30 rip-up
-rounds. ``a0_flow_checks`` records how each stop of the flow was
-made to fail once.
+rounds. Run D's route and everything built on it used a tree that hung
+clock gates below other gates (``a0_gate_on_gate``), so its logic was wrong.
+Routed rows give the flow's nominal extraction, sign-off rows sign-off's
+slow corner (1.12 times the extracted capacitance) for setup and the worst
+corner for hold. Sign-off run 1 judged the routed database before repair,
+and run 2 the repaired one, without DRC (``a0_full_pass``).
+``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture
 ==========

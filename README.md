@@ -9,42 +9,54 @@ layouts, A0 and B0, where B0 gives up a strip of the north edge.
 
 ![Placed A0](runs/a0_place.png)
 
-**Status: not signed off.** The RTL is frozen at commit 8fcc1c1. A0 is
-placed in the outline derived at RTL freeze, its clock trees are built, and
-it is routed globally with no overflow. Detailed routing, GDS and the full
-sign-off run of A0, and every layout step of B0, are not yet made. Open items
-stand in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit 8fcc1c1. A0 has
+been taken through the whole flow to GDS in the outline derived at RTL
+freeze, and `signoff run signoff/satl_a0.toml` has been run on it in full.
+It ends in SIGNOFF FAIL: setup misses by 0.66 ns at the slow corner, the
+clock tree breaks the capacitance, fanout and clock slew limits, six nets
+break the antenna rule, and the RTL-to-layout check fails on register
+names. Every miss stands in `signoff/pending` with its figure. B0 has a
+sign-off configuration and its outline, but no layout yet.
 
 ## Targets and measured results
 
 The targets of the requirements and the locked limits are listed below with
-the latest measured figure and the run that gave it. Bench figures come
-from `signoff run signoff/satl_a0.toml --only design,bench` on commit
-4554a1b, at the bench's default seed (the RTL has not changed their
-paths since). Layout figures come from `make finish REV=a0 THREADS=8` on
-commit f9c20ab (run D of `runs/a0_freeze_outline.rst`), at the slow corner
-for setup and the fast corner for hold, with global-route parasitics and
-propagated clocks, before detailed routing.
+the latest measured figure and the run that gave it. Layout figures come
+from run F of `runs/a0_full_pass.rst` (`make finish REV=a0 THREADS=8` on
+the flow of commit 81e7c43, with the routed repair of commit 5b34762 at six
+threads), judged by sign-off run 2 on the repaired database; DRC comes from
+sign-off run 1 on the same layout before repair. Bench figures come from
+sign-off run 2.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| `clk` setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | WNS -0.10 ns, TNS -0.18 ns at global route | run D (f9c20ab) | open |
-| hold, 50 ps uncertainty, slow and fast corners | >= 0 | -0.17 ns (TNS -2.26 ns) at the fast corner at global route | run D (f9c20ab) | open |
-| port budgets: USB 3.2 ns, SATA 2.5 ns, channel 7.5 ns | SDC no easier | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | early sign-off in CI | met in the SDC |
-| global route overflow | 0 | 0 | run D (f9c20ab) | met |
-| utilization in the B0 outline | 54% | 52.6% after the tree and repair of commit d306868, which set the outline; 53.5% after repair at global route | outline derivation, run D | met |
-| clock skew | 150 ps | `clk` 1.240 ns, `mcu_clk` 0.200 ns at the slow corner after the tree | clock report, run D (f9c20ab) | open |
-| SRAM clock lead | 0.5 to 0.8 ns at the slow corner | 0.533 to 0.764 ns | clock report, run D (f9c20ab) | met |
-| static IR drop per rail | 3% | not measured | none | open |
-| write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | bench `cut_through` (4554a1b) | met, no margin |
-| command rate (`bench_iu_interval_cycles`) | <= 2 cycles | 2 | bench `iu_burst` (4554a1b) | met |
-| sustained rate (`bench_sata_min_mbps`) | >= 600 MB/s | 600 at seeds 1, 5, 6, 8 (1 is the default); 596 to 598 at seeds 2, 3, 4, 7 | bench `workload` (4554a1b) | met at the signed seed only |
-| size (`logic_cells`) | about 32,000 planned, 64,000 locked ceiling | 62,784 at TAG_ENTRIES 16 (plan corrected) | size check on the synthesis of c772596 | size check passes |
-| mutation check | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `--only mutants` (8fcc1c1) | met |
+| setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | -0.662 ns, TNS -58.3 ns, 360 endpoints | sign-off run 2 | open |
+| hold, every corner | >= 0 | +0.008 ns | sign-off run 2 | met |
+| port budgets: USB 3.2 ns, SATA 2.5 ns, channel 7.5 ns | SDC no easier | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sign-off run 2 | met |
+| port register skew | 0.5 ns | 0.474 ns | sign-off run 2 | met |
+| clock skew (own target) | 150 ps | `clk` 1.031 ns, `mcu_clk` 0.200 ns | clock report, run F | open |
+| clock slew at typical | 150 ps | 174.8 ps at 2 pins | sign-off run 2 | open |
+| slew, capacitance, fanout | Liberty and SDC | 58 slew, 295 capacitance, 3 fanout pins over | sign-off run 2 | open |
+| SRAM clock lead | 0.5 to 0.8 ns | 0.504 to 0.678 ns | clock report, run F | met |
+| global route overflow | 0 | 0 | run F | met |
+| routing, DRC, LVS | clean | router 0; DRC no marker (862 rules); LVS 11 of 11 | sign-off runs 1 and 2 | met (DRC before the routed repair) |
+| antenna | clean | 6 nets | sign-off run 2 | open |
+| equivalence, gate simulation | pass | equiv pass, gatesim 24 of 24 | sign-off run 2 | met |
+| RTL to layout (`rtl`) | pass | 4,914 registers differ after 1,069 lost names | sign-off run 2 | open |
+| utilization in the B0 outline | 54% | 52.6% after the tree and repair that set the outline | outline derivation (d306868) | met |
+| static IR drop per rail | 3% (block share 1%) | 0.21% VDD, 0.20% VSS | sign-off run 1 | met |
+| power on the workload | none | 146.2 mW at typical (59.1 mW clock) | sign-off run 2 | recorded |
+| write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | sign-off run 2 | met, no margin |
+| command rate (`bench_iu_interval_cycles`) | <= 2 cycles | 2 | sign-off run 2 | met |
+| sustained rate (`bench_sata_min_mbps`) | >= 600 MB/s | 600 at the default seed; 596 to 598 at seeds 2, 3, 4, 7 (commit 4554a1b) | sign-off run 2 | met at the signed seed only |
+| size (`logic_cells`) | 64,000 locked ceiling | size check passes | sign-off run 2 | met |
+| mutation check | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | CI rehearsal of commit 5b34762 | met |
 | coverage | 90% of lines and branches | 98.47% lines, 98.07% branches | `--only coverage` (d306868) | met |
 
 The block is one flat level, so its timing is flat and no partition budget
-applies.
+applies. The one surviving mutant (`~write` stuck at 1 in a bank wrapper)
+changes only read data that no path uses, which was shown by hashing every
+output in every cycle of all runs with and without it.
 
 ## Outline
 
