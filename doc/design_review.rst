@@ -445,3 +445,20 @@ T11 is not built.
      - clock report of each run (``make clock-report``), runs/
        a0_freeze_outline.rst and a0_gate_on_gate.rst
 
+   * - P5. After a channel reset alone, ``mcu_tx_abort`` appears to fall one
+       ``mcu_clk`` edge after the synchronized release, before the link is
+       up. The specification's reset section holds it until link up, while
+       the interface specification's reset section asks for it only until
+       the synchronizer has passed. Read from the RTL, not simulated.
+     - low
+     - None yet. The two specifications are to agree first, and the bench's
+       check then follows the one that stands.
+     - bench ``mcu`` checks the abort for two edges after each release
+       (``channel_release_check``), which the present RTL passes; no check
+       of the hold until link up
+   * - P6. The order of ERDY requests between the channel and the ports is
+       not stated; only data-in packets have a stated round robin.
+     - low
+     - None yet. The bench assumes the same round robin for ERDY.
+     - bench ``mcu``, step ``erdy_turn``, which measures the two request
+       latencies in a first pass and checks the order in a second
