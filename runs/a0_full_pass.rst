@@ -197,6 +197,14 @@ Port skew is 0.474 ns on ``clk`` against sign-off's 0.5 ns. DRC was not
 repeated on the repaired GDS; the repair changed 1,370 nets and added 84
 cells, so a clean DRC of run 1 does not cover it.
 
+Run 3 repeated run 2 on the repaired database rebuilt from the committed
+flow (the repair stage again at six threads), without DRC and ``rtl``, with
+``--record``. Its figures equal run 2's (setup -0.66203 ns, hold +0.007792
+ns, 146.21 mW), and it wrote ``runs/signoff.csv``, which the ``record`` check
+compares later runs with. With the pending list in place it ended::
+
+   SIGNOFF PARTIAL satl_a0 (not signed off): 23 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record; not run: rtl, drc
+
 The remaining misses stand in the pending list with these figures. The
 worst setup path of run 2 runs from ``u_port0.u_trim.entries[21]`` to
 ``u_port0.u_trim.blocks_some``.

@@ -81,3 +81,7 @@ through ``make route-image``.
 laid where no track is free, and the cluster north-west of the pair is the
 horizontal overflow that the layer reductions then removed. Runs C2 and D
 ended with no overflow, so their maps are empty.
+
+``signoff.csv`` holds the main figures of sign-off run 3 of ``a0_full_pass``.
+It is written by ``signoff run signoff/satl_a0.toml --record`` and is not
+edited by hand.
