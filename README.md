@@ -12,11 +12,15 @@ layouts, A0 and B0, where B0 gives up a strip of the north edge.
 **Status: not signed off.** The RTL is frozen at commit 8fcc1c1. A0 has
 been taken through the whole flow to GDS in the outline derived at RTL
 freeze, and `signoff run signoff/satl_a0.toml` has been run on it in full.
-It ends in SIGNOFF FAIL: setup misses by 0.66 ns at the slow corner, the
-clock tree breaks the capacitance, fanout and clock slew limits, six nets
-break the antenna rule, and the RTL-to-layout check fails on register
-names. Every miss stands in `signoff/pending` with its figure. B0 has a
-sign-off configuration and its outline, but no layout yet.
+Setup misses by 0.66 ns at the slow corner, the clock tree breaks the
+capacitance, fanout and clock slew limits, six nets break the antenna rule,
+and the RTL-to-layout check fails on register names. Every miss stands in
+`signoff/pending` with its figure, and the last run (without DRC and the
+RTL check) ended SIGNOFF PARTIAL with four checks open. The recorded
+layout's repair stage ran at six threads (`make eco THREADS=6`), so
+`make signoff` at its default of eight threads builds a slightly different
+layout. B0 has a sign-off configuration and its outline, but no layout
+yet.
 
 ## Targets and measured results
 
