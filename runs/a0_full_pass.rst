@@ -193,9 +193,9 @@ in the clock network, 63.1 mW sequential, 15.7 mW in the SRAMs and 8.3 mW
 combinational. The specification's estimate of 40 mW left out the clock
 tree and the registers. Static drop is 2.56 mV (0.21%) on VDD at the 418
 VDD and 370 VSS feed points, against the specification's 1.0% block share.
-Port skew is 0.474 ns on ``clk`` against sign-off's 0.5 ns. DRC was not
-repeated on the repaired GDS; the repair changed 1,370 nets and added 84
-cells, so a clean DRC of run 1 does not cover it.
+Port skew is 0.474 ns on ``clk`` against sign-off's 0.5 ns. DRC was then
+run alone on the repaired GDS (``signoff run --only drc``, 2,761 s) and
+passed: 3 of 3 items, no marker of the kit's deck.
 
 Run 3 repeated run 2 on the repaired database rebuilt from the committed
 flow (the repair stage again at six threads), without DRC and ``rtl``, with

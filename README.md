@@ -15,8 +15,9 @@ freeze, and `signoff run signoff/satl_a0.toml` has been run on it in full.
 Setup misses by 0.66 ns at the slow corner, the clock tree breaks the
 capacitance, fanout and clock slew limits, six nets break the antenna rule,
 and the RTL-to-layout check fails on register names. Every miss stands in
-`signoff/pending` with its figure, and the last run (without DRC and the
-RTL check) ended SIGNOFF PARTIAL with four checks open. The recorded
+`signoff/pending` with its figure. The last run (without DRC and the RTL
+check) ended SIGNOFF PARTIAL with four checks open, and DRC alone passed on
+the same GDS. The recorded
 layout's repair stage ran at six threads (`make eco THREADS=6`), so
 `make signoff` at its default of eight threads builds a slightly different
 layout. B0 has a sign-off configuration and its outline, but no layout
@@ -28,8 +29,8 @@ The targets of the requirements and the locked limits are listed below with
 the latest measured figure and the run that gave it. Layout figures come
 from run F of `runs/a0_full_pass.rst` (`make finish REV=a0 THREADS=8` on
 the flow of commit 81e7c43, with the routed repair of commit 5b34762 at six
-threads), judged by sign-off run 2 on the repaired database; DRC comes from
-sign-off run 1 on the same layout before repair. Bench figures come from
+threads), judged by sign-off run 2 on the repaired database; DRC was run alone
+on the same repaired GDS. Bench figures come from
 sign-off run 2.
 
 | Target | Limit | Measured | Run | State |
@@ -43,7 +44,7 @@ sign-off run 2.
 | slew, capacitance, fanout | Liberty and SDC | 58 slew, 295 capacitance, 3 fanout pins over | sign-off run 2 | open |
 | SRAM clock lead | 0.5 to 0.8 ns | 0.504 to 0.678 ns | clock report, run F | met |
 | global route overflow | 0 | 0 | run F | met |
-| routing, DRC, LVS | clean | router 0; DRC no marker (862 rules); LVS 11 of 11 | sign-off runs 1 and 2 | met (DRC before the routed repair) |
+| routing, DRC, LVS | clean | router 0; DRC no marker (862 rules); LVS 11 of 11 | sign-off runs 2 and 3, DRC alone on the repaired GDS | met |
 | antenna | clean | 6 nets | sign-off run 2 | open |
 | equivalence, gate simulation | pass | equiv pass, gatesim 24 of 24 | sign-off run 2 | met |
 | RTL to layout (`rtl`) | pass | 4,914 registers differ after 1,069 lost names | sign-off run 2 | open |
