@@ -95,3 +95,9 @@ max    = 8
 [[goal]]
 figure = "bench_iu_interval_cycles"
 max    = 2
+
+# A0 outline: 2,857.68 x 1,632.96 um, B0's outline with the north strip
+[[goal]]
+figure = "die_area_um2"
+min    = 4666000
+max    = 4667000

@@ -95,3 +95,9 @@ max    = 8
 [[goal]]
 figure = "bench_iu_interval_cycles"
 max    = 2
+
+# B0 outline at RTL freeze: 2,857.68 x 1,428.84 um, 54% utilization, twice as wide as high
+[[goal]]
+figure = "die_area_um2"
+min    = 4082700
+max    = 4083700
