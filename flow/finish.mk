@@ -113,3 +113,8 @@ final:        $(STAMPS)/final.done
 gds:          $(STAMPS)/gds.done
 views:        $(STAMPS)/views.done
 finish:       gds views
+
+# Routed picture beside the placed one (flow.mk place-image)
+.PHONY: final-image
+final-image: $(STAMPS)/gds.done
+	klayout -zz -r scripts/layout_image.py -rd gds=$(BUILD_DIR)/11_final.gds -rd png=runs/$(REV)_route.png -rd width=1400
