@@ -218,6 +218,19 @@ in 512-byte blocks padded with zero entries, and the Register FIS carries
 COUNT = number of blocks, FEATURES = 0001h (TRIM). An UNMAP with no entries
 completes with GOOD status and sends no FIS.
 
+The entries of one UNMAP must fit in 65,535 blocks (4,194,240 entries), the
+largest COUNT of DATA SET MANAGEMENT. The bridge takes the whole parameter
+list from ``usb_dout_`` and counts the entries of every descriptor in it
+before the command goes to the drive. A list whose entries need 65,536
+blocks or more is an invalid parameter list field. The drive then sees no
+FIS of any kind for the command, and the command ends with CHECK CONDITION,
+ILLEGAL REQUEST, INVALID FIELD IN PARAMETER LIST (26h/00h) after the last beat
+of its list has been taken. The next command of the port is issued as after
+any non-queued command. For example, 64 descriptors of FFFF_FFFFh blocks
+(PARAMETER LIST LENGTH 1,032) give 64 x 65,537 = 4,194,368 entries in 65,537
+blocks and end this way, while a list of exactly 4,194,240 entries is sent
+as DATA SET MANAGEMENT with COUNT = FFFFh.
+
 3.4 Queue and pending rules
 ---------------------------
 
@@ -278,24 +291,33 @@ is one beat with no sense data. With CHECK CONDITION (02h) the sense data is
 ASC and ASCQ, byte 7 = 0Eh, and an ATA Status Return descriptor (09h, length
 0Ch) holding EXTEND = 1, ERROR, COUNT, LBA, DEVICE and STATUS as SAT defines
 it, all zero where no ATA command ran. The IU is then three beats.
+EXTEND is 1 in every descriptor.
 
 A Response IU has IU ID 04h, the tag in bytes 2 to 3 and the response code in
 byte 7, in one beat.
 
-The status of a command is listed in the next table.
+The status of a command is listed in the next table, with the end kind
+(``ata_done_t.kind``) by which a drive port reports the outcome to the status
+builder.
 
-================================== ==========================================
-Outcome                            Status, sense key, ASC/ASCQ
-================================== ==========================================
-completed without error            GOOD
-ATA PASS-THROUGH with CK_COND = 1  CHECK CONDITION, RECOVERED ERROR, 00h/1Dh
-drive status ERR, error bit UNC    CHECK CONDITION, MEDIUM ERROR, 11h/04h
-drive status ERR, error bit IDNF   CHECK CONDITION, ILLEGAL REQUEST, 21h/00h
-drive status ERR, other            CHECK CONDITION, ABORTED COMMAND, 00h/00h
-aborted by NCQ error recovery      CHECK CONDITION, ABORTED COMMAND, 47h/00h
-aborted by a core or channel reset CHECK CONDITION, ABORTED COMMAND, 29h/00h
-port without a drive               CHECK CONDITION, NOT READY, 04h/00h
-================================== ==========================================
+================================== ================= ==========================================
+Outcome                            End kind          Status, sense key, ASC/ASCQ
+================================== ================= ==========================================
+completed without error            END_GOOD          GOOD
+ATA PASS-THROUGH with CK_COND = 1  END_CK_COND       CHECK CONDITION, RECOVERED ERROR, 00h/1Dh
+drive status ERR, error bit UNC    END_ATA_ERROR     CHECK CONDITION, MEDIUM ERROR, 11h/04h
+drive status ERR, error bit IDNF   END_ATA_ERROR     CHECK CONDITION, ILLEGAL REQUEST, 21h/00h
+drive status ERR, other            END_ATA_ERROR     CHECK CONDITION, ABORTED COMMAND, 00h/00h
+aborted by NCQ error recovery      END_NCQ_ABORT     CHECK CONDITION, ABORTED COMMAND, 47h/00h
+aborted by a core or channel reset none (section 6)  CHECK CONDITION, ABORTED COMMAND, 29h/00h
+port without a drive               END_NO_DRIVE      CHECK CONDITION, NOT READY, 04h/00h
+UNMAP list beyond 65,535 blocks    END_INVALID_LIST  CHECK CONDITION, ILLEGAL REQUEST, 26h/00h
+================================== ================= ==========================================
+
+With END_INVALID_LIST no ATA command ran, so the Sense IU of tag 0037h, for
+example, is the following 48 bytes, all others zero: byte 0 = 03h, byte 3 =
+37h, byte 6 = 02h, byte 15 = 16h, byte 16 = 72h, byte 17 = 05h, byte 18 =
+26h, byte 23 = 0Eh, byte 24 = 09h, byte 25 = 0Ch and byte 26 = 01h (EXTEND).
 
 When several statuses are ready in one cycle, their order on ``usb_sts_`` is
 free. The test must accept any order.
@@ -455,15 +477,15 @@ first IU after the release is accepted as soon as ``usb_cmd_ready`` rises.
 
 A core reset also clears the channel FIFOs. From the arrival of that clear
 in the channel domain until ``mcu_rx_ready`` rises again, ``mcu_tx_abort``
-is high and ``mcu_rx_ready`` and ``mcu_tx_valid`` are low. Words taken
-before the clear arrives are lost.
+is high and ``mcu_rx_ready`` and ``mcu_tx_valid`` are low, as section 6.3
+states. Words taken before the clear arrives are lost.
 
 6.2 Channel reset
 -----------------
 
-While ``mcu_rst_n`` is low, and until its release has passed the
-synchronizer, ``mcu_rx_ready`` and ``mcu_tx_valid`` are low and
-``mcu_tx_abort`` is high. The core domain keeps running. Forwarded commands
+From the assertion of ``mcu_rst_n`` until the channel is usable again,
+``mcu_rx_ready`` and ``mcu_tx_valid`` are low and ``mcu_tx_abort`` is high,
+as section 6.3 states. The core domain keeps running. Forwarded commands
 that have no response yet are completed with CHECK CONDITION, ABORTED COMMAND,
 29h/00h. Commands forwarded during the reset are completed the same way. A
 response whose data was being sent on ``usb_din_`` when the reset came is
@@ -482,6 +504,28 @@ offered on ``mcu_rx_`` after that is accepted. While ``mcu_tx_abort`` is high
 the microcontroller must drop any unfinished packet received on ``mcu_tx_``,
 and its next word on ``mcu_rx_`` must be a packet header. Either reset may be
 asserted for any length of time, down to a single edge.
+
+``mcu_tx_abort`` is a register on ``mcu_clk`` and marks exactly the time in
+which the channel is unusable. Its edges are listed in the following table.
+Edges are rising edges of ``mcu_clk``.
+
+============================ ==================================================
+Event                        ``mcu_tx_abort``
+============================ ==================================================
+``mcu_rst_n`` asserted       rises at once (asynchronous set)
+``rst_n`` asserted           rises at the third edge after the assertion, or
+                             the fourth when the assertion falls within the
+                             setup time of the first (the clear arrives
+                             through a two-stage synchronizer)
+end of the clear exchange    falls at the edge at which ``mcu_rx_ready`` rises
+============================ ==================================================
+
+It never falls at another edge, so it stays high through the synchronized
+release of either reset and through the rest of the exchange, however long
+that takes. While it is high, ``mcu_rx_ready`` and ``mcu_tx_valid`` are low.
+``mcu_tx_valid`` does not rise before the edge at which it falls. A core
+reset that begins while the channel is in reset, or the reverse, lengthens
+the time without a second rise.
 
 7. Performance
 ==============

@@ -158,7 +158,7 @@ Field              Bits Content
 ================== ==== ========================================================
 ``slot``           5    tag-table entry of the command
 ``kind``           3    END_GOOD, END_CK_COND, END_ATA_ERROR, END_NCQ_ABORT,
-                        END_RESET, END_NO_DRIVE
+                        END_RESET, END_NO_DRIVE, END_INVALID_LIST
 ``taskfile_valid`` 1    the fields below hold the drive's taskfile
 ``status``         8    ATA status
 ``error``          8    ATA error
@@ -302,6 +302,10 @@ TASK SET FULL as the interface specification, section 3.4, states.
 The status builder writes sense data into ``u_sense`` when a command ends
 with CHECK CONDITION, and builds the Sense IU or Response IU on
 ``sts_``. It holds the IU of a stream while ``din_busy`` names that stream.
+It maps each end kind to its sense key, ASC and ASCQ by the status table of
+the interface specification, section 3.6. The ATA Status Return descriptor
+carries EXTEND = 1 in every Sense IU, and its registers are zero unless
+``taskfile_valid`` was set.
 
 2.4 Drive port
 --------------
@@ -325,8 +329,12 @@ dropped (SATL bridge design review, T9). The DOUT capture registers and the
 DIN staging registers sit in the channel of the port, and the host skid buffer
 and width conversion sit in the side columns at the height of the channel.
 
-Bank conflicts are settled in a fixed order. The SATA side is served first.
-A host read and a host write that meet on one bank take turns, and a host
+Bank conflicts are settled in a fixed order. A SATA write is served first.
+A SATA read and the host write at the head of the skid buffer take turns on
+a bank pair. A drive that reads close behind arriving data changes pair every
+two words while the host changes pair every beat, and if the SATA read always
+won, the host would settle at one beat in two cycles. A host read and a host
+write that meet on one bank take turns, and a host
 write that loses waits in a two-beat skid buffer, whose beats may be written
 out of order.
 
@@ -335,6 +343,22 @@ descriptor of more than 65,535 blocks gives several), sends DATA SET
 MANAGEMENT with the number of 512-byte blocks of entries, and produces the
 little-endian entries, padded with zero entries to whole blocks, as the
 drive's DMA Activate asks for them.
+
+The count covers every descriptor of the list before the port decides to
+send the command. The counter starts at 63, so that the number of blocks is
+its bits 21:6 and a count above 4,194,240 entries (65,535 blocks) sets bit
+22. That bit is kept as a sticky flag, after which the count stops, so 23
+bits hold any list, since a descriptor gives at most 65,537 entries. The
+list is still taken to its end, as any list is. A set flag clears
+``blocks_some`` and raises ``list_invalid``, and the port then ends the
+command without a FIS, with END_INVALID_LIST in place of END_GOOD. The
+status builder maps it to ILLEGAL REQUEST, INVALID FIELD IN PARAMETER LIST
+(26h/00h) as the interface specification, section 3.3, states (SATL bridge
+design review, T11). The start of a list and the list beats are registered
+at the input of ``u_trim``, since they come from the port control and from
+the scheduler across the block. The count is split at bit 12 with a
+registered carry, and ``collected`` rises in the seventh cycle after the one
+in which the last list beat is taken.
 
 2.5 Split scheduler
 -------------------
@@ -485,8 +509,10 @@ after the assertion, ``mcu_rx_ready`` and ``mcu_tx_valid`` stay low and
 ``mcu_tx_abort`` is high until the link is up again. Words taken on
 ``mcu_rx_`` before the clear arrives are lost with it. The microcontroller
 drops a packet on ``mcu_tx_`` that the clear has cut, and restarts with its
-header a packet that it had begun on ``mcu_rx_``. These two points are not
-yet part of the interface specification (section 13).
+header a packet that it had begun on ``mcu_rx_``, as the interface
+specification, section 6.3, states. ``mcu_tx_abort`` is a register set from
+``~mcu_link``, the channel side's view of the link, so it falls in the edge
+at which ``mcu_rx_ready`` rises (SATL bridge design review, P5).
 
 After the release each drive port drops received beats up to the next
 ``last`` and resets its drive, the parser drops a partial IU up to its
@@ -1147,10 +1173,6 @@ review table says so.
 
 The following points are open.
 
-- An UNMAP whose TRIM entries need more than 65,535 blocks of 512 bytes is
-  sent with a truncated COUNT. The internal contract has no end kind that
-  maps to INVALID FIELD IN PARAMETER LIST (26h/00h), and the interface
-  specification has no rule for it yet (design review, T11).
 - The routed A0 misses setup by 0.66 ns at sign-off's slow corner, and
   its clock tree breaks the capacitance, fanout and clock slew limits
   (``runs/a0_full_pass.rst``).

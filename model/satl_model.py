@@ -227,6 +227,8 @@ def status_of(ending: Ending) -> tuple[int, tuple[int, int, int] | None, Registe
         return CHECK_CONDITION, SENSE_RESET_ABORTED, None
     if ending.kind == "no_drive":
         return CHECK_CONDITION, SENSE_NOT_READY, None
+    if ending.kind == "invalid_list":
+        return CHECK_CONDITION, SENSE_INVALID_FIELD_LIST, None
     if ending.kind == "illegal":
         return CHECK_CONDITION, ending.sense, None
     if ending.kind == "forwarded":
@@ -387,13 +389,11 @@ def _unmap(tag: int, port: int, cdb: bytes) -> Outcome:
 # ----------------------------------------------------------------------------
 
 
-def trim_list(parameter_list: bytes, list_length: int,
-              block_limit: int = DSM_BLOCKS_MAX) -> TrimList:
+def trim_list(parameter_list: bytes, list_length: int) -> TrimList:
     """TRIM entries of an UNMAP parameter list of list_length bytes.
 
     parameter_list holds the bytes taken from the data-out pipe, which may
-    run past list_length up to the end of the last beat. block_limit is the
-    port's limit on 512-byte blocks of entries for one command.
+    run past list_length up to the end of the last beat.
     """
     data = parameter_list[:list_length]
     result = TrimList()
@@ -414,9 +414,9 @@ def trim_list(parameter_list: bytes, list_length: int,
             lba += step
             blocks -= step
 
-    if result.blocks > min(block_limit, DSM_BLOCKS_MAX):
+    if result.blocks > DSM_BLOCKS_MAX:
         result.entries = []
-        result.ending = Ending("illegal", sense=SENSE_INVALID_FIELD_LIST)
+        result.ending = Ending("invalid_list")
     elif not result.entries:
         result.ending = Ending("completed")
     return result

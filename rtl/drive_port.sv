@@ -103,6 +103,7 @@ module drive_port
   logic            trim_collected;
   logic [16:0]     trim_blocks;
   logic            trim_blocks_some;
+  logic            trim_list_invalid;
   logic            trim_generate;
   logic            trim_read_valid;
   logic            trim_read_ready;
@@ -170,6 +171,7 @@ module drive_port
     .trim_collected      (trim_collected),
     .trim_blocks         (trim_blocks),
     .trim_blocks_some    (trim_blocks_some),
+    .trim_list_invalid   (trim_list_invalid),
     .trim_generate       (trim_generate),
     .trim_read_valid     (trim_read_valid),
     .trim_read_ready     (trim_read_ready),
@@ -250,6 +252,7 @@ module drive_port
     .collected      (trim_collected),
     .blocks         (trim_blocks),
     .blocks_some    (trim_blocks_some),
+    .list_invalid   (trim_list_invalid),
     .generate_start (trim_generate),
     .read_valid     (trim_read_valid),
     .read_ready     (trim_read_ready),

@@ -100,6 +100,8 @@ module mcu_channel
     .q     (core_ack_seen)
   );
 
+  // The abort follows the link, not the request alone, so it stays high
+  // through the whole exchange and falls with the rise of mcu_rx_ready.
   always_ff @(posedge mcu_clk or negedge mcu_rst_n) begin
     if (!mcu_rst_n) begin
       mcu_request  <= 1'b1;
@@ -108,7 +110,7 @@ module mcu_channel
     end else begin
       mcu_request  <= mcu_request & ~core_ack_seen;
       mcu_ack      <= core_request_seen;
-      mcu_tx_abort <= core_request_seen;
+      mcu_tx_abort <= ~mcu_link;
     end
   end
 

@@ -74,6 +74,7 @@ module sata_port
   input  logic            trim_collected,
   input  logic [16:0]     trim_blocks,
   input  logic            trim_blocks_some,
+  input  logic            trim_list_invalid,
   output logic            trim_generate,
   input  logic            trim_read_valid,
   output logic            trim_read_ready,
@@ -257,6 +258,7 @@ module sata_port
   logic         capture_clear;
   logic         ended_result;
   logic         ended_result_error;
+  logic         ended_invalid;
 
   // completions waiting for the done port
   logic [TAG_ENTRIES-1:0] done_pending;
@@ -267,6 +269,8 @@ module sata_port
   // ==========================================================================
 
   logic        credit_free;
+  logic        credit_free_next;
+  logic [1:0]  in_flight_next;
   logic        push_free;
   logic        direct_push;
   logic [64:0] direct_data;
@@ -284,7 +288,6 @@ module sata_port
   logic [63:0] register_beat0;
   logic [63:0] register_beat1;
 
-  assign push_free   = credit_free && (tx_in_flight == '0);
   assign return_push = drive_return_valid && !drive_return_tag[1];
   assign tx_take     = tx_valid && tx_ready;
 
@@ -371,6 +374,21 @@ module sata_port
     .out_data  ({tx_last, tx_data})
   );
 
+  // credit_free is tx_credits below QUEUE_CREDITS, kept as a flop and set
+  // from the present count and the late push and take. push_free is formed
+  // ahead in the same way, because it enables every storage flop of the
+  // transmit queue.
+  always_comb begin
+    if ((direct_push || payload_grant) && !tx_take) begin
+      credit_free_next = tx_credits < 3'(QUEUE_CREDITS - 1);
+    end else if (!(direct_push || payload_grant) && tx_take) begin
+      credit_free_next = 1'b1;
+    end else begin
+      credit_free_next = tx_credits < 3'(QUEUE_CREDITS);
+    end
+    in_flight_next = tx_in_flight + {1'd0, payload_grant} - {1'd0, return_push};
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       send_state   <= SEND_IDLE;
@@ -381,20 +399,13 @@ module sata_port
       send_segment <= 1'b0;
       tx_credits   <= '0;
       credit_free  <= 1'b1;
+      push_free    <= 1'b1;
       tx_in_flight <= '0;
     end else begin
       tx_credits   <= tx_credits + {2'd0, direct_push || payload_grant} - {2'd0, tx_take};
-
-      // credit_free is tx_credits below QUEUE_CREDITS, kept as a flop and
-      // set from the present count and the late push and take
-      if ((direct_push || payload_grant) && !tx_take) begin
-        credit_free <= tx_credits < 3'(QUEUE_CREDITS - 1);
-      end else if (!(direct_push || payload_grant) && tx_take) begin
-        credit_free <= 1'b1;
-      end else begin
-        credit_free <= tx_credits < 3'(QUEUE_CREDITS);
-      end
-      tx_in_flight <= tx_in_flight + {1'd0, payload_grant} - {1'd0, return_push};
+      credit_free  <= credit_free_next;
+      push_free    <= credit_free_next && (in_flight_next == '0);
+      tx_in_flight <= in_flight_next;
 
       // The TRIM list is read through send_segment while no payload is sent,
       // so the read port needs no segment multiplexer.
@@ -779,11 +790,13 @@ module sata_port
       ended_good     <= '0;
       ended_abort    <= '0;
       ended_result   <= 1'b0;
+      ended_invalid  <= 1'b0;
       ended_no_drive <= 1'b0;
     end else begin
       ended_good     <= ending_good;
       ended_abort    <= ending_abort;
       ended_result   <= result_now;
+      ended_invalid  <= trim_empty && !run_log && trim_list_invalid;
       ended_no_drive <= accept_no_drive;
     end
   end
@@ -1297,6 +1310,8 @@ module sata_port
         result_valid <= 1'b1;
         if (ended_result_error) begin
           result_kind <= END_ATA_ERROR;
+        end else if (ended_invalid) begin
+          result_kind <= END_INVALID_LIST;
         end else if (run_ck_cond) begin
           result_kind <= END_CK_COND;
         end else begin

@@ -33,12 +33,13 @@ package satl_pkg;
 
   // how a command ended
   typedef enum logic [2:0] {
-    END_GOOD       = 3'd0,
-    END_CK_COND    = 3'd1,
-    END_ATA_ERROR  = 3'd2,
-    END_NCQ_ABORT  = 3'd3,
-    END_RESET      = 3'd4,
-    END_NO_DRIVE   = 3'd5
+    END_GOOD         = 3'd0,
+    END_CK_COND      = 3'd1,
+    END_ATA_ERROR    = 3'd2,
+    END_NCQ_ABORT    = 3'd3,
+    END_RESET        = 3'd4,
+    END_NO_DRIVE     = 3'd5,
+    END_INVALID_LIST = 3'd6
   } end_kind_e;
 
   // completion from a drive port

@@ -148,6 +148,14 @@ module segment_buffer (
   assign rx_banks          = rx_grant ? (4'b0001 << rx_bank) : 4'b0000;
   assign rx_address        = {drive_write_segment, fill[drive_write_segment][8:2]};
 
+  // The head of the host write skid takes its pair ahead of a drive read on
+  // every second contest. A drive read that chases the arrival point moves
+  // to the other pair every two words and the host every beat, so with the
+  // drive always first the two lock into one host beat in two cycles.
+  logic       write_first;
+  logic       write_contest;
+  logic [1:0] write_claim;
+
   // Drive read. The host side is kept off the bank of a read that has data,
   // even when a drive write takes that bank first, so the two drive grants
   // do not sit in series ahead of the host arbitration.
@@ -159,8 +167,8 @@ module segment_buffer (
 
   assign dr_bank          = drain[drive_read_segment][1:0];
   assign dr_address       = {drive_read_segment, drain[drive_read_segment][8:2]};
-  assign dr_claim         = drive_read_valid && level_ready[drive_read_segment];
-  assign drive_read_ready = level_ready[drive_read_segment] && !rx_banks[dr_bank];
+  assign dr_claim         = drive_read_valid && level_ready[drive_read_segment] && !write_claim[dr_bank[1]];
+  assign drive_read_ready = level_ready[drive_read_segment] && !rx_banks[dr_bank] && !write_claim[dr_bank[1]];
   assign dr_grant         = drive_read_valid && drive_read_ready;
   assign dr_banks         = dr_claim ? (4'b0001 << dr_bank) : 4'b0000;
 
@@ -217,6 +225,18 @@ module segment_buffer (
   function automatic logic [1:0] pair_bit(input logic pair);
     return pair ? 2'b10 : 2'b01;
   endfunction
+
+  assign write_claim   = (head_valid && !head_drop && write_first) ? pair_bit(head_pair) : 2'b00;
+  assign write_contest = drive_read_valid && level_ready[drive_read_segment] && head_valid && !head_drop
+                         && (dr_bank[1] == head_pair);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_first <= 1'b0;
+    end else if (write_contest) begin
+      write_first <= !write_first;
+    end
+  end
 
   assign head_valid     = skid_valid[skid_head];
   assign head_drop      = skid_drop[skid_head];
@@ -905,7 +925,6 @@ module segment_buffer (
           drain[index]       <= '0;
           level[index]       <= '0;
           level_some[index]  <= 1'b0;
-          arrive[index]      <= '0;
           host_left[index]   <= bind_words;
           drive_left[index]  <= bind_words;
           drive_none[index]  <= bind_words == '0;
@@ -931,7 +950,11 @@ module segment_buffer (
           drain[index]      <= drain_next[index];
           level[index]      <= level_next[index];
           level_some[index] <= !level_none[index];
-          if (wr_take && (wr_segment == 1'(index)) && (wr_match != '0)) begin
+          // arrive is cleared at release rather than at bind, which keeps
+          // the bind decision of the protocol engine off its adder
+          if (release_now[index]) begin
+            arrive[index] <= '0;
+          end else if (wr_take && (wr_segment == 1'(index)) && (wr_match != '0)) begin
             arrive[index] <= arrive[index] + 10'd2;
           end
 

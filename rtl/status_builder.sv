@@ -145,14 +145,14 @@ module status_builder
   // Sense mapping
   // --------------------------------------------------------------------------
 
-  // The sense word holds the key, ASC, ASCQ, COUNT, DEVICE and EXTEND. The
-  // context word of the slot is rewritten with LBA, STATUS and ERROR.
+  // The sense word holds the key, ASC, ASCQ, COUNT and DEVICE. The context
+  // word of the slot is rewritten with LBA, STATUS and ERROR.
   logic        write_port;
   ata_done_t   write_intake;
   logic [3:0]  mapped_key;
   logic [7:0]  mapped_asc;
   logic [7:0]  mapped_ascq;
-  logic        mapped_extend;
+  logic        mapped_taskfile;
   logic [63:0] sense_word;
   logic [63:0] completion_word;
 
@@ -181,6 +181,11 @@ module status_builder
         mapped_asc  = 8'h04;
         mapped_ascq = 8'h00;
       end
+      END_INVALID_LIST: begin
+        mapped_key  = 4'h5;
+        mapped_asc  = 8'h26;
+        mapped_ascq = 8'h00;
+      end
       default: begin
         mapped_key  = 4'hB;
         mapped_asc  = 8'h00;
@@ -200,7 +205,7 @@ module status_builder
     end
   end
 
-  assign mapped_extend = write_intake.taskfile_valid;
+  assign mapped_taskfile = write_intake.taskfile_valid;
 
   always_comb begin
     sense_word      = 64'd0;
@@ -208,10 +213,9 @@ module status_builder
     sense_word[3:0]   = mapped_key;
     sense_word[11:4]  = mapped_asc;
     sense_word[19:12] = mapped_ascq;
-    if (mapped_extend) begin
+    if (mapped_taskfile) begin
       sense_word[35:20]      = write_intake.count;
       sense_word[43:36]      = write_intake.device;
-      sense_word[44]         = 1'b1;
       completion_word[7:0]   = write_intake.error;
       completion_word[15:8]  = write_intake.status;
       completion_word[63:16] = write_intake.lba;
@@ -488,15 +492,15 @@ module status_builder
 
   // DOUT arrives late in the cycle, so it is captured with nothing in front.
   logic [63:0] context_capture;
-  logic [44:0] sense_capture;
-  logic [18:0] sense_spare_unused;
+  logic [43:0] sense_capture;
+  logic [19:0] sense_spare_unused;
 
   always_ff @(posedge clk) begin
     context_capture <= context_raw;
-    sense_capture   <= sense_raw[44:0];
+    sense_capture   <= sense_raw[43:0];
   end
 
-  assign sense_spare_unused = sense_raw[63:45];
+  assign sense_spare_unused = sense_raw[63:44];
 
   // read owners: issue port 0, issue port 1, sender
   logic [2:0] owner_launch;
@@ -630,7 +634,6 @@ module status_builder
   logic [3:0]  iu_key;
   logic [7:0]  iu_asc;
   logic [7:0]  iu_ascq;
-  logic        iu_extend;
   logic [7:0]  iu_error;
   logic [15:0] iu_count;
   logic [47:0] iu_lba;
@@ -694,7 +697,6 @@ module status_builder
   // IU fields, loaded from the picked source and again from the memories
   always_ff @(posedge clk) begin
     if (send_state == SEND_LOAD) begin
-      iu_extend     <= 1'b0;
       iu_error      <= 8'd0;
       iu_count      <= 16'd0;
       iu_lba        <= 48'd0;
@@ -773,7 +775,6 @@ module status_builder
       iu_ascq       <= sense_capture[19:12];
       iu_count      <= sense_capture[35:20];
       iu_device     <= sense_capture[43:36];
-      iu_extend     <= sense_capture[44];
       iu_error      <= context_capture[7:0];
       iu_ata_status <= context_capture[15:8];
       iu_lba        <= context_capture[63:16];
@@ -809,7 +810,7 @@ module status_builder
         sts_data[63:56]   = 8'h0E;
         sts_data[71:64]   = 8'h09;
         sts_data[79:72]   = 8'h0C;
-        sts_data[80]      = iu_extend;
+        sts_data[80]      = 1'b1;
         sts_data[95:88]   = iu_error;
         sts_data[103:96]  = iu_count[15:8];
         sts_data[111:104] = iu_count[7:0];

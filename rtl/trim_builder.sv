@@ -16,6 +16,7 @@ module trim_builder (
   output logic         collected,
   output logic [16:0]  blocks,
   output logic         blocks_some,
+  output logic         list_invalid,
 
   // entry generation from the stored list
   input  logic         generate_start,
@@ -28,11 +29,55 @@ module trim_builder (
   output logic [63:0]  entry_data
 );
 
+  // The count starts at 63, so blocks are a slice of it and a list beyond
+  // 65,535 blocks (4,194,240 entries) sets bit 22.
+  localparam logic [11:0] ENTRY_BIAS = 12'd63;
+
+  // ==========================================================================
+  // Input registers
+  // ==========================================================================
+
+  // Start and list beats come from deep port logic and from the scheduler
+  // across the block, so both are registered here and the count runs one
+  // cycle later. Their order is kept.
+  logic        start_held;
+  logic [4:0]  start_slot_held;
+  logic [12:0] start_bytes_held;
+  logic        beat_held;
+  logic [4:0]  beat_slot_held;
+  logic [31:0] beat_word;
+  logic        collected_held;
+  logic        collecting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_held <= 1'b0;
+      beat_held  <= 1'b0;
+    end else begin
+      start_held <= start;
+      beat_held  <= beat_valid;
+    end
+  end
+
+  // Both ports see the same write data, so the beat is loaded only while
+  // this port collects. Without the enable, synthesis merges the two ports'
+  // registers into one that cannot sit near both.
+  always_ff @(posedge clk) begin
+    start_slot_held  <= start_slot;
+    start_bytes_held <= start_bytes;
+    if (collecting || start_held) begin
+      beat_slot_held <= beat_slot;
+      beat_word      <= beat_data;
+    end
+  end
+
+  // the previous list's result is withdrawn in the cycle after start
+  assign collected = collected_held && !start_held;
+
   // ==========================================================================
   // Entry count
   // ==========================================================================
 
-  logic        collecting;
   logic [4:0]  list_slot;
   logic [12:0] list_bytes;
   logic [8:0]  beats_left;
@@ -42,8 +87,13 @@ module trim_builder (
   logic [11:0] length_descriptors;
   logic [8:0]  list_beats;
   logic        list_beat;
-  logic [23:0] entries;
-  logic [17:0] block_total;
+  logic [11:0] entries_low;
+  logic [10:0] entries_high;
+  logic        low_carry;
+  logic [4:0]  share_upper;
+  logic        upper_valid;
+  logic        entries_over;
+  logic        over_now;
 
   logic        count_valid;
   logic [15:0] count_high;
@@ -52,44 +102,49 @@ module trim_builder (
   logic [15:0] sum_high;
   logic [16:0] sum;
   logic        share_valid;
-  logic [15:0] share;
+  logic [16:0] share;
 
-  // the port takes 17 bits of the count, and blocks_some for its zero test
-  assign blocks = block_total[16:0];
+  assign blocks       = {1'b0, entries_high[9:0], entries_low[11:6]};
+  assign list_invalid = entries_over;
 
-  assign list_beat = collecting && beat_valid && (beat_slot == list_slot);
+  assign list_beat = collecting && beat_held && (beat_slot_held == list_slot);
 
   // descriptors that fit both the list length and the descriptor length field
   assign list_descriptors   = (list_bytes < 13'd8) ? 9'd0 : 9'((list_bytes - 13'd8) >> 4);
-  assign length_descriptors = {beat_data[23:16], beat_data[31:28]};
+  assign length_descriptors = {beat_word[23:16], beat_word[31:28]};
   assign list_beats         = 9'((list_bytes + 13'd15) >> 4);
+
+  // Once the count passes the limit it stops, so 23 bits hold any list.
+  assign over_now = entries_over || entries_high[10];
 
   // A descriptor of N blocks gives ceil(N / 65535) entries. With N = 65536 h + l,
   // that is h plus 0, 1 or 2 for h + l equal to 0, up to 65535, or above.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      collecting  <= 1'b0;
-      collected   <= 1'b0;
-      beats_left  <= '0;
-      beat_index  <= '0;
-      descriptors <= '0;
-      entries     <= '0;
-      count_valid <= 1'b0;
-      sum_valid   <= 1'b0;
-      share_valid <= 1'b0;
-      list_slot   <= '0;
-      list_bytes  <= '0;
-      block_total <= '0;
-      blocks_some <= 1'b0;
+      collecting     <= 1'b0;
+      collected_held <= 1'b0;
+      beats_left     <= '0;
+      beat_index     <= '0;
+      descriptors    <= '0;
+      entries_low    <= ENTRY_BIAS;
+      entries_high   <= '0;
+      low_carry      <= 1'b0;
+      upper_valid    <= 1'b0;
+      entries_over   <= 1'b0;
+      count_valid    <= 1'b0;
+      sum_valid      <= 1'b0;
+      share_valid    <= 1'b0;
+      list_slot      <= '0;
+      list_bytes     <= '0;
+      blocks_some    <= 1'b0;
     end else begin
-      if (start) begin
-        collecting <= 1'b1;
-        collected  <= 1'b0;
-        list_slot  <= start_slot;
-        list_bytes <= start_bytes;
-        beats_left <= 9'((start_bytes + 13'd15) >> 4);
-        beat_index <= '0;
-        entries    <= '0;
+      if (start_held) begin
+        collecting     <= 1'b1;
+        collected_held <= 1'b0;
+        list_slot      <= start_slot_held;
+        list_bytes     <= start_bytes_held;
+        beats_left     <= 9'((start_bytes_held + 13'd15) >> 4);
+        beat_index     <= '0;
       end else if (list_beat) begin
         beats_left <= beats_left - 1'b1;
         beat_index <= beat_index + 1'b1;
@@ -106,37 +161,51 @@ module trim_builder (
       count_valid <= list_beat && (beat_index != '0) && (beat_index <= {1'b0, descriptors});
       sum_valid   <= count_valid;
       share_valid <= sum_valid;
-      if (share_valid && !start) begin
-        entries <= entries + {8'd0, share};
+
+      // The sum is split at bit 12 and the carry is registered, which keeps
+      // each adder short. The upper part follows one cycle later.
+      upper_valid <= share_valid && !entries_over && !start_held;
+      if (start_held) begin
+        entries_low  <= ENTRY_BIAS;
+        entries_high <= '0;
+        low_carry    <= 1'b0;
+        entries_over <= 1'b0;
+      end else begin
+        if (share_valid && !entries_over) begin
+          {low_carry, entries_low} <= {1'b0, entries_low} + {1'b0, share[11:0]};
+        end
+        if (upper_valid && !entries_over) begin
+          entries_high <= entries_high + {6'd0, share_upper} + {10'd0, low_carry};
+        end
+        entries_over <= over_now;
       end
 
-      // The block count trails the entry count by one cycle, and collected
-      // rises one cycle after the last share, so both are final together.
-      // blocks_some is block_total != 0, kept as a flop for the start decision.
-      block_total <= entries[23:6] + {17'd0, entries[5:0] != '0};
-      blocks_some <= entries != '0;
+      // The flags trail the count by one cycle, and collected rises one
+      // cycle after the upper part, so all are final together.
+      blocks_some <= !((entries_high == '0) && (entries_low == ENTRY_BIAS)) && !over_now;
 
-      if (collecting && (beats_left == '0) && !count_valid && !sum_valid && !share_valid) begin
-        collecting <= 1'b0;
-        collected  <= 1'b1;
+      if (collecting && (beats_left == '0) && !count_valid && !sum_valid && !share_valid && !upper_valid) begin
+        collecting     <= 1'b0;
+        collected_held <= 1'b1;
       end
       if (generate_start) begin
-        collected <= 1'b0;
+        collected_held <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    count_high <= {beat_data[7:0], beat_data[15:8]};
-    count_low  <= {beat_data[23:16], beat_data[31:24]};
+    count_high <= {beat_word[7:0], beat_word[15:8]};
+    count_low  <= {beat_word[23:16], beat_word[31:24]};
     sum_high   <= count_high;
+    share_upper <= share[16:12];
     sum        <= {1'b0, count_high} + {1'b0, count_low};
     if (sum[16]) begin
-      share <= sum_high + 16'd2;
+      share <= {1'b0, sum_high} + 17'd2;
     end else if (sum != '0) begin
-      share <= sum_high + 16'd1;
+      share <= {1'b0, sum_high} + 17'd1;
     end else begin
-      share <= sum_high;
+      share <= {1'b0, sum_high};
     end
   end
 
@@ -156,7 +225,7 @@ module trim_builder (
   logic [9:0]  words_left;
   logic        words_some;
   logic [9:0]  word_index;
-  logic [23:0] entries_left;
+  logic [21:0] entries_left;
   logic        entries_done;
   logic [47:0] range_lba;
   logic [15:0] range_high;
@@ -201,8 +270,8 @@ module trim_builder (
             words_left   <= {list_beats, 1'b0};
             words_some   <= list_beats != '0;
             word_index   <= '0;
-            entries_left <= {block_total, 6'd0};
-            entries_done <= block_total == '0;
+            entries_left <= {blocks[15:0], 6'd0};
+            entries_done <= blocks[15:0] == '0;
             emit_state   <= EMIT_READ;
           end
         end
@@ -262,7 +331,7 @@ module trim_builder (
 
       if (range_emit || pad_emit) begin
         entries_left <= entries_left - 1'b1;
-        entries_done <= entries_left == 24'd1;
+        entries_done <= entries_left == 22'd1;
       end
 
       if (range_emit || pad_emit) begin
@@ -273,7 +342,7 @@ module trim_builder (
 
       // A DSM command that ended early can leave the emitter mid-list, so
       // the next list restarts it.
-      if (start) begin
+      if (start_held) begin
         emit_state  <= EMIT_IDLE;
         entry_valid <= 1'b0;
       end

@@ -83,8 +83,7 @@ def check_response(case):
 
 
 def check_unmap(case):
-    trim = model.trim_list(hex_bytes(case["list"]), case["list_length"],
-                           case.get("block_limit", model.DSM_BLOCKS_MAX))
+    trim = model.trim_list(hex_bytes(case["list"]), case["list_length"])
     expect = case["expect"]
 
     if "iu" in expect:
