@@ -27,9 +27,9 @@ file mkdir $build/reports
 
 read_liberty -overwrite -setattr liberty_cell -lib $slow_lib {*}$sram_libs
 
-# Arrays stay registers. Memories live only in the SRAM macros, and the
-# memory mapper cannot split a register array with one clock gate a word.
-set slang_args [list --top $top -D SYNTHESIS --ignore-assertions --keep-hierarchy --no-implicit-memories]
+# Register arrays are read as memories and mapped to flip-flops below, so
+# that each bit keeps its RTL name (storage[word][bit]).
+set slang_args [list --top $top -D SYNTHESIS --ignore-assertions --keep-hierarchy]
 foreach cell $sram_cells {
   lappend slang_args --blackboxed-module $cell
 }
@@ -45,8 +45,39 @@ hierarchy -check -top $top
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
-synth -flatten -top $top -run :fine
-synth -top $top -run fine:check
+# The steps of the stock synth script, without FSM recoding, with -keepdc
+# on every opt and without widened memory ports. Registers then keep their
+# RTL names and encoding, equal registers (a count and its Gray copy, say)
+# are not merged, and a shift register held in an array keeps one word a
+# stage.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap -nowiden
+opt_clean
+
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+abc
+opt -fast -keepdc
+
+hierarchy -check
+stat
+check
 
 chformal -remove
 delete t:\$print
@@ -55,7 +86,7 @@ delete t:\$print
 # scan stitching can find registers by their RTL names.
 splitnets
 yosys rename -wire t:\$_*DFF*
-opt -purge
+opt -purge -keepdc
 
 # ----------------------------------------------------------------------------
 # Mapping

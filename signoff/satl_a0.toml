@@ -93,14 +93,10 @@ reason = "flip-flops are replaced by scan flip-flops after the floorplan and sti
 # Channel crossings
 # ----------------------------------------------------------------------------
 
-# The top bit of a Gray pointer equals that of its binary count, and
-# synthesis keeps one register for both, under the binary name.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_mcu.u_rx_fifo.write_gray", "u_mcu.u_rx_fifo.read_gray",
-          "u_mcu.u_tx_fifo.write_gray", "u_mcu.u_tx_fifo.read_gray",
-          "u_mcu.u_rx_fifo.write_binary[3]", "u_mcu.u_rx_fifo.read_binary[3]",
-          "u_mcu.u_tx_fifo.write_binary[3]", "u_mcu.u_tx_fifo.read_binary[3]"]
+          "u_mcu.u_tx_fifo.write_gray", "u_mcu.u_tx_fifo.read_gray"]
 reason = "Gray-coded FIFO pointers, which change one bit for each word"
 
 [[crossing]]
