@@ -1,24 +1,53 @@
 # ============================================================================
-# clock_tree.tcl : H-trees of the clocks with clock gates hoisted
+# clock_tree.tcl : clock trees built by level and balanced on timing
 # ============================================================================
 
-# Each clock's sinks are split in two at the median of the longer side of
-# their box until no group holds more than a leaf cluster. A buffer drives
-# each group, and one more every second split above it, at the midpoint of
-# the two halves below, so that each buffer drives four at equal distance
-# as in an H-tree and every sink sees the same number of stages. A clock
-# gate gets a tree of its own and hangs on the main tree as many stages up
-# as its own tree is deep.
+# Sinks are grouped level by level, at most 8 to a buffer and within the
+# capacitance and wire length below, and every sink sees the same number of
+# buffers from its own level up. Clock gates and SRAM clock pins join the
+# tree as many levels up as they must lead the registers. Branches and
+# gates are then trimmed on the arrivals that timing reports.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
 set clock_buffer_count 0
-set clock_stages       [dict create]
+set clock_buffers      {}
 
 # ----------------------------------------------------------------------------
-# Procedures
+# Limits and levels
+# ----------------------------------------------------------------------------
+
+# Each net is planned to 0.19 pF against the limit of 0.3 pF. The plan
+# read up to 13% below the placement estimate, and sign-off's extraction
+# read the largest clock net 37% above that estimate. Wire capacitance is
+# the platform's clock wire figure (pF/um).
+set cts_max_capacitance   0.19
+set cts_wire_capacitance  1.448e-4
+
+# Input capacitance at the slow corner (pF), from the kit's Liberty views
+set clock_pin_capacitance {
+  sg13g2_buf_2     0.0025
+  sg13g2_buf_4     0.0035
+  sg13g2_buf_8     0.0080
+  sg13g2_buf_16    0.0159
+  sg13g2_slgcp_1   0.0046
+  RM_*             0.0038
+  *                0.0028
+}
+
+# An SRAM clock pin joins three levels above the registers, about the
+# planned lead. A gate joins where it and its own tree take the place of
+# main-tree levels. Its branch is compact and so comes out early, and trim
+# buffers make up the difference.
+set sram_clock_levels 4
+set cts_gate_levels   2
+set cts_trim_buffer   sg13g2_buf_2
+set cts_trim_delay    0.10
+
+# ----------------------------------------------------------------------------
+# Geometry
 # ----------------------------------------------------------------------------
 
 proc pin_point {iterm} {
@@ -26,155 +55,275 @@ proc pin_point {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-proc split_depth {count} {
-  global cts_cluster_size
-  set depth 0
-  while {$count > $cts_cluster_size * (1 << $depth)} {
-    incr depth
+# Macro boxes grown by their keep-out, which no clock buffer may enter
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box  [$inst getBBox]
+    set keep [expr {round(($macro_halo + 2.0) * $dbu)}]
+    lappend macro_boxes [list [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
+                              [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]]
   }
-  return $depth
 }
 
-# A tree node is {leaf x y items} or {node x y {low high}}; an item is
-# {x y iterm}.
-proc bisect {items depth} {
+proc clear_point {x y} {
+  global macro_boxes core
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      foreach move [lsort -real -index 0 $moves] {
+        lassign $move distance new_x new_y
+        if {$new_x >= [$core xMin] && $new_x <= [$core xMax] && $new_y >= [$core yMin] && $new_y <= [$core yMax]} {
+          return [list $new_x $new_y]
+        }
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Grouping
+# ----------------------------------------------------------------------------
+
+# An item is {x y capacitance iterm}. A group's net is estimated as the
+# larger of its half perimeter and 0.6 of the star from the centroid, which
+# is near a Steiner tree for eight pins.
+proc group_load {items} {
+  global dbu cts_wire_capacitance
   set xs {}
   set ys {}
+  set pins 0.0
   foreach item $items {
     lappend xs [lindex $item 0]
     lappend ys [lindex $item 1]
+    set pins [expr {$pins + [lindex $item 2]}]
   }
-  if {$depth == 0} {
-    set count [llength $items]
-    return [list leaf [expr {[tcl::mathop::+ {*}$xs] / $count}] [expr {[tcl::mathop::+ {*}$ys] / $count}] $items]
+  set count [llength $items]
+  set cx [expr {[tcl::mathop::+ {*}$xs] / $count}]
+  set cy [expr {[tcl::mathop::+ {*}$ys] / $count}]
+  set star 0.0
+  set reach 0.0
+  foreach x $xs y $ys {
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    set star  [expr {$star + $distance}]
+    set reach [expr {max($reach, $distance)}]
   }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wire [expr {max($span, 0.6 * $star) / $dbu}]
+  return [list $cx $cy [expr {$pins + $wire * $cts_wire_capacitance}] [expr {$reach / $dbu}]]
+}
+
+proc split_items {items} {
+  global cts_cluster_size cts_max_capacitance cts_max_wire_length
+  set count [llength $items]
+  lassign [group_load $items] cx cy load reach
+  if {$count <= $cts_cluster_size && $load <= $cts_max_capacitance && $reach <= $cts_max_wire_length} {
+    return [list $items]
+  }
+  if {$count == 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
-  set half   [expr {[llength $sorted] / 2}]
-  set low    [bisect [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}]]
-  set high   [bisect [lrange $sorted $half end] [expr {$depth - 1}]]
-  return [list node [expr {([lindex $low 1] + [lindex $high 1]) / 2.0}] \
-                    [expr {([lindex $low 2] + [lindex $high 2]) / 2.0}] [list $low $high]]
+
+  # Full groups where the count allows it
+  set parts [expr {max(2, ($count + $cts_cluster_size - 1) / $cts_cluster_size)}]
+  set low   [expr {max(1, round(double($count) * ($parts / 2) / $parts))}]
+  return [concat [split_items [lrange $sorted 0 [expr {$low - 1}]]] [split_items [lrange $sorted $low end]]]
 }
 
-proc add_clock_buffer {clock x y input stage} {
-  global block core clock_buffer_count clock_stages cts_leaf_buffer cts_tree_buffer
-  set master [[ord::get_db] findMaster [expr {$stage == 1 ? $cts_leaf_buffer : $cts_tree_buffer}]]
-  set name   clock_${clock}_[incr clock_buffer_count]
-  set inst   [odb::dbInst_create $block $master $name]
+# ----------------------------------------------------------------------------
+# Buffers
+# ----------------------------------------------------------------------------
+
+proc add_clock_buffer {clock master_name x y loads} {
+  global block core clock_buffer_count clock_buffers
+  set master [[ord::get_db] findMaster $master_name]
+  lassign [clear_point $x $y] x y
+  set name [format "clock_%s_%d" $clock [incr clock_buffer_count]]
+  set inst [odb::dbInst_create $block $master $name]
   set x [expr {min(max($x - [$master getWidth] / 2.0, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max($y - [$master getHeight] / 2.0, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
-  dict lappend clock_stages $clock $stage [list $inst $output]
-  return $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend clock_buffers $inst
+  return $inst
 }
 
-# Longest edge from each depth to its parent
-proc edge_lengths {tree depth lengths} {
-  lassign $tree kind x y content
-  if {$kind eq "leaf"} {
-    return $lengths
-  }
-  set child_depth [expr {$depth + 1}]
-  foreach child $content {
-    set length [expr {abs([lindex $child 1] - $x) + abs([lindex $child 2] - $y)}]
-    if {![dict exists $lengths $child_depth] || $length > [dict get $lengths $child_depth]} {
-      dict set lengths $child_depth $length
-    }
-    set lengths [edge_lengths $child $child_depth $lengths]
-  }
-  return $lengths
+proc buffer_item {inst} {
+  set input [$inst findITerm A]
+  return [list {*}[pin_point $input] [pin_capacitance [[$inst getMaster] getName]] $input]
 }
 
-# Buffers stand on the leaves and on every second depth above them, and on
-# the depth between where the wire across it would be long. Wires still
-# longer get repeaters. Every choice holds for a whole depth, so that every
-# sink sees the same number of stages.
-proc plan_levels {tree levels} {
-  global cts_max_wire_length dbu
-  set limit   [expr {$cts_max_wire_length * $dbu}]
-  set lengths [edge_lengths $tree 0 [dict create 0 0.0]]
-  set buffered [dict create]
-  for {set depth 0} {$depth <= $levels} {incr depth} {
-    dict set buffered $depth [expr {($levels - $depth) % 2 == 0 || $depth == 0}]
-  }
-  for {set depth 1} {$depth < $levels} {incr depth} {
-    if {![dict get $buffered $depth] &&
-        [dict get $lengths $depth] + [dict get $lengths [expr {$depth + 1}]] > $limit} {
-      dict set buffered $depth 1
+proc pin_capacitance {master} {
+  foreach {pattern capacitance} $::clock_pin_capacitance {
+    if {[string match $pattern $master]} {
+      return $capacitance
     }
   }
+}
 
-  # Stages counted from the registers, repeaters included
-  set plan    [dict create]
-  set stage   0
-  set run     0.0
-  for {set depth $levels} {$depth >= 0} {incr depth -1} {
-    if {[dict get $buffered $depth]} {
-      set repeaters [expr {$run > $limit ? int(ceil($run / $limit)) - 1 : 0}]
-      incr stage [expr {$repeaters + 1}]
-      dict set plan $depth [list $stage 0]
-      if {$depth < $levels} {
-        dict set plan $below [list [lindex [dict get $plan $below] 0] $repeaters]
+proc sink_capacitance {iterm} {
+  return [pin_capacitance [[[$iterm getInst] getMaster] getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Tree by levels
+# ----------------------------------------------------------------------------
+
+# Level 1 buffers drive the items given, and the buffers of each level feed
+# the next. Joining items are added at the level whose buffers are to drive
+# them. A lone item far from the rest gets a repeater toward the centre, so
+# that every path keeps one buffer a level. Returns the top buffer.
+proc build_levels {clock items joining} {
+  global cts_leaf_buffer cts_tree_buffer cts_max_wire_length dbu
+  set level 1
+  set top [expr {[dict size $joining] ? [tcl::mathfunc::max {*}[dict keys $joining]] : 1}]
+  while {1} {
+    if {[dict exists $joining $level]} {
+      set items [concat $items [dict get $joining $level]]
+    }
+    if {[llength $items] == 1 && $level > $top && [string match clock_* [[[lindex $items 0 3] getInst] getName]]} {
+      return [[lindex $items 0 3] getInst]
+    }
+    set cx [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / [llength $items]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+    set master [expr {$level == 1 ? $cts_leaf_buffer : $cts_tree_buffer}]
+    set next {}
+    foreach group [split_items $items] {
+      lassign [group_load $group] x y
+      if {[llength $group] == 1} {
+        set step [expr {$cts_max_wire_length * $dbu}]
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        set share [expr {$distance > $step ? $step / $distance : 1.0}]
+        set x [expr {$x + $share * ($cx - $x)}]
+        set y [expr {$y + $share * ($cy - $y)}]
       }
-      set below $depth
-      set run   0.0
+      lappend next [buffer_item [add_clock_buffer $clock $master $x $y [lmap item $group {lindex $item 3}]]]
     }
-    set run [expr {$run + [dict get $lengths $depth]}]
-  }
-  return $plan
-}
-
-# The plan gives each buffered depth its stage and the repeaters on the
-# wire into it from the buffered depth above.
-proc realize {clock tree depth plan input from_x from_y} {
-  lassign $tree kind x y content
-  set net $input
-  if {[dict exists $plan $depth]} {
-    lassign [dict get $plan $depth] stage repeaters
-    for {set index 1} {$index <= $repeaters} {incr index} {
-      set share [expr {double($index) / ($repeaters + 1)}]
-      set net [add_clock_buffer $clock [expr {$from_x + $share * ($x - $from_x)}] \
-        [expr {$from_y + $share * ($y - $from_y)}] $net [expr {$stage + $repeaters + 1 - $index}]]
-    }
-    set net    [add_clock_buffer $clock $x $y $net $stage]
-    set from_x $x
-    set from_y $y
-  }
-  if {$kind eq "leaf"} {
-    foreach item $content {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    return
-  }
-  foreach child $content {
-    realize $clock $child [expr {$depth + 1}] $plan $net $from_x $from_y
+    set items $next
+    incr level
   }
 }
 
-proc build_tree {clock items input} {
-  set levels [split_depth [llength $items]]
-  set tree   [bisect $items $levels]
-  set plan   [plan_levels $tree $levels]
-  realize $clock $tree 0 $plan $input [lindex $tree 1] [lindex $tree 2]
-  return [lindex [dict get $plan 0] 0]
-}
-
-proc sink_items {net skip} {
+proc sink_items {net} {
   set items {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [lsearch -exact $skip $iterm] >= 0} continue
-    lappend items [list {*}[pin_point $iterm] $iterm]
+    if {[$iterm isInputSignal]} {
+      lappend items [list {*}[pin_point $iterm] [sink_capacitance $iterm] $iterm]
+    }
   }
   return $items
+}
+
+proc build_clock_tree {clock} {
+  global block dbu core cts_max_wire_length sram_clock_levels cts_gate_levels clock_buffers cts_tree_buffer
+  set root [[$block findBTerm $clock] getNet]
+  set first [llength $clock_buffers]
+
+  # Gates first, each with a tree below it and placed beside that tree's
+  # top buffer, since its weak output must not drive a long wire.
+  set joining [dict create]
+  set gates 0
+  set sinks 0
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      set items [sink_items $gated]
+      incr sinks [llength $items]
+      set head [build_levels $clock $items {}]
+      [$head findITerm A] connect $gated
+      set depth [gate_depth $head]
+      set box [$head getBBox]
+      $inst setLocation [expr {max([$box xMin] - [[$inst getMaster] getWidth], [$core xMin])}] [$box yMin]
+      $inst setPlacementStatus PLACED
+      dict lappend joining [expr {$depth + $cts_gate_levels}] [list {*}[pin_point $iterm] [sink_capacitance $iterm] $iterm]
+      incr gates
+    } elseif {[[$inst getMaster] isBlock]} {
+      dict lappend joining $sram_clock_levels [list {*}[pin_point $iterm] [sink_capacitance $iterm] $iterm]
+      incr sinks
+    }
+  }
+
+  # Main tree over the ungated registers
+  set items {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+    lappend items [list {*}[pin_point $iterm] [sink_capacitance $iterm] $iterm]
+  }
+  incr sinks [llength $items]
+  set head [build_levels $clock $items $joining]
+  set levels [gate_depth $head]
+
+  # Trunk from the clock pin, a buffer at the pin and repeaters up to the
+  # top buffer of the tree
+  set pin   [lindex [[$block findBTerm $clock] getBPins] 0]
+  set box   [$pin getBBox]
+  set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin]), [$core xMax])}]
+  set pin_y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin]), [$core yMax])}]
+  lassign [pin_point [$head findITerm A]] head_x head_y
+  set length [expr {abs($head_x - $pin_x) + abs($head_y - $pin_y)}]
+  set count  [expr {int(ceil($length / ($cts_max_wire_length * $dbu)))}]
+  set load   [$head findITerm A]
+  for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+    set share [expr {double($index) / $count}]
+    set trunk [add_clock_buffer $clock $cts_tree_buffer [expr {$pin_x + $share * ($head_x - $pin_x)}] \
+      [expr {$pin_y + $share * ($head_y - $pin_y)}] [list $load]]
+    set load [$trunk findITerm A]
+  }
+  $load connect $root
+
+  puts [format "clock tree %-8s %6d sinks, %d levels, %d trunk buffers, %d buffers, %d clock gates" \
+    $clock $sinks $levels $count [expr {[llength $clock_buffers] - $first}] $gates]
+}
+
+# Buffers from a tree's top buffer down to its first sink
+proc gate_depth {inst} {
+  set depth 0
+  while {$inst ne ""} {
+    incr depth
+    set next ""
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+        break
+      }
+    }
+    set inst $next
+  }
+  return $depth
+}
+
+# ----------------------------------------------------------------------------
+# Balance on timed arrivals
+# ----------------------------------------------------------------------------
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
 
 proc fanout {net} {
@@ -187,172 +336,170 @@ proc fanout {net} {
   return $count
 }
 
-# Output of a main-tree buffer of the given stage with a free output near
-# a point, or of a new tap buffer there. Far stages are searched without a
-# distance limit, since the main tree has few buffers there.
-proc tap_net {clock level x y top root first_main} {
-  global clock_stages cts_max_wire_length dbu
-  if {$level > $top} {
-    return $root
-  }
-  set limit [expr {$level >= $top - 1 ? 1e30 : $cts_max_wire_length * $dbu}]
-  set best ""
-  set best_distance 0
-  foreach {stage entry} [lrange [dict get $clock_stages $clock] $first_main end] {
-    if {$stage != $level} continue
-    lassign $entry inst output
-    if {[fanout $output] >= 8} continue
-    set box [$inst getBBox]
-    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
-    if {$distance <= $limit && ($best eq "" || $distance < $best_distance)} {
-      set best $output
-      set best_distance $distance
+# Sink pins below a net, through clock and trim buffers
+proc sinks_below {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clock_* [$inst getName]]} {
+      lappend pins {*}[sinks_below [[$inst findITerm X] getNet]]
+    } else {
+      lappend pins $iterm
     }
   }
-  if {$best ne ""} {
-    return $best
-  }
-  set input [tap_net $clock [expr {$level + 1}] $x $y $top $root $first_main]
-  return [add_clock_buffer $clock $x $y $input $level]
+  return $pins
 }
 
-proc build_clock_tree {clock} {
-  global block dbu core clock_stages cts_max_wire_length
-  set root [[$block findBTerm $clock] getNet]
+# Register names hold brackets, which a pin query reads as a pattern, so
+# the timer's pins are found once through the database.
+proc timer_pin {iterm} {
+  global timer_pins
+  if {![info exists timer_pins]} {
+    set timer_pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+      dict set timer_pins [sta::sta_to_db_pin $pin] $pin
+    }
+  }
+  if {[dict exists $timer_pins $iterm]} {
+    return [dict get $timer_pins $iterm]
+  }
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
 
-  # Clock gates first, each with a tree of its own below it
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [get_property [timer_pin $iterm] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# A gate whose registers arrive late moves one level up where that net
+# has room. One that arrives early gets trim buffers in front of its clock
+# pin, each worth about one trim delay. Returns the number of changes.
+proc balance_clock_gates {clock round} {
+  global block cts_trim_buffer cts_trim_delay cts_cluster_size
+  set free  {}
   set gates {}
-  foreach iterm [$root getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-      set gated [[$inst findITerm GCLK] getNet]
-      set depth [build_tree $clock [sink_items $gated {}] $gated]
-      lappend gates [list $iterm [expr {$depth + 2}]]
+  foreach iterm [sinks_below [[$block findBTerm $clock] getNet]] {
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_slgcp* [$master getName]]} {
+      lappend gates $inst
+    } elseif {![$master isBlock]} {
+      lappend free $iterm
+    }
+  }
+  if {![llength $gates]} {
+    return 0
+  }
+  set target [mean_arrival $free]
 
-      # The gate drives one buffer. It is moved next to that buffer, since
-      # its weak output would otherwise drive the wire to its registers.
-      foreach load [$gated getITerms] {
-        if {[$load isInputSignal]} {
-          set box [[$load getInst] getBBox]
-          $inst setLocation [expr {max([$box xMin] - [[$inst getMaster] getWidth], [$core xMin])}] [$box yMin]
-        }
+  set trims 0
+  set moves 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach gate $gates {
+    set late [expr {[mean_arrival [sinks_below [[$gate findITerm GCLK] getNet]]] - $target}]
+    set clock_pin [$gate findITerm CLK]
+    if {$late > 0.6 * $cts_trim_delay} {
+      set net    [$clock_pin getNet]
+      set driver [clock_driver $net]
+      if {$driver eq "" || ![string match clock_* [$driver getName]]} continue
+      set upper [[$driver findITerm A] getNet]
+      set trim  [string match clock_trim_* [$driver getName]]
+      if {!$trim && [fanout $upper] >= $cts_cluster_size} continue
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      if {$trim} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      }
+      incr moves
+    } elseif {$late < -0.6 * $cts_trim_delay} {
+      set name [$gate getName]
+      lassign [pin_point $clock_pin] x y
+      set count [expr {max(1, round(-$late / $cts_trim_delay))}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $cts_trim_buffer -net [get_nets -of_objects [get_pins $name/CLK]] \
+          -load_pins [get_pins $name/CLK] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+          -buffer_name clock_trim_${round}_${index}_[string map {. _} $name]
+        incr trims
       }
     }
   }
-
-  # Main tree over the registers and SRAMs. Only its buffers may drive a
-  # gate, since a gate hung on another gate's tree would be enabled by both.
-  set first_main [expr {[dict exists $clock_stages $clock] ? [llength [dict get $clock_stages $clock]] : 0}]
-  set items [sink_items $root [lmap gate $gates {lindex $gate 0}]]
-  set top   [build_tree $clock $items $root]
-
-  # A gate whose own tree is s stages deep takes the place of a buffer of
-  # stage s + 1, so it hangs on a buffer of stage s + 2. Where no such
-  # buffer of the main tree has a free output nearby, a tap buffer of that
-  # stage is added beside the gate, itself hung the same way one stage up.
-  # Gates as deep as the main tree hang on the root.
-  set hung 0
-  foreach gate $gates {
-    lassign $gate iterm stage
-    lassign [pin_point $iterm] x y
-    set net [tap_net $clock [expr {$stage + 1}] $x $y $top $root $first_main]
-    $iterm disconnect
-    $iterm connect $net
-    incr hung
-  }
-
-  # Trunk from the clock pin to the root buffer
-  set pin   [lindex [[$block findBTerm $clock] getBPins] 0]
-  set box   [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set loads {}
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set root_box [[[lindex $loads 0] getInst] getBBox]
-  set length   [expr {abs([$root_box xMin] - $pin_x) + abs([$root_box yMin] - $pin_y)}]
-  set count    [expr {int(ceil($length / ($cts_max_wire_length * $dbu))) - 1}]
-  set net      $root
-  for {set index 1} {$index <= $count} {incr index} {
-    set share [expr {double($index) / ($count + 1)}]
-    set net [add_clock_buffer $clock [expr {$pin_x + $share * ([$root_box xMin] - $pin_x)}] \
-      [expr {$pin_y + $share * ([$root_box yMin] - $pin_y)}] $net [expr {$top + $count + 1 - $index}]]
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-
-  set buffers [expr {[llength [dict get $clock_stages $clock]] / 2}]
-  puts [format "clock tree %-8s %6d sinks, %d stages, %d buffers, %d clock gates" \
-    $clock [llength $items] $top $buffers $hung]
+  puts [format "clock gates of %s, round %d: %d moved up, %d trim buffers, ungated registers at %.3f ns" \
+    $clock $round $moves $trims $target]
+  return [expr {$moves + $trims}]
 }
 
 # ----------------------------------------------------------------------------
-# Clock gate balance
+# Branch balance
 # ----------------------------------------------------------------------------
 
-# A gate and its own buffer are slower than two buffers, so a gate whose
-# registers arrive late against the ungated ones is moved up the main tree,
-# one stage for each stage delay that it is late. It never takes a tree
-# output past the fanout limit.
-proc clock_driver {net} {
+# Buffers of the main tree, each with its height above the registers and
+# the ungated registers below it
+proc walk_branches {net} {
+  global branch_height branch_registers
+  set registers {}
+  set height 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clock_* [$inst getName]]} {
+      lassign [walk_branches [[$inst findITerm X] getNet]] below_height below
+      dict set branch_height    $inst [expr {$below_height + 1}]
+      dict set branch_registers $inst $below
+      set height [expr {max($height, $below_height + 1)}]
+      lappend registers {*}$below
+    } elseif {![string match sg13g2_slgcp* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+      lappend registers $iterm
     }
   }
-  return ""
+  return [list $height $registers]
 }
 
-proc gate_of {iterm} {
-  set net [$iterm getNet]
-  for {set step 0} {$step < 40} {incr step} {
-    set driver [clock_driver $net]
-    if {$driver eq ""} {
-      return ""
+# The branches of each height are timed from the top down, and a branch
+# that arrives early against the latest tenth of its height gets trim
+# buffers in front of it, since long and short wires of the upper levels
+# make branches of the same depth differ by several buffer delays.
+proc balance_branches {clock} {
+  global block branch_height branch_registers cts_trim_buffer cts_trim_delay
+  set branch_height    [dict create]
+  set branch_registers [dict create]
+  set top [lindex [walk_branches [[$block findBTerm $clock] getNet]] 0]
+  set dbu [$block getDbUnitsPerMicron]
+  set trims 0
+  for {set height [expr {$top - 1}]} {$height >= 2} {incr height -1} {
+    set branches {}
+    dict for {inst value} $branch_height {
+      if {$value == $height && [llength [dict get $branch_registers $inst]]} {
+        lappend branches $inst
+      }
     }
-    if {[string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
-      return $driver
+    if {[llength $branches] < 2} continue
+    estimate_parasitics -placement
+    set means {}
+    foreach inst $branches {
+      lappend means [mean_arrival [dict get $branch_registers $inst]]
     }
-    set net [[$driver findITerm A] getNet]
+    set sorted [lsort -real $means]
+    set target [lindex $sorted [expr {int(0.9 * ([llength $sorted] - 1))}]]
+    set added 0
+    foreach inst $branches mean $means {
+      set count [expr {round(($target - $mean) / $cts_trim_delay)}]
+      set name [$inst getName]
+      lassign [pin_point [$inst findITerm A]] x y
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $cts_trim_buffer -net [get_nets -of_objects [get_pins $name/A]] \
+          -load_pins [get_pins $name/A] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+          -buffer_name clock_trim_${height}_${index}_$name
+        incr added
+      }
+    }
+    puts [format "branches of %s at height %d: %d, %.3f to %.3f ns, %d trim buffers" \
+      $clock $height [llength $branches] [lindex $sorted 0] [lindex $sorted end] $added]
+    incr trims $added
   }
-  return ""
-}
-
-proc balance_clock_gates {clock stage_delay} {
-  set free    {}
-  set by_gate [dict create]
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    set gate    [gate_of [sta::sta_to_db_pin $pin]]
-    if {$gate eq ""} {
-      lappend free $arrival
-    } else {
-      dict lappend by_gate $gate $arrival
-    }
-  }
-  set target [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-
-  set moves 0
-  dict for {gate arrivals} $by_gate {
-    set late  [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target}]
-    set steps [expr {int(floor($late / $stage_delay + 0.3))}]
-    set clock_pin [$gate findITerm CLK]
-    while {$steps > 0} {
-      set driver [clock_driver [$clock_pin getNet]]
-      if {$driver eq "" || ![string match clock_* [$driver getName]]} break
-      set upper [[$driver findITerm A] getNet]
-      if {[fanout $upper] >= 8} break
-      $clock_pin disconnect
-      $clock_pin connect $upper
-      incr steps -1
-      incr moves
-    }
-  }
-  puts [format "clock gates of %s: %d stages moved, ungated registers at %.3f ns" $clock $moves $target]
+  return $trims
 }

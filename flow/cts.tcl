@@ -19,6 +19,20 @@ source flow/clock_tree.tcl
 build_clock_tree clk
 build_clock_tree mcu_clk
 
+# The buffers are legalized before they are timed. Legalized after the
+# balance, they moved off the planned wires, and the spread between the
+# 1st and 99th percentiles rose from 0.15 to 0.28 ns.
+detailed_placement -max_displacement $legalize_displacement
+
+# Branches, then gates, balanced on the slow corner's arrivals
+set_propagated_clock [all_clocks]
+balance_branches clk
+balance_branches mcu_clk
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  if {[balance_clock_gates clk $round] == 0} break
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock lead
 # ----------------------------------------------------------------------------

@@ -178,10 +178,12 @@ set legalize_displacement {1000 200}
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# Tree buffers are sg13g2_buf_8, whose input loads a net half as much as
+# sg13g2_buf_16's, so that more of them share a net within 0.3 pF.
 set cts_leaf_buffer      sg13g2_buf_8
-set cts_tree_buffer      sg13g2_buf_16
+set cts_tree_buffer      sg13g2_buf_8
 set cts_cluster_size     8
-set cts_max_wire_length  400
+set cts_max_wire_length  800
 
 # SRAM clock pins lead the registers at their pins by this window at the
 # slow corner (ns), so that DOUT has more of the cycle.

@@ -11,6 +11,12 @@ source flow/clock_lead.tcl
 
 set block [ord::get_db_block]
 lassign $sram_clock_lead lead_low lead_high
+
+# The stage times both corners together and the clock report one at a
+# time, which read the same lead up to 12 ps apart, so the lead is set
+# 50 ps inside the window.
+set lead_low  [expr {$lead_low + 0.05}]
+set lead_high [expr {$lead_high - 0.05}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -61,6 +67,7 @@ for {set round 0} {$round < 12} {incr round} {
     set net       [$clock_pin getNet]
     set driver    [clock_driver_of $clock_pin]
     if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
+    if {[fanout [[$driver findITerm A] getNet]] >= $cts_cluster_size} continue
     $clock_pin disconnect
     $clock_pin connect [[$driver findITerm A] getNet]
     set unloaded [unloaded_driver $net]
