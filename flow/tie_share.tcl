@@ -6,6 +6,9 @@
 # all. After the first placement pass the loads are grouped by square tile,
 # at most tie_fanout to a tie cell, and each group gets one tie cell at its
 # centre. Loads are sorted along x inside a tile, so a group stays compact.
+# A load's place is its pin's centre, not its cell's origin: an SRAM's tied
+# pins span up to 780 um of the macro's edge, and grouped by the macro's
+# origin they shared tie cells across that whole edge.
 
 set tie_tile   50.0
 set tie_fanout 8
@@ -23,7 +26,9 @@ proc share_ties {master_name port prefix} {
     lappend old_ties $inst
     foreach iterm [[[$inst findITerm $port] getNet] getITerms] {
       if {[$iterm getInst] eq $inst} continue
-      lassign [[$iterm getInst] getLocation] x y
+      set box [$iterm getBBox]
+      set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y   [expr {([$box yMin] + [$box yMax]) / 2}]
       dict lappend groups "[expr {int($x / $tile)}] [expr {int($y / $tile)}]" [list $x $y $iterm]
     }
   }
