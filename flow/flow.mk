@@ -98,6 +98,33 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 # Floorplan
 # ----------------------------------------------------------------------------
 
+ifeq ($(REV),b0)
+
+# B0 starts from A0's netlist after global placement, where A0's scan
+# stitching and tie sharing end, and takes its macro places, blockages and
+# pins from the same checkpoint. Every later change to A0 is buffering,
+# sizing or diodes, which B0 makes again. A0 is placed first where it is
+# missing.
+A0_DIR    ?= build/a0
+A0_SOURCE  = $(A0_DIR)/5_global_place.v $(A0_DIR)/5_global_place.odb
+
+$(A0_SOURCE) &:
+	$(MAKE) REV=a0 BUILD_DIR=$(A0_DIR) THREADS=$(THREADS) global_place
+
+$(STAMPS)/floorplan.hash: FORCE $(A0_SOURCE)
+	$(call hash_inputs,$(A0_SOURCE) flow/b0_floorplan.tcl $(COMMON_TCL) $(SDC_FILES))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
+	$(call run_stage,floorplan,A0_DIR=$(A0_DIR) $(OPENROAD) flow/b0_floorplan.tcl,$(BUILD_DIR)/2_floorplan.odb)
+
+# A0's netlist already holds the scan flip-flops and chains, so the
+# floorplan checkpoint is the scan checkpoint.
+$(STAMPS)/scan.done: $(STAMPS)/floorplan.done
+	@cmp -s $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_scan.odb || cp $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/3_scan.odb
+	@touch $@
+
+else
+
 $(STAMPS)/floorplan.hash: FORCE $(STAMPS)/synth.done
 	$(call hash_inputs,$(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(COMMON_TCL) $(SDC_FILES))
 
@@ -113,6 +140,8 @@ $(STAMPS)/scan.hash: FORCE $(STAMPS)/floorplan.done
 
 $(STAMPS)/scan.done: $(STAMPS)/scan.hash
 	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl,$(BUILD_DIR)/3_scan.odb)
+
+endif
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -132,7 +161,7 @@ $(STAMPS)/global_place.hash: FORCE $(STAMPS)/pdn.done
 	$(call hash_inputs,$(BUILD_DIR)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/tie_share.tcl $(COMMON_TCL) $(SDC_FILES))
 
 $(STAMPS)/global_place.done: $(STAMPS)/global_place.hash
-	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl,$(BUILD_DIR)/5_global_place.odb)
+	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl,$(BUILD_DIR)/5_global_place.odb $(BUILD_DIR)/5_global_place.v)
 
 $(STAMPS)/detail_place.hash: FORCE $(STAMPS)/global_place.done
 	$(call hash_inputs,$(BUILD_DIR)/5_global_place.odb flow/detail_place.tcl $(COMMON_TCL) $(SDC_FILES))
@@ -200,7 +229,7 @@ place-timing: $(STAMPS)/place_timing_func.done $(STAMPS)/place_timing_shift.done
 
 # The clock tree and global routing stay outside CI for their run time.
 cts:          $(STAMPS)/cts.done
-clock-report: $(STAMPS)/clock_report_slow.done $(STAMPS)/clock_report_fast.done
+clock-report: $(STAMPS)/clock_report_slow.done $(STAMPS)/clock_report_fast.done $(STAMPS)/clock_report_typ.done
 route_repair: $(STAMPS)/route_repair.done
 global_route: $(STAMPS)/global_route.done
 

@@ -42,12 +42,16 @@ global_placement -skip_io -density $density
 # Scan chains, tie cells and pins
 # ----------------------------------------------------------------------------
 
-source flow/scan_stitch.tcl
-source flow/tie_share.tcl
-global_connect
+# B0 keeps A0's chains, tie cells and pins, which its netlist and
+# floorplan bring.
+if {$rev ne "b0"} {
+  source flow/scan_stitch.tcl
+  source flow/tie_share.tcl
+  global_connect
 
-constrain_pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+  constrain_pins
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # ----------------------------------------------------------------------------
 # Final pass
@@ -56,7 +60,12 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_placement -timing_driven -density $density
 
 # The chains are stitched again in the order of the final placement.
-source flow/scan_stitch.tcl
-global_connect
+if {$rev ne "b0"} {
+  source flow/scan_stitch.tcl
+  global_connect
+}
 
 save_checkpoint 5_global_place.odb
+
+# The scan-stitched netlist of this checkpoint is where B0 starts.
+write_verilog $::build/5_global_place.v.new

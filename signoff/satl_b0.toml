@@ -102,20 +102,16 @@ reason = "the SRAM views give the output capacitance limit in farads against a p
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flip-flops are replaced by scan flip-flops after the floorplan and stitched into chains after global placement"
+reason = "scan flip-flops and chains come with A0's netlist after its global placement, where they were inserted after the floorplan and stitched"
 
 # ----------------------------------------------------------------------------
 # Channel crossings
 # ----------------------------------------------------------------------------
 
-# The top bit of a Gray pointer equals that of its binary count, and
-# synthesis keeps one register for both, under the binary name.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_mcu.u_rx_fifo.write_gray", "u_mcu.u_rx_fifo.read_gray",
-          "u_mcu.u_tx_fifo.write_gray", "u_mcu.u_tx_fifo.read_gray",
-          "u_mcu.u_rx_fifo.write_binary[3]", "u_mcu.u_rx_fifo.read_binary[3]",
-          "u_mcu.u_tx_fifo.write_binary[3]", "u_mcu.u_tx_fifo.read_binary[3]"]
+          "u_mcu.u_tx_fifo.write_gray", "u_mcu.u_tx_fifo.read_gray"]
 reason = "Gray-coded FIFO pointers, which change one bit for each word"
 
 [[crossing]]
