@@ -64,18 +64,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=cut_through",
-      "+test=iu_burst",
-      "+test=read_write",
-      "+test=unmap",
-      "+test=passthrough",
-      "+test=nonqueued",
-      "+test=table_full",
-      "+test=ncq_error",
-      "+test=mcu",
-      "+test=core_reset",
-      "+test=segments"
+      "+test=workload +seed=1",
+      "+test=workload +seed=2",
+      "+test=workload +seed=3",
+      "+test=workload +seed=4",
+      "+test=workload +seed=5",
+      "+test=workload +seed=6",
+      "+test=workload +seed=7",
+      "+test=workload +seed=8",
+      "+test=cut_through,iu_burst,tag_reuse,read_write",
+      "+test=unmap,trim_count,passthrough,nonqueued,table_full",
+      "+test=ncq_error,recovery_write,segments",
+      "+test=mcu,core_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -21,7 +21,6 @@ testbench run or flow run that covers each. The tests named for cases T1 to
 T11 and M1 to M3 were read against the testbench source, and each names the
 run and the check in it that would fail if the fault were present. A row
 marked as having no bench check, or only a partial one, is a listed gap.
-T11 is not built.
 
 .. list-table::
    :header-rows: 1
@@ -188,11 +187,13 @@ T11 is not built.
        0.21 mm2 at 65%, sit within 600 um. The other fields, about 9 bits an
        entry, sit in the band. SATL bridge design specification, sections 2.3
        and 7.3.
-     - No bench check, since the case concerns area and distance. It needs the
-       area of the tag tables and the parser from synthesis and the distance of
-       the check flip-flops from the parser in the placement of the current
-       floorplan. No run record gives either yet, and the placer is not fenced
-       (SATL bridge design specification, section 7.3).
+     - No bench check can exist, since the case concerns area and distance,
+       which a simulation does not see. The bench holds only the function of
+       the check (``iu_burst``, overlapped tags at one IU every two cycles). The
+       fault needs the area of the tag tables and the parser from synthesis and
+       the distance of the check flip-flops from the parser in the placement of
+       the current floorplan. No run record gives either yet, and the placer is
+       not fenced (SATL bridge design specification, section 7.3).
    * - T2. A burst of 32 READ IUs for port 0 arrives at one every two cycles,
        while the drive answers each Register FIS after six cycles or more.
        Since decoders do not wait on a port, the issue queue must take all 32.
@@ -299,16 +300,18 @@ T11 is not built.
      - The SATA side is served first, and a host read and a host write that
        meet take turns. SATL bridge design specification, sections 2.4 and
        6.2.
-     - No bench check of the turn-taking. Host reads, host writes and SATA
-       beats of one port meet in ``segments`` (step "segments bank conflicts",
-       both ports, four rounds), in ``read_write`` (reads and writes through
-       both segments of one port) and in the mixed phase of ``workload``, but
-       these runs check only data and completion. A fixed order that holds one
-       host stream for 256 cycles, or a SATA side that is not served first,
-       would pass them. A check needs a bound on the wait of a host beat at the
-       banks, taken from the bank grants of the drive port or from how long
-       ``usb_dout_ready`` stays low while ``usb_din_`` carries data of the same
-       port.
+     - No bench check of the turn-taking, and none can be written yet. Host
+       reads, host writes and SATA beats of one port meet in ``segments`` (step
+       "segments bank conflicts", both ports, four rounds), in ``read_write``
+       (reads and writes through both segments of one port) and in the mixed
+       phase of every ``workload`` seed, but these runs check only data,
+       completion and the media rate. A fixed order that holds one host stream
+       for 256 cycles, or a SATA side that is not served first, would pass
+       them. The bank grants are internal, and the interface specification
+       gives no bound on how long ``usb_dout_ready`` may stay low while
+       ``usb_din_`` carries data of the same port, so a pin check would have to
+       take its bound from the RTL. A check follows once that bound is
+       specified.
    * - T8. With a minimum input delay of 0 ns, an input may change at the
        clock edge, while its first register sees the clock after the insertion
        delay of the tree, estimated at 0.5 to 0.8 ns at the fast corner. Hold
@@ -318,9 +321,10 @@ T11 is not built.
        mean arrival of the tree, which sign-off checks. About 1,000 to 1,400
        delay cells near the pins are allowed for in the repair share. SATL
        bridge design specification, section 8.
-     - No bench check, since the case is hold at the input ports. It needs hold
-       at the fast corner with the propagated clock tree at sign-off, after the
-       first full pass.
+     - No bench check can exist, since the case is hold at the input ports
+       with 0 ns of input delay, a matter of static timing that a zero-delay
+       simulation does not see. Sign-off's hold check at the fast corner with
+       the propagated clock tree covers it.
    * - T9. A 64 KB write has ERDY(1, stream, 4) outstanding for its prefetch
        when a Set Device Bits FIS with ERR for another tag starts recovery.
        The write ends as aborted, its segment is freed, and the four packets
@@ -362,19 +366,23 @@ T11 is not built.
        MANAGEMENT. A drive also aborts a command above the number of blocks
        that it reports in IDENTIFY word 105.
      - medium
-     - The block counts the blocks of entries against a limit for each port,
-       which the firmware sets from IDENTIFY word 105 and reports in the Block
-       Limits VPD page. An UNMAP above it ends with CHECK CONDITION, ILLEGAL
-       REQUEST, INVALID FIELD IN PARAMETER LIST (26h/00h) without a command to
-       the drive. This needs a configuration register and a rule in the SATL
-       bridge interface specification, sections 3.3 and 5.2, which are open.
-     - No bench check, since the limit is not built (SATL bridge design
-       specification, section 13). The lists of ``unmap`` give at most 86
-       blocks of entries. A check needs the limit register and an UNMAP above a
-       limit set through it, answered with ILLEGAL REQUEST, 26h/00h and no FIS
-       to the drive. The 16-bit COUNT itself needs a list of at least 64
-       descriptors of FFFF_FFFFh, beyond the eight that the bench's list maker
-       takes.
+     - The TRIM builder counts the entries of the whole list before the
+       command goes to the drive. A list that needs more than 65,535 blocks
+       ends with CHECK CONDITION, ILLEGAL REQUEST, INVALID FIELD IN PARAMETER
+       LIST (26h/00h) without a command to the drive (SATL bridge interface
+       specification, section 3.3). A lower limit for each port from IDENTIFY
+       word 105 is not built.
+     - Bench ``trim_count``. Port 0 gets 64 descriptors of FFFF_FFFFh
+       (4,194,368 entries in 65,537 blocks, whose COUNT would wrap to 0001h)
+       and port 1 the same list with the last count cut to 65,536 blocks (COUNT
+       0000h). Each must end with CHECK CONDITION, ILLEGAL REQUEST, 26h/00h and
+       a descriptor of zeros with EXTEND 1, only after every list packet has
+       been taken, and the run fails if the drive receives any command while
+       they run. A read on port 0 and an UNMAP of eight descriptors,
+       four of them of 70,000 blocks, on port 1 must then complete. No run sends exactly 65,535
+       blocks, whose 4.2 million entries would take seconds of simulation, and
+       no limit below 65,535 blocks is specified, so IDENTIFY word 105 is not
+       tested.
    * - M1. The plan also compared an IU's tag with the IU of the previous check
        cycle. Held until the next check, that register rejects a host that
        reuses a tag right after its status with response code 0Ah (message
@@ -387,7 +395,10 @@ T11 is not built.
      - Message model. Bench ``iu_burst`` overlaps back-to-back IUs, and its
        step "a tag used again by the next IU, after its command ended" follows
        a read and a forwarded command at once with an IU of the same tag, which
-       must end GOOD and not with 0Ah.
+       must end GOOD and not with 0Ah. Bench ``tag_reuse`` sends an ATA
+       PASS-THROUGH non-data command or a READ (10) of length 0 to each port
+       and, as the next IU after its Sense IU, a READ (10) of the same tag,
+       which must reach the drive and end GOOD.
    * - M2. A second non-queued IU for a port, checked two cycles after the
        first, passes a limit that is counted at the pending slot, since the
        first is still in its decoder (pipeline model, planted copy
@@ -408,7 +419,12 @@ T11 is not built.
        specification, section 12.
      - Message model. Bench ``ncq_error``, in the step of T9, fails if the
        aborted write's status comes before its requested data-out packets have
-       been taken.
+       been taken. Bench ``recovery_write`` fails the write itself before its
+       DMA Setup, with the log naming it, while the host holds its requested
+       packets for 500 cycles. Its Sense IU (MEDIUM ERROR, 11h/04h, with the
+       log's registers) must come only after those packets were taken, no
+       further packet may be asked for, and the drive must receive only the
+       log read and no data of the write.
    * - P1. The first synthesis gave 69,684 logic cells at 32 entries and
        63,376 at 16, about twice the 32,000 planned, and the first placement
        filled 99% of the planned B0 core less macros against 54%.
@@ -451,14 +467,27 @@ T11 is not built.
        the interface specification's reset section asks for it only until
        the synchronizer has passed. Read from the RTL, not simulated.
      - low
-     - None yet. The two specifications are to agree first, and the bench's
-       check then follows the one that stands.
-     - bench ``mcu`` checks the abort for two edges after each release
-       (``channel_release_check``), which the present RTL passes; no check
-       of the hold until link up
+     - ``mcu_tx_abort`` is held until the link is up and falls on the edge at
+       which ``mcu_rx_ready`` rises, as the design specification's reset
+       section states. The interface specification, section 6.3, gives the
+       same rule as an edge table.
+     - Assertions of the bench, in every run, follow the edge table of the
+       SATL bridge interface specification, section 6.3. ``mcu_tx_abort`` must
+       be high 0.5 ns after ``mcu_rst_n`` falls. After ``rst_n`` falls, with the
+       channel running and the abort low, it must stay low through the second
+       ``mcu_clk`` edge and be high after the fourth. It may fall only at the
+       edge at which ``mcu_rx_ready`` rises, ``mcu_rx_ready`` may not rise while
+       it stays high, and while it is high ``mcu_rx_ready`` and
+       ``mcu_tx_valid`` must be low. Runs ``mcu`` and ``core_reset`` apply both
+       resets, down to a single edge.
    * - P6. The order of ERDY requests between the channel and the ports is
        not stated; only data-in packets have a stated round robin.
      - low
-     - None yet. The bench assumes the same round robin for ERDY.
-     - bench ``mcu``, step ``erdy_turn``, which measures the two request
-       latencies in a first pass and checks the order in a second
+     - The interface specification, section 3.5, now states the ERDY order:
+       one request outstanding, round robin over port 0 data-out, port 1
+       data-out, port 0 data-in, port 1 data-in and the channel.
+     - Bench ``mcu``, step ``erdy_turn``, which measures the two request
+       latencies in a first pass and checks the order in a second. When a
+       data-in request of port 0 and one of the channel meet after a channel
+       ERDY, the port's must come first. Only this pair of sources is
+       checked; the order among the four port requests has no bench check.

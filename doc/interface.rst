@@ -272,6 +272,14 @@ and a count of 1 to 4 packets.
   packets of one ERDY may be interleaved with packets of other streams only at
   packet boundaries.
 
+The bridge has at most one ERDY request outstanding on ``usb_erdy_``. When
+several sources wait, the next request goes round robin to the first waiting
+source after the one served last, in the fixed order port 0 data-out, port 1
+data-out, port 0 data-in, port 1 data-in, microcontroller channel. A source
+that is served waits for a full turn before it is served again while others
+wait. Data-out requests also wait while four data-out requests are granted and
+not yet delivered.
+
 For a write the bridge requests the first packets at issue, for at most one
 write per port at a time, and the rest as the drive takes data. A command's
 status is sent only after the last beat of its data has been accepted on

@@ -317,31 +317,33 @@ the SATL bridge design specification.
 ======================================
 
 Each counterexample is a case for the testbench, as listed in the next
-table.
+table with the bench test that runs it.
 
-========================== ======================================================
-Case                       Sequence and expected result
-========================== ======================================================
-first data of two writes   WRITE A, WRITE B (4 KB each) and READ C to LUN 0. The
-                           drive answers the three Register FISes, then sends
-                           the DMA Setup of C before those of A and B. All three
-                           complete, C's data and status reach the host, and
-                           only one of A and B has data requested before its
-                           DMA Setup.
-write ended by recovery    WRITE A to LUN 0. The drive answers its Register FIS
-                           and fails it with a Set Device Bits FIS with ERR
-                           before its DMA Setup, while the host holds back the
-                           requested packets. The log names A. The Sense IU of
-                           A (CHECK CONDITION) leaves only after the packets
-                           were taken, and nothing is sent to the drive for A.
-tag reused after status    An ATA PASS-THROUGH non-data command (or a READ (10)
-                           of length 0) with tag T, then, after its Sense IU
-                           and with no IU between, READ (10) with tag T. The
-                           second runs and gets no Response IU 0Ah.
-two non-queued IUs         ATA PASS-THROUGH with tags 0 and 1 to LUN 0 back to
-                           back. The second is answered with TASK SET FULL, and
-                           the drive receives one Register FIS.
-========================== ======================================================
+========================== ================================================== ====================
+Case                       Sequence and expected result                       Bench test
+========================== ================================================== ====================
+first data of two writes   WRITE A, WRITE B (4 KB each) and READ C to LUN     ``segments``,
+                           0. The drive answers the three Register FISes,     first step
+                           then sends the DMA Setup of C before those of A
+                           and B. All three complete, C's data and status
+                           reach the host, and only one of A and B has data
+                           requested before its DMA Setup.
+write ended by recovery    WRITE A to LUN 0. The drive answers its Register   ``recovery_write``
+                           FIS and fails it with a Set Device Bits FIS with
+                           ERR before its DMA Setup, while the host holds
+                           back the requested packets. The log names A. The
+                           Sense IU of A (CHECK CONDITION) leaves only
+                           after the packets were taken, and nothing is
+                           sent to the drive for A.
+tag reused after status    An ATA PASS-THROUGH non-data command (or a READ    ``tag_reuse``
+                           (10) of length 0) with tag T, then, after its
+                           Sense IU and with no IU between, READ (10) with
+                           tag T. The second runs and gets no Response IU
+                           0Ah.
+two non-queued IUs         ATA PASS-THROUGH with tags 0 and 1 to LUN 0 back   ``nonqueued``
+                           to back. The second is answered with TASK SET
+                           FULL, and the drive receives one Register FIS.
+========================== ================================================== ====================
 
 8. Reference model
 ==================
@@ -406,10 +408,10 @@ interface specification.
    ones only, up to the smaller of UNMAP BLOCK DESCRIPTOR DATA LENGTH and the
    list.
 7. A descriptor whose LBA plus count is above 2\ :sup:`48` ends the command
-   with LOGICAL BLOCK ADDRESS OUT OF RANGE (21h/00h), and no FIS is sent. A
-   list whose entries need more blocks than the limit of the port ends with
-   INVALID FIELD IN PARAMETER LIST (26h/00h), which the status table still
-   has to list.
+   with LOGICAL BLOCK ADDRESS OUT OF RANGE (21h/00h), and no FIS is sent.
+   The RTL has no such check, and the interface specification states no such
+   rule. A list whose entries need more than 65,535 blocks ends with INVALID
+   FIELD IN PARAMETER LIST (26h/00h), and no FIS is sent.
 8. DATA SET MANAGEMENT is sent with LBA 0 and DEVICE 40h.
 9. When the error register has both UNC and IDNF set, UNC decides, and a
    drive error decides over CK_COND.

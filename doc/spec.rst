@@ -1173,6 +1173,10 @@ review table says so.
 
 The following points are open.
 
+- The reference model ends an UNMAP whose descriptor runs past LBA
+  2\ :sup:`48` with 21h/00h. The RTL passes such a descriptor on to the
+  drive, and the interface specification states no rule for it.
+
 - The routed A0 misses setup by 0.66 ns at sign-off's slow corner, and
   its clock tree breaks the capacitance, fanout and clock slew limits
   (``runs/a0_full_pass.rst``).

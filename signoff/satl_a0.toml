@@ -114,3 +114,12 @@ scheme = "reset"
 from   = ["rst_n", "mcu_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, released through their reset synchronizers"
+
+# ----------------------------------------------------------------------------
+# Goals beyond the specification's
+# ----------------------------------------------------------------------------
+
+# Every workload seed at 600 MB/s, not only the run that gives the figure
+[[goal]]
+figure = "bench_min_sata_min_mbps"
+min    = 600

@@ -713,6 +713,42 @@ module satl_tb;
     return id;
   endfunction
 
+  // UNMAP whose entries need more blocks than one DATA SET MANAGEMENT can count; no entry is built
+  function automatic int make_long_unmap(int lun, logic [47:0] lbas [$], logic [31:0] counts [$]);
+    int id;
+    int descriptors;
+    int list_bytes;
+    logic [7:0] list [4096];
+    descriptors = lbas.size();
+    id = new_command(fresh_tag(), lun);
+    list_bytes = 16 * descriptors + 16;
+    command_cdb[id] = put_be(128'h42, 7, 2, 64'(list_bytes));
+    commands[id].kind = KIND_TRIM;
+    commands[id].protocol = PROTOCOL_DMA_OUT;
+    commands[id].dir = DIR_OUT;
+    commands[id].bytes = list_bytes;
+    commands[id].owns_tag = 1'b1;
+    commands[id].to_drive = 1'b0;
+    expect_check(id, 4'h5, 8'h26, 8'h00, DESC_ZERO);
+
+    // parameter list, padded to whole beats
+    for (int i = 0; i < 4096; i++) list[i] = 8'h00;
+    list[0] = 8'((list_bytes - 2) >> 8);
+    list[1] = 8'(list_bytes - 2);
+    list[2] = 8'((16 * descriptors) >> 8);
+    list[3] = 8'(16 * descriptors);
+    for (int d = 0; d < descriptors; d++) begin
+      for (int i = 0; i < 8; i++) list[8 + 16 * d + i] = 8'(64'(lbas[d]) >> (8 * (7 - i)));
+      for (int i = 0; i < 4; i++) list[16 + 16 * d + i] = 8'(counts[d] >> (8 * (3 - i)));
+    end
+    for (int b = 0; b < list_bytes / 16; b++) begin
+      logic [127:0] beat;
+      for (int i = 0; i < 16; i++) beat[8 * i +: 8] = list[16 * b + i];
+      parameter_store[id * 512 + b] = beat;
+    end
+    return id;
+  endfunction
+
   // forwarded command and the microcontroller's answer
   function automatic int make_forward(int lun, logic [127:0] cdb, logic [15:0] tag, int data_bytes,
                                       logic [7:0] status, logic [3:0] key, logic [7:0] asc, logic [7:0] ascq);
@@ -1038,7 +1074,7 @@ module satl_tb;
     lba = {sense[18], sense[16], sense[14], sense[19], sense[17], sense[15]};
     case (commands[id].desc_mode)
       DESC_ZERO: begin
-        if (sense[10][7:1] != 0) fail($sformatf("%s: EXTEND byte %h", name, sense[10]));
+        if (sense[10] != 8'h01) fail($sformatf("%s: EXTEND byte %h", name, sense[10]));
         for (int i = 11; i < 22; i++)
           if (sense[i] != 0) fail($sformatf("%s: descriptor byte %0d is %h where no ATA command ran", name, i, sense[i]));
       end
@@ -1054,7 +1090,7 @@ module satl_tb;
           fail($sformatf("%s: device %h, expected %h", name, sense[20], commands[id].desc_device));
       end
       default: begin
-        if (sense[10][7:1] != 0) fail($sformatf("%s: EXTEND byte %h", name, sense[10]));
+        if (sense[10] != 8'h01) fail($sformatf("%s: EXTEND byte %h", name, sense[10]));
       end
     endcase
   endfunction
@@ -1249,6 +1285,7 @@ module satl_tb;
   int          log_reads       [2] = '{0, 0};
   logic        log_pending     [2] = '{1'b0, 1'b0};
   int          log_tail_delay  [2] = '{0, 0};
+  int          drive_commands  [2] = '{0, 0};
 
   // behaviour
   int          drive_allow        [2] = '{-1, -1};
@@ -1505,6 +1542,7 @@ module satl_tb;
     end
 
     // command
+    drive_commands[p]++;
     if (!drive_ready[p]) begin
       fail($sformatf("port %0d: command %h before the drive's signature", p, command));
       return;
@@ -2442,6 +2480,47 @@ module satl_tb;
     end
   end
 
+  // mcu_tx_abort is a channel register. The channel reset sets it at once, a core reset at the
+  // third or fourth channel edge after its assertion, and it falls only at the edge at which
+  // mcu_rx_ready rises. Sampled at the falling edge, so each sample follows one rising edge.
+  int   core_assert_edges = -1;
+  logic abort_sample      = 1'b1;
+  logic rx_ready_sample   = 1'b0;
+
+  always @(negedge mcu_rst_n) begin : channel_abort_set
+    #0.5;
+    if (cycle > 12 && !mcu_rst_n && !mcu_tx_abort) fail("mcu_tx_abort not set at once by mcu_rst_n");
+  end
+
+  always @(negedge rst_n) begin : core_assert_start
+    if (cycle > 12) core_assert_edges = (mcu_rst_n && !mcu_tx_abort) ? 0 : -1;
+  end
+
+  always @(posedge mcu_clk) begin : core_assert_count
+    if (core_assert_edges >= 0) core_assert_edges++;
+  end
+
+  always @(negedge mcu_clk) begin : channel_abort_edges
+    if (core_assert_edges >= 1 && !mcu_rst_n) core_assert_edges = -1;
+    if (core_assert_edges >= 1 && core_assert_edges <= 2 && mcu_tx_abort)
+      fail($sformatf("mcu_tx_abort rose at channel edge %0d after the core reset", core_assert_edges));
+    if (core_assert_edges >= 4) begin
+      if (!mcu_tx_abort) fail("mcu_tx_abort still low four channel edges after the core reset");
+      core_assert_edges = -1;
+    end
+    if (cycle > 12) begin
+      if (abort_sample && !mcu_tx_abort && !(!rx_ready_sample && mcu_rx_ready))
+        fail("mcu_tx_abort fell at an edge at which mcu_rx_ready did not rise");
+      if (abort_sample && !rx_ready_sample && mcu_rx_ready && mcu_tx_abort)
+        fail("mcu_rx_ready rose while mcu_tx_abort stayed high");
+      if (mcu_tx_abort && (mcu_rx_ready || mcu_tx_valid))
+        fail($sformatf("mcu_rx_ready %b or mcu_tx_valid %b high while mcu_tx_abort is high", mcu_rx_ready,
+                       mcu_tx_valid));
+    end
+    abort_sample = mcu_tx_abort;
+    rx_ready_sample = mcu_rx_ready;
+  end
+
   // ==========================================================================
   // Traffic helpers
   // ==========================================================================
@@ -2606,7 +2685,7 @@ module satl_tb;
 
   always @(posedge clk) begin : watchdog
     if (watchdog_limit > 0 && cycle > watchdog_limit) begin
-      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_limit));
+      fail($sformatf("watchdog: test still going at cycle %0d", watchdog_limit));
       foreach (awaiting_list[i]) report_command(awaiting_list[i]);
       for (int p = 0; p < 2; p++)
         $display("  drive %0d: buffer %0d reserved %0d link state %0d stream %h, %0d planned, %0d queued, %0d FIFO beats",
@@ -2780,6 +2859,9 @@ module satl_tb;
       if (p == 0 || rate[p] < lowest) lowest = rate[p];
     end
     $display("FIGURE sata_min_mbps %0d", lowest);
+
+    // Every seed runs on its own and prints its own figure, and each run holds the bound itself.
+    if (lowest < 600) fail($sformatf("workload: lower media rate %0d MB/s, below 600 MB/s", lowest));
   endtask
 
   // ==========================================================================
@@ -2965,6 +3047,34 @@ module satl_tb;
     drive_tx_stall[0] = 20;
     wait_all(30000, "iu_burst reads for one port");
     $display("FIGURE iu_interval_cycles %0d", largest);
+  endtask
+
+  // ==========================================================================
+  // Run: tag used again right after its status
+  // ==========================================================================
+
+  // The first command is answered without data, and the READ (10) with its tag is the very next IU.
+  task automatic test_tag_reuse();
+    random_traffic(0);
+    for (int form = 0; form < 8; form++) begin
+      int first, second;
+      int lun;
+      logic [15:0] tag;
+      lun = form % 2;
+      tag = fresh_tag();
+      if (form % 4 < 2) first = make_pass(lun, 1'b1, 3, 8'h00, 8'he5, 16'h0, 16'h0, 48'h0, 8'h40, tag);
+      else first = make_rw(lun, 1'b0, 1'b0, 64'he000, 32'd0, 1'b0, tag);
+      submit(first);
+      wait_done(first, 8000, "tag_reuse");
+      if (iu_data.size() != 0) fail("tag_reuse: another IU waits in the command pipe");
+
+      // the second half of the forms waits one cycle more, so both cycle parities are used
+      wait_cycles(form / 4);
+      second = make_rw(lun, 1'b0, 1'b0, 64'he100 + 64'(form * 64), 32'd4, 1'b0, tag);
+      submit(second);
+      wait_done(second, 8000, "tag_reuse");
+      if (!commands[second].received) fail($sformatf("tag_reuse: READ (10) with tag %h never reached its drive", tag));
+    end
   endtask
 
   // ==========================================================================
@@ -3154,6 +3264,55 @@ module satl_tb;
     submit(first);
     submit(read_of(0, 64'h3300, 8));
     wait_all(60000, "unmap long list");
+  endtask
+
+  // ==========================================================================
+  // Run: TRIM entries beyond the 16-bit block count
+  // ==========================================================================
+
+  // A FFFF_FFFFh descriptor gives 65,537 entries. Sixty-four of them need 65,537 blocks, whose COUNT
+  // would wrap to 0001h, and the second list needs 65,536 blocks, whose COUNT would wrap to 0000h.
+  task automatic test_trim_count();
+    logic [47:0] lbas   [$];
+    logic [31:0] counts [$];
+    int lists [2];
+    int issued [2];
+    random_traffic(20);
+    for (int d = 0; d < 64; d++) begin
+      lbas.push_back(48'(d + 1) << 32);
+      counts.push_back(32'hffff_ffff);
+    end
+    lists[0] = make_long_unmap(0, lbas, counts);
+    counts[63] = 32'(65410 * 65535);
+    lists[1] = make_long_unmap(1, lbas, counts);
+    issued = drive_commands;
+    submit_pair(lists[0], lists[1]);
+    wait_done(lists[0], 20000, "trim_count");
+    wait_done(lists[1], 20000, "trim_count");
+    wait_cycles(200);
+    for (int p = 0; p < 2; p++) begin
+      if (drive_commands[p] != issued[p])
+        fail($sformatf("trim_count: port %0d received %0d commands for an UNMAP beyond 65,535 blocks", p,
+                       drive_commands[p] - issued[p]));
+      if (commands[lists[p]].taken_packets != packets_of(lists[p]))
+        fail($sformatf("trim_count: port %0d took %0d of the %0d list packets", p,
+                       commands[lists[p]].taken_packets, packets_of(lists[p])));
+    end
+
+    // the port and its pending slot are free again
+    lbas.delete();
+    counts.delete();
+    submit(read_of(0, 64'h4400, 8));
+    begin
+      logic [47:0] short_lbas   [8];
+      int          short_counts [8];
+      for (int i = 0; i < 8; i++) begin
+        short_lbas[i] = 48'h4800 + 48'(i * 4096);
+        short_counts[i] = 70000 * (i % 2);
+      end
+      submit(make_unmap(1, fresh_tag(), 8, short_lbas, short_counts, 1'b0));
+    end
+    wait_all(40000, "trim_count after the rejected lists");
   endtask
 
   // ==========================================================================
@@ -3689,6 +3848,63 @@ module satl_tb;
     submit(read_of(0, 64'hc2_0000, 4));
     submit(read_of(1, 64'hc2_0000, 4));
     wait_all(20000, "ncq_error resume");
+  endtask
+
+  // ==========================================================================
+  // Run: write ended by recovery before its DMA Setup
+  // ==========================================================================
+
+  task automatic test_recovery_write();
+    random_traffic(0);
+    for (int port = 0; port < 2; port++) begin
+      int id;
+      int start;
+      int asked;
+      int issued;
+
+      // the write is answered and asks for its first packets, which the host holds back
+      drive_allow[port] = 0;
+      dout_hold = 1'b1;
+      id = write_of(port, 64'hd8_0000, 64);
+      submit(id);
+      wait_received(id, 8000, "recovery_write");
+      start = cycle;
+      while (commands[id].requested == 0 && cycle - start < 8000) @(posedge clk);
+      if (commands[id].requested == 0) fail("recovery_write: the write asked for no data before the error");
+      issued = drive_commands[port];
+
+      // Set Device Bits with ERR before the DMA Setup, and the log names the write
+      inject_status[port] = 8'h51;
+      inject_error[port] = 8'h40;
+      inject_lba[port] = commands[id].lba + 48'd9;
+      inject_count[port] = 16'd64;
+      inject_device[port] = 8'h40;
+      inject_sdb_id[port] = id;
+      start = cycle;
+      while ((inject_sdb_id[port] >= 0 || error_state[port] != ERROR_NONE) && cycle - start < 8000) @(posedge clk);
+      if (error_state[port] != ERROR_NONE) fail("recovery_write: NCQ error recovery never ended");
+
+      // no status while the requested packets are held back
+      wait_cycles(500);
+      asked = commands[id].requested;
+      if (commands[id].done) fail("recovery_write: Sense IU left before the requested packets were taken");
+      dout_hold = 1'b0;
+      wait_done(id, 20000, "recovery_write");
+      if (commands[id].taken_packets != asked)
+        fail($sformatf("recovery_write: %0d of %0d requested packets taken before the Sense IU",
+                       commands[id].taken_packets, asked));
+      if (commands[id].requested != asked)
+        fail($sformatf("recovery_write: %0d more packets asked for after the error", commands[id].requested - asked));
+
+      // Only the log read follows the write's Register FIS, and no data of the write reaches the drive.
+      if (drive_commands[port] != issued + 1)
+        fail($sformatf("recovery_write: %0d commands at the drive after the error, expected the log read only",
+                       drive_commands[port] - issued));
+      if (commands[id].link_beats != 0)
+        fail($sformatf("recovery_write: %0d data beats of the failed write reached the drive", commands[id].link_beats));
+      drive_allow[port] = -1;
+      wait_all(20000, "recovery_write");
+    end
   endtask
 
   // ==========================================================================
@@ -4393,21 +4609,29 @@ module satl_tb;
   // Main sequence
   // ==========================================================================
 
+  // comma-separated list of runs, each ended by its own final checks
+  function automatic void split_names(string text, ref string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start) names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   initial begin : main
-    string name;
+    string list;
+    string names [$];
     int    seed;
-    if (!$value$plusargs("test=%s", name)) name = "workload";
+    if (!$value$plusargs("test=%s", list)) list = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    split_names(list, names);
     trace = $test$plusargs("trace");
     for (int i = 0; i < 5; i++) random_state[i] = 32'(mix(64'(seed) * 64'd8 + 64'(i))) | 32'h1;
-    case (name)
-      "workload":    watchdog_limit = 160000;
-      "core_reset":  watchdog_limit = 160000;
-      "segments":    watchdog_limit = 240000;
-      "read_write":  watchdog_limit = 160000;
-      default:       watchdog_limit = 100000;
-    endcase
-    $display("satl_tb: run %s, seed %0d, clk period %0.3f ns", name, seed, period_ns);
+    watchdog_limit = 12000;
+    $display("satl_tb: run %s, seed %0d, clk period %0.3f ns", list, seed, period_ns);
 
     // reset both domains at the start
     rst_n = 1'b0;
@@ -4430,22 +4654,36 @@ module satl_tb;
     queue_depth = '{table_entries, table_entries};
     $display("satl_tb: tag tables of %0d entries", table_entries);
 
-    case (name)
-      "workload":    test_workload();
-      "cut_through": test_cut_through();
-      "iu_burst":    test_iu_burst();
-      "read_write":  test_read_write();
-      "unmap":       test_unmap();
-      "passthrough": test_passthrough();
-      "nonqueued":   test_nonqueued();
-      "table_full":  test_table_full();
-      "ncq_error":   test_ncq_error();
-      "mcu":         test_mcu();
-      "core_reset":  test_core_reset();
-      "segments":    test_segments();
-      default:       fail($sformatf("unknown run %s", name));
-    endcase
-    final_checks();
+    foreach (names[i]) begin
+      case (names[i])
+        "workload":    watchdog_limit = cycle + 160000;
+        "core_reset":  watchdog_limit = cycle + 160000;
+        "segments":    watchdog_limit = cycle + 240000;
+        "read_write":  watchdog_limit = cycle + 160000;
+        default:       watchdog_limit = cycle + 100000;
+      endcase
+      $display("satl_tb: test %s from cycle %0d", names[i], cycle);
+      case (names[i])
+        "workload":       test_workload();
+        "cut_through":    test_cut_through();
+        "iu_burst":       test_iu_burst();
+        "read_write":     test_read_write();
+        "unmap":          test_unmap();
+        "trim_count":     test_trim_count();
+        "passthrough":    test_passthrough();
+        "nonqueued":      test_nonqueued();
+        "table_full":     test_table_full();
+        "ncq_error":      test_ncq_error();
+        "recovery_write": test_recovery_write();
+        "tag_reuse":      test_tag_reuse();
+        "mcu":            test_mcu();
+        "core_reset":     test_core_reset();
+        "segments":       test_segments();
+        default:          fail($sformatf("unknown test %s", names[i]));
+      endcase
+      final_checks();
+    end
+    if (names.size() == 0) fail("no test named");
     $display("satl_tb: %0d commands, %0d status IUs, %0d cycles", command_count, status_seen, cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
