@@ -34,7 +34,7 @@ $(STAMPS)/extract_route.done: $(STAMPS)/extract_route.hash
 	$(call run_stage,extract_route,CHECKPOINT=9_detail_route.odb $(OPENROAD) flow/extract.tcl,$(BUILD_DIR)/9_detail_route.spef)
 
 $(STAMPS)/eco.hash: FORCE $(STAMPS)/extract_route.done
-	$(call hash_inputs,$(BUILD_DIR)/9_detail_route.odb $(BUILD_DIR)/9_detail_route.spef flow/eco.tcl $(COMMON_TCL) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD_DIR)/9_detail_route.odb $(BUILD_DIR)/9_detail_route.spef flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $(SDC_FILES))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	$(call run_stage,eco,$(call TIMED,eco) $(OPENROAD) flow/eco.tcl,$(BUILD_DIR)/9_eco.odb)
