@@ -205,6 +205,75 @@ report_slack "before repair, extracted"
 report_check_types -max_slew -max_capacitance -violators \
   > $reports/9_eco_electrical_before.rpt
 
+# ----------------------------------------------------------------------------
+# Clock leaf nets over the clock slew limit
+# ----------------------------------------------------------------------------
+
+# Sign-off holds clock pins to 150 ps at the typical corner, which reads
+# 1.45 to 1.7 times slower at the slow corner timed here. Leaf nets whose
+# sinks spread a few hundred um carry about 0.3 pF of wire, which a larger
+# driver does not cure (0.280 to 0.240 ns with sg13g2_buf_16). Their sinks
+# are split in two along the wider side, and each half gets a buffer of
+# its own at its centre, which the old driver then drives.
+set clock_slew_limit  0.20
+set clock_split_cell  sg13g2_buf_8
+
+proc clock_split_nets {limit} {
+  set nets [dict create]
+  foreach pin [get_pins -quiet -hierarchical {*/CLK */A_CLK}] {
+    if {[get_property $pin slew_max_rise] > $limit} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc clock_split {net_name cell index} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set net   [$block findNet $net_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [$iterm getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  if {[llength $loads] < 2} {
+    return 0
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set loads  [lsort -integer -index $axis $loads]
+  set middle [expr {[llength $loads] / 2}]
+  set half 0
+  foreach group [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
+    set x 0
+    set y 0
+    set pins {}
+    foreach load $group {
+      lassign $load load_x load_y name
+      incr x $load_x
+      incr y $load_y
+      lappend pins [get_pins $name]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
+      -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+      -buffer_name clock_split_${index}_$half
+    incr half
+  }
+  return 1
+}
+
+set split 0
+foreach net_name [clock_split_nets $clock_slew_limit] {
+  incr split [clock_split $net_name $clock_split_cell $split]
+}
+puts "eco: $split clock nets split for clock slew"
+
 # Tie nets are left out of repair, since their loads were set above.
 set_dont_touch [get_nets $tie_nets]
 global_route -start_incremental
