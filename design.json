@@ -73,7 +73,7 @@
       "+test=workload +seed=7",
       "+test=workload +seed=8",
       "+test=cut_through,iu_burst,tag_reuse,read_write",
-      "+test=unmap,trim_count,passthrough,nonqueued,table_full",
+      "+test=unmap,trim_count,passthrough,nonqueued,table_full,skid_turns",
       "+test=ncq_error,recovery_write,segments",
       "+test=mcu,core_reset"
     ]

@@ -3316,6 +3316,48 @@ module satl_tb;
   endtask
 
   // ==========================================================================
+  // Run: host write skid against a drive read
+  // ==========================================================================
+
+  // An UNMAP list of three beats leaves the port's next host beat in the other skid entry, so a
+  // write that follows holds its bank pair 1 beats in entry 0. The drive reads that write as it
+  // arrives and takes turns with the skid head on each pair. Back-pressure on the drive's receive
+  // side pauses those reads, so both skid entries are written in one cycle now and then.
+  task automatic test_skid_turns();
+    logic [47:0] lbas [8];
+    int counts [8];
+    random_traffic(0);
+    for (int i = 0; i < 8; i++) begin
+      lbas[i] = 48'h64_0000 + 48'(i * 4096);
+      counts[i] = 8 + i;
+    end
+    for (int port = 0; port < 2; port++) begin
+      drive_auto_percent[port] = 0;
+      drive_tx_stall[port] = 30;
+      for (int round = 0; round < 2; round++) begin
+        int id;
+        int start;
+        if (round == 1) begin
+          submit(make_unmap(port, fresh_tag(), 2, lbas, counts, 1'b0));
+          wait_all(20000, "skid_turns odd list");
+        end
+
+        // first packets asked for and the DMA Activate received before any write data moves
+        dout_hold = 1'b1;
+        activate_cycle[port] = -1;
+        id = make_rw(port, 1'b1, 1'b0, 64'h65_0000 + 64'(port * 4096 + round * 256), 32'd32, 1'b0, fresh_tag());
+        submit(id);
+        start = cycle;
+        while ((commands[id].requested == 0 || activate_cycle[port] < 0) && cycle - start < 4000) @(posedge clk);
+        if (commands[id].requested == 0 || activate_cycle[port] < 0)
+          fail("skid_turns: no ERDY or no DMA Activate for the write");
+        dout_hold = 1'b0;
+        wait_all(20000, "skid_turns");
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Run: ATA PASS-THROUGH
   // ==========================================================================
 
@@ -3854,57 +3896,81 @@ module satl_tb;
   // Run: write ended by recovery before its DMA Setup
   // ==========================================================================
 
+  task automatic recovery_write_case(int port, logic segment_held);
+    int id;
+    int read_id;
+    int start;
+    int asked;
+    int issued;
+
+    // A read whose data the host holds back keeps segment 0 busy, so the write takes segment 1.
+    read_id = -1;
+    if (segment_held) begin
+      din_hold = 1'b1;
+      read_id = make_rw(port, 1'b0, 1'b0, 64'hd9_0000, 32'd8, 1'b0, fresh_tag());
+      submit(read_id);
+      start = cycle;
+      while ((commands[read_id].link_beats < total_beats(read_id) || drive_outstanding[port] != 0) &&
+             cycle - start < 8000) @(posedge clk);
+      if (drive_outstanding[port] != 0) fail("recovery_write: the holding read never completed at its drive");
+      wait_cycles(50);
+    end
+
+    // the write is answered and asks for its first packets, which the host holds back
+    drive_allow[port] = 0;
+    dout_hold = 1'b1;
+    id = write_of(port, 64'hd8_0000, 64);
+    submit(id);
+    wait_received(id, 8000, "recovery_write");
+    start = cycle;
+    while (commands[id].requested == 0 && cycle - start < 8000) @(posedge clk);
+    if (commands[id].requested == 0) fail("recovery_write: the write asked for no data before the error");
+    issued = drive_commands[port];
+
+    // Set Device Bits with ERR before the DMA Setup, and the log names the write
+    inject_status[port] = 8'h51;
+    inject_error[port] = 8'h40;
+    inject_lba[port] = commands[id].lba + 48'd9;
+    inject_count[port] = 16'd64;
+    inject_device[port] = 8'h40;
+    inject_sdb_id[port] = id;
+    start = cycle;
+    while ((inject_sdb_id[port] >= 0 || error_state[port] != ERROR_NONE) && cycle - start < 8000) @(posedge clk);
+    if (error_state[port] != ERROR_NONE) fail("recovery_write: NCQ error recovery never ended");
+
+    // no status while the requested packets are held back
+    wait_cycles(500);
+    asked = commands[id].requested;
+    if (commands[id].done) fail("recovery_write: Sense IU left before the requested packets were taken");
+    dout_hold = 1'b0;
+    wait_done(id, 20000, "recovery_write");
+    if (commands[id].taken_packets != asked)
+      fail($sformatf("recovery_write: %0d of %0d requested packets taken before the Sense IU",
+                     commands[id].taken_packets, asked));
+    if (commands[id].requested != asked)
+      fail($sformatf("recovery_write: %0d more packets asked for after the error", commands[id].requested - asked));
+
+    // Only the log read follows the write's Register FIS, and no data of the write reaches the drive.
+    if (drive_commands[port] != issued + 1)
+      fail($sformatf("recovery_write: %0d commands at the drive after the error, expected the log read only",
+                     drive_commands[port] - issued));
+    if (commands[id].link_beats != 0)
+      fail($sformatf("recovery_write: %0d data beats of the failed write reached the drive", commands[id].link_beats));
+
+    // The read had completed at its drive before the error, so it ends with GOOD after its data.
+    if (segment_held) begin
+      din_hold = 1'b0;
+      wait_done(read_id, 20000, "recovery_write held read");
+    end
+    drive_allow[port] = -1;
+    wait_all(20000, "recovery_write");
+  endtask
+
   task automatic test_recovery_write();
     random_traffic(0);
-    for (int port = 0; port < 2; port++) begin
-      int id;
-      int start;
-      int asked;
-      int issued;
-
-      // the write is answered and asks for its first packets, which the host holds back
-      drive_allow[port] = 0;
-      dout_hold = 1'b1;
-      id = write_of(port, 64'hd8_0000, 64);
-      submit(id);
-      wait_received(id, 8000, "recovery_write");
-      start = cycle;
-      while (commands[id].requested == 0 && cycle - start < 8000) @(posedge clk);
-      if (commands[id].requested == 0) fail("recovery_write: the write asked for no data before the error");
-      issued = drive_commands[port];
-
-      // Set Device Bits with ERR before the DMA Setup, and the log names the write
-      inject_status[port] = 8'h51;
-      inject_error[port] = 8'h40;
-      inject_lba[port] = commands[id].lba + 48'd9;
-      inject_count[port] = 16'd64;
-      inject_device[port] = 8'h40;
-      inject_sdb_id[port] = id;
-      start = cycle;
-      while ((inject_sdb_id[port] >= 0 || error_state[port] != ERROR_NONE) && cycle - start < 8000) @(posedge clk);
-      if (error_state[port] != ERROR_NONE) fail("recovery_write: NCQ error recovery never ended");
-
-      // no status while the requested packets are held back
-      wait_cycles(500);
-      asked = commands[id].requested;
-      if (commands[id].done) fail("recovery_write: Sense IU left before the requested packets were taken");
-      dout_hold = 1'b0;
-      wait_done(id, 20000, "recovery_write");
-      if (commands[id].taken_packets != asked)
-        fail($sformatf("recovery_write: %0d of %0d requested packets taken before the Sense IU",
-                       commands[id].taken_packets, asked));
-      if (commands[id].requested != asked)
-        fail($sformatf("recovery_write: %0d more packets asked for after the error", commands[id].requested - asked));
-
-      // Only the log read follows the write's Register FIS, and no data of the write reaches the drive.
-      if (drive_commands[port] != issued + 1)
-        fail($sformatf("recovery_write: %0d commands at the drive after the error, expected the log read only",
-                       drive_commands[port] - issued));
-      if (commands[id].link_beats != 0)
-        fail($sformatf("recovery_write: %0d data beats of the failed write reached the drive", commands[id].link_beats));
-      drive_allow[port] = -1;
-      wait_all(20000, "recovery_write");
-    end
+    recovery_write_case(0, 1'b0);
+    recovery_write_case(1, 1'b0);
+    recovery_write_case(1, 1'b1);
   endtask
 
   // ==========================================================================
@@ -4679,6 +4745,7 @@ module satl_tb;
         "mcu":            test_mcu();
         "core_reset":     test_core_reset();
         "segments":       test_segments();
+        "skid_turns":     test_skid_turns();
         default:          fail($sformatf("unknown test %s", names[i]));
       endcase
       final_checks();
