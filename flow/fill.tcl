@@ -4,7 +4,12 @@
 
 source flow/load.tcl
 
-load_checkpoint 9_eco.odb
+# The repaired checkpoint, by default the first round's
+if {[info exists ::env(FILL_INPUT)]} {
+  load_checkpoint $::env(FILL_INPUT)
+} else {
+  load_checkpoint 9_eco.odb
+}
 
 # Decap cells break Metal1 spacing beside routed wires here, so the rows get
 # plain filler cells only.
