@@ -19,11 +19,15 @@ interface specification, which this document does not repeat. Figures marked
 as estimates rest on counts made before synthesis. Measured figures replace
 them and name the run they come from.
 
-The RTL is frozen at commit 8fcc1c1, the last commit that changed ``rtl/``
-or ``design.json``. From then on an RTL change needs a reason from a
-report, a review or a failing test, and the reason is recorded in the run
-records or in the design review table. The outline of section 7.1 rests on
-the first full pass of this RTL.
+The RTL is frozen at commit 6009e59, the last commit that changed ``rtl/``.
+It replaced the freeze at commit 8fcc1c1 with one batch of changes, each
+with its reason in ``runs/a0_rtl_batch.rst`` (sustained rate at every
+workload seed, the TRIM count of design review T11, the channel abort of
+P5, and the worst logic groups of the first sign-off run). From then on an
+RTL change needs a reason from a report, a review or a failing test, and
+the reason is recorded in the run records or in the design review table.
+The outline of section 7.1 rests on the first full pass of the RTL of
+commit 8fcc1c1 and was kept.
 
 1.1 Data flow
 -------------
@@ -997,27 +1001,22 @@ B0 outline.
 8. Clock tree
 =============
 
-Each clock has a balanced H-tree of the project's own
-(``flow/clock_tree.tcl``). The sinks are split in two at the median of the
-longer side of their box until no group holds more than 8, the Liberty
-fanout limit. A ``sg13g2_buf_8`` drives each group, and a
-``sg13g2_buf_16`` stands on every second split above, at the midpoint of
-the two halves below it, so that each buffer drives four at equal
-distance and every register sees the same number of stages. A split whose
-wires would be longer than 400 um gets a buffer of its own, and a longer
-wire gets repeaters, for every node of that depth alike. A trunk of
-repeaters joins the pin to the root.
+Each clock has a tree of the project's own (``flow/clock_tree.tcl``),
+built level by level from the sinks up. Sinks are grouped at most eight to
+a ``sg13g2_buf_8``, the Liberty fanout limit, with at most 0.19 pF of
+planned load and 800 um of reach, and the buffers of one level are grouped
+the same way into the next, up to a trunk from the pin. A clock gate and
+an SRAM clock pin join the tree at the level that their lead asks for.
+Once the buffers are legalized, every branch and every gate is timed at
+the slow corner and trimmed with ``sg13g2_buf_2`` from the top down, and a
+gate that is late moves up a level. The SRAM clock pins are then moved up
+the tree, one buffer at a time and within the fanout limit, until they
+lead their registers by the window of section 3.4 less 50 ps.
 
-A clock gate gets a tree of its own below it, is placed beside that tree's
-first buffer, and hangs on the main tree two stages higher than its own
-tree is deep, since the gate and its first buffer take about two stages'
-delay. It hangs only on a buffer of the main tree, because a gate below
-another gate's tree would be enabled by both. Where no main-tree buffer
-of that stage with a free output lies within 400 um, a tap buffer of the
-stage is added beside the gate and hung the same way one stage up. The
-SRAM clock pins are then moved up the tree, one buffer at a time, until
-they lead their registers by 0.5 ns at the slow corner, to give the offset
-of section 3.4.
+The routed repair splits a leaf net whose clock pins read more than
+0.20 ns of slew at the slow corner (sign-off's 150 ps at the typical
+corner), with a buffer for each half of its sinks
+(``runs/a0_closure.rst``).
 
 The tool's tree builder was tried first. It put the 120 clock gates and the
 SRAMs on a tree of their own and delayed the register tree to match, which
@@ -1025,8 +1024,9 @@ left a spread of 0.95 ns at the registers on the edge floorplan (a build of
 commit d3124a4 that was not kept). The first version of the own tree read 0.47 ns on the same placement, but it
 hung gates below other gates' trees, which changed the logic (SATL bridge
 design review, P3). The fixed tree spreads by 1.03 ns at the slow corner in
-the outline of RTL freeze (``runs/a0_gate_on_gate.rst``), so the skew target
-of 150 ps is not met.
+the outline of RTL freeze (``runs/a0_gate_on_gate.rst``). The tree above
+spreads by 0.319 ns on the same placement (``runs/a0_clock_rebuild.rst``),
+so the skew target of 150 ps is not met.
 
 With a minimum input delay of 0 ns, each input path needs delay at the fast corner
 to meet hold, and the hold repair places it near the pins (SATL bridge
@@ -1122,8 +1122,10 @@ synchronizers. The scan ports are declared in the RTL.
 11. B0 stepping
 ===============
 
-B0 starts from A0's scan-inserted netlist, whose logic is frozen and stays
-equivalent, chain order included. Floorplan, placement, sizing, buffering and
+B0 starts from A0's scan-inserted netlist as it stands after A0's global
+placement, where scan stitching and tie sharing end, whose logic is frozen
+and stays equivalent, chain order included. Every later change to A0 is
+buffering, sizing or diodes, which B0 makes again. Floorplan, placement, sizing, buffering and
 the clock tree are redone in the B0 outline. West, east and south pins keep
 their A0 coordinates, and north pins keep their order and x positions on the
 north edge of B0. The macros keep their A0 places, and the rows of B0 are
