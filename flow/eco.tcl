@@ -105,6 +105,9 @@ foreach tie [$block getInsts] {
   lappend groups $group
 
   foreach group $groups {
+    while {[$block findInst eco_tie_$tie_count] ne "NULL" || [$block findNet eco_tie_net_$tie_count] ne "NULL"} {
+      incr tie_count
+    }
     set new_net [odb::dbNet_create $block eco_tie_net_$tie_count]
     set new_tie [odb::dbInst_create $block $master eco_tie_$tie_count]
     [$new_tie findITerm $port] connect $new_net
@@ -205,6 +208,10 @@ report_slack "before repair, extracted"
 report_check_types -max_slew -max_capacitance -violators \
   > $reports/9_eco_electrical_before.rpt
 
+# Tie nets are left out of repair, since their loads were set above.
+set_dont_touch [get_nets $tie_nets]
+global_route -start_incremental
+
 # ----------------------------------------------------------------------------
 # Clock leaf nets over the clock slew limit
 # ----------------------------------------------------------------------------
@@ -214,7 +221,10 @@ report_check_types -max_slew -max_capacitance -violators \
 # sinks spread a few hundred um carry about 0.3 pF of wire, which a larger
 # driver does not cure (0.280 to 0.240 ns with sg13g2_buf_16). Their sinks
 # are split in two along the wider side, and each half gets a buffer of
-# its own at its centre, which the old driver then drives.
+# its own at its centre, which the old driver then drives. The split comes
+# after the incremental global route has started, so that the new nets are
+# routed with the repair's (a net made before it had no route, and sign-off
+# found it open).
 set clock_slew_limit  0.20
 set clock_split_cell  sg13g2_buf_8
 
@@ -260,6 +270,9 @@ proc clock_split {net_name cell index} {
       lappend pins [get_pins $name]
     }
     set count [llength $group]
+    while {[$block findInst clock_split_${index}_$half] ne "NULL"} {
+      incr index
+    }
     insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
       -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
       -buffer_name clock_split_${index}_$half
@@ -273,10 +286,6 @@ foreach net_name [clock_split_nets $clock_slew_limit] {
   incr split [clock_split $net_name $clock_split_cell $split]
 }
 puts "eco: $split clock nets split for clock slew"
-
-# Tie nets are left out of repair, since their loads were set above.
-set_dont_touch [get_nets $tie_nets]
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Repair
