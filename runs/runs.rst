@@ -37,6 +37,11 @@ a0_full_pass F, routed        detailed route        -0.95     -191.36    -0.16  
 a0_full_pass F, repaired      routed repair         -0.10     -0.27      +0.02      0         0    1.679
 sign-off of F, routed         sign-off run 1        -1.55     n/a        -0.15      0         n/a  n/a
 sign-off of F, repaired       sign-off run 2        -0.66     -58.26     >= 0       0         n/a  n/a
+a0_closure G (586936d)        global route          -0.33     -5.36      +0.01      0         n/a  1.590
+a0_closure G1, routed         detailed route        -1.39     -130.4     -0.01      0         0    n/a
+a0_closure G2 (6e15c9e)       routed repair         -0.36     -8.93      -0.11      0         0    1.619
+b0_outline on F               global route          -0.28     -0.72      -0.06      0         n/a  1.639
+b0_outline G (586936d)        global route          -0.39     -3.94      -0.08      0         n/a  1.595
 ============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -56,7 +61,11 @@ clock gates below other gates (``a0_gate_on_gate``), so its logic was wrong.
 Routed rows give the flow's nominal extraction, sign-off rows sign-off's
 slow corner (1.12 times the extracted capacitance) for setup and the worst
 corner for hold. Sign-off run 1 judged the routed database before repair,
-and run 2 the repaired one, without DRC (``a0_full_pass``).
+and run 2 the repaired one, without DRC (``a0_full_pass``). From run G on,
+routed rows give sign-off's slow corner, which the flow now reads exactly
+(``a0_closure``), and the area of G is the design area of the global-route
+log less the ten macros. The B0 rows are placed and routed from A0's
+netlist in the B0 outline (``b0_outline``).
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture

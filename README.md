@@ -7,61 +7,61 @@ dock's USB protocol layer into SATA NCQ traffic for two drives, and forwards
 every other command to the dock microcontroller. It is delivered in two
 layouts, A0 and B0, where B0 gives up a strip of the north edge.
 
-![Placed A0](runs/a0_place.png)
+| Placed A0 | Routed A0 |
+|---|---|
+| ![Placed A0](runs/a0_place.png) | ![Routed A0](runs/a0_route.png) |
 
-**Status: not signed off.** The RTL is frozen at commit 8fcc1c1. A0 has
-been taken through the whole flow to GDS in the outline derived at RTL
-freeze, and `signoff run signoff/satl_a0.toml` has been run on it in full.
-Setup misses by 0.66 ns at the slow corner, the clock tree breaks the
-capacitance, fanout and clock slew limits, six nets break the antenna rule,
-and the RTL-to-layout check fails on register names. Every miss stands in
-`signoff/pending` with its figure. The last run (without DRC and the RTL
-check) ended SIGNOFF PARTIAL with four checks open, and DRC alone passed on
-the same GDS. The recorded
-layout's repair stage ran at six threads (`make eco THREADS=6`), so
-`make signoff` at its default of eight threads builds a slightly different
-layout. B0 has a sign-off configuration and its outline, but no layout
-yet.
+**Status: not signed off.** The RTL is frozen at commit 6009e59 (one batch
+of changes after the first freeze at 8fcc1c1, each with its reason in
+`runs/a0_rtl_batch.rst`). A0 was rebuilt from an empty build folder in run
+G (`runs/a0_closure.rst`) and judged by every sign-off check. Its last
+fully judged layout, G2, has one round of routed repair: setup misses by
+0.365 ns and hold by 0.106 ns, 248 pins break the capacitance limit, five
+clock pins break the clock slew limit, and one clock net that the repair
+split is open. The RTL-to-layout check, equivalence, crossings and antenna
+now pass. Every miss stands in `signoff/pending` with its figure and cause.
+B0 is placed and routed from A0's netlist in its own outline
+(`runs/b0_outline.rst`) but has no full sign-off run yet.
 
 ## Targets and measured results
 
 The targets of the requirements and the locked limits are listed below with
 the latest measured figure and the run that gave it. Layout figures come
-from run F of `runs/a0_full_pass.rst` (`make finish REV=a0 THREADS=8` on
-the flow of commit 81e7c43, with the routed repair of commit 5b34762 at six
-threads), judged by sign-off run 2 on the repaired database; DRC was run alone
-on the same repaired GDS. Bench figures come from
-sign-off run 2.
+from run G2 of A0 (`make REV=a0 THREADS=8` on the flow of commit 6e15c9e,
+`runs/a0_closure.rst`), judged by `signoff run` on its final database and
+GDS (every check, DRC in a run of its own). Bench figures come from the
+sign-off bench of commit bc7bcee.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | -0.662 ns, TNS -58.3 ns, 360 endpoints | sign-off run 2 | open |
-| hold, every corner | >= 0 | +0.008 ns | sign-off run 2 | met |
-| port budgets: USB 3.2 ns, SATA 2.5 ns, channel 7.5 ns | SDC no easier | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sign-off run 2 | met |
-| port register skew | 0.5 ns | 0.474 ns | sign-off run 2 | met |
-| clock skew (own target) | 150 ps | `clk` 1.031 ns, `mcu_clk` 0.200 ns | clock report, run F | open |
-| clock slew at typical | 150 ps | 174.8 ps at 2 pins | sign-off run 2 | open |
-| slew, capacitance, fanout | Liberty and SDC | 58 slew, 295 capacitance, 3 fanout pins over | sign-off run 2 | open |
-| SRAM clock lead | 0.5 to 0.8 ns | 0.504 to 0.678 ns | clock report, run F | met |
-| global route overflow | 0 | 0 | run F | met |
-| routing, DRC, LVS | clean | router 0; DRC no marker (862 rules); LVS 11 of 11 | sign-off runs 2 and 3, DRC alone on the repaired GDS | met |
-| antenna | clean | 6 nets | sign-off run 2 | open |
-| equivalence, gate simulation | pass | equiv pass, gatesim 24 of 24 | sign-off run 2 | met |
-| RTL to layout (`rtl`) | pass | 4,914 registers differ after 1,069 lost names | sign-off run 2 | open |
-| utilization in the B0 outline | 54% | 52.6% after the tree and repair that set the outline | outline derivation (d306868) | met |
-| static IR drop per rail | 3% (block share 1%) | 0.21% VDD, 0.20% VSS | sign-off run 1 | met |
-| power on the workload | none | 146.2 mW at typical (59.1 mW clock) | sign-off run 2 | recorded |
-| write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | sign-off run 2 | met, no margin |
-| command rate (`bench_iu_interval_cycles`) | <= 2 cycles | 2 | sign-off run 2 | met |
-| sustained rate (`bench_sata_min_mbps`) | >= 600 MB/s | 600 at the default seed; 596 to 598 at seeds 2, 3, 4, 7 (commit 4554a1b) | sign-off run 2 | met at the signed seed only |
-| size (`logic_cells`) | 64,000 locked ceiling | size check passes | sign-off run 2 | met |
-| mutation check | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | CI rehearsal of commit 5b34762 | met |
-| coverage | 90% of lines and branches | 98.47% lines, 98.07% branches | `--only coverage` (d306868) | met |
+| setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | -0.365 ns, TNS -8.93 ns, 90 endpoints | sign-off of G2 | open |
+| hold, every corner | >= 0 | -0.106 ns at the fast corner, 25 endpoints | sign-off of G2 | open |
+| flow and sign-off timing on one database | within 25 ps | 0.2 ps setup, 0.5 ps hold | G2 | met |
+| port budgets: USB 3.2 ns, SATA 2.5 ns, channel 7.5 ns | SDC no easier | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sign-off of G2 | met |
+| clock skew (own target) | 150 ps | `clk` 0.259 ns, `mcu_clk` 0.111 ns at the slow corner | clock report of G | open |
+| clock slew at typical | 150 ps | 221 ps at 5 pins | sign-off of G2 | open |
+| slew, capacitance, fanout | Liberty and SDC | 5 slew, 248 capacitance pins over at the slow corner | sign-off of G2 | open |
+| SRAM clock lead | 0.5 to 0.8 ns | 0.611 to 0.758 ns | clock report of G | met |
+| global route overflow | 0 | 0 | G | met |
+| routing | no open, no short | 1 open net (a split clock net) | sign-off of G2 | open |
+| antenna | clean | 0 nets | sign-off of G2 | met |
+| RTL to layout (`rtl`) | pass | 6 of 6 | sign-off of G2 | met |
+| equivalence | pass | pass | sign-off of G2 | met |
+| utilization in the B0 outline | 54% | 51.5% at B0's global route | b0_outline G | met |
+| write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | bench of bc7bcee | met, no margin |
+| command rate (`bench_iu_interval_cycles`) | <= 2 cycles | 2 | bench of bc7bcee | met |
+| sustained rate (`bench_sata_min_mbps`, `bench_min_sata_min_mbps`) | >= 600 MB/s | 600 at every seed 1 to 8 | bench of bc7bcee | met |
+| mutation check | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `--only mutants` on bc7bcee | met |
+| coverage | 90% of lines and branches | 98.50% lines, 98.19% branches | `--only mutants,coverage` on 52f3ff3 | met |
 
 The block is one flat level, so its timing is flat and no partition budget
-applies. The one surviving mutant (`~write` stuck at 1 in a bank wrapper)
-changes only read data that no path uses, which was shown by hashing every
-output in every cycle of all runs with and without it.
+applies. Two mutants survive. `~write` stuck at 1 in a bank wrapper changes
+only read data that no path uses, which was shown by hashing every output
+in every cycle of all runs with and without it. The test-mode select of the
+channel's reset synchronizer lets the channel leave reset two `mcu_clk`
+edges early in functional mode, which the interface specification allows,
+since it states no exact number of edges. Workload seed 13 gives 599 MB/s;
+only seeds 1 to 8 are bench runs.
 
 ## Outline
 
@@ -96,12 +96,15 @@ flow through placement with the early sign-off and the floorplan check
 | `make synth`, `floorplan`, `place` | flow stages of `REV=a0`, `THREADS=8` |
 | `make cts`, `clock-report` | clock trees and the own skew, insertion and SRAM lead report |
 | `make route_repair`, `global_route` | repair with global-route parasitics, then a fresh global route |
-| `make finish` | detailed route, fill, final database, GDS and timing views |
+| `make finish` | detailed route, two rounds of repair on the routed database at sign-off's corners, fill, final database, GDS and timing views |
+| `make place-image`, `final-image` | placed and routed pictures in `runs/` |
 | `make scan-shift`, `compare-pins`, `path-shares` | scan shift simulation of every chain; A0 to B0 pin comparison; worst paths split into logic and wire |
 | `make signoff` | the whole revision from a clean checkout to GDS, then `signoff run` and the own scripts |
 
-Runs repeat exactly only at a fixed thread count. Every layout figure of
-this project comes from `THREADS=8` unless its record says otherwise.
+Runs repeat exactly only at a fixed thread count. Every A0 layout figure
+of this project comes from `THREADS=8` and every B0 figure from
+`THREADS=6`, unless its record says otherwise. B0 (`REV=b0`) starts from
+A0's global placement checkpoint and builds it first where it is missing.
 
 ## Tools
 
