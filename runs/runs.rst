@@ -71,12 +71,17 @@ netlist in the B0 outline (``b0_outline``).
 2. Picture
 ==========
 
-``a0_place.png`` shows the placed A0 of run D of ``a0_freeze_outline`` on
-commit f9c20ab, in the outline of RTL freeze, before the clock tree. It is
-generated from the placed DEF by ``scripts/layout_image.py`` through
-``make place-image``. Cells are green, SRAMs purple and
-the placement blockages (channels of the middle pair, A0 strip above row N)
-hatched in orange.
+``a0_place.png`` shows the placed A0 of run G (``a0_closure``) on the RTL
+of commit 6009e59, in the outline of RTL freeze, before the clock tree. It
+is generated from the placed DEF by ``scripts/layout_image.py`` through
+``make place-image``. Cells are green, SRAMs purple and the placement
+blockages (channels of the middle pair, A0 strip above row N) hatched in
+orange.
+
+``a0_route.png`` shows the routed A0 of run G2 from its final GDS, through
+``make final-image``: Metal2 red, Metal3 green, Metal4 yellow and Metal5
+blue. Metal5 carries most of the long horizontal routes between the west
+pins and the drive ports, over both halves of the logic.
 
 ``a0_congestion.png`` shows the overflow of ``a0_global_route`` per 20 um
 tile, on a square-root scale from dark blue (none) to red (59, the worst

@@ -50,7 +50,8 @@ while not layers.at_end():
     if key in shown:
         node.frame_color = shown[key]
         node.fill_color = shown[key]
-        node.dither_pattern = 0
+        if gds_file:
+            node.dither_pattern = 0
     layers.next()
 
 view.max_hier()
