@@ -70,3 +70,48 @@ Total      40.0%    34.0%
 =========  =======  =======
 
 Detailed routing at six threads ended with no violation and no antenna net.
+
+4. Repair and sign-off of B0 run G
+==================================
+
+B0's routed repair ran one round with the flow of commit 6e15c9e, which
+splits clock nets before the incremental global route starts. Its script
+was changed by commit 7e738b5 while the round ran, and the round stopped on
+its last report line after the repaired checkpoint had been saved. Fill,
+final database and GDS were then made by the stage scripts, called by hand
+at six threads on that checkpoint, so this B0 layout is not one that make
+rebuilds from a single commit. The round read -1.709 ns of setup and
+-0.049 ns of hold before repair and -0.508 ns and 0.000 ns after rerouting,
+extracted.
+
+``signoff run signoff/satl_b0.toml`` (every check but DRC, coverage and
+mutants) on that layout gave the results in the following table.
+
+=====================================  ==========================================================
+Check                                  Result
+=====================================  ==========================================================
+frozen (logic, ports, pin order        pass, 3 of 3
+against A0's final database)
+equiv, crossings, structure, size      pass
+antenna, grid, placement, corners      pass
+sdc, constrained, exceptions           pass
+slack                                  setup -0.508 ns, 35 endpoints (u_sched.owner to the
+                                       egress data-in buffer); hold met at every corner
+electrical                             282 capacitance pins over at the slow corner, on buffers
+                                       of the repair at global route (wire*), as in A0
+clocks                                 clock slew 222.5 ps at typical at one pin
+                                       (u_port0.u_sata.pending[3])
+parasitics, routing, lvs               one open net (net31123), a clock net split before the
+                                       incremental global route, as in A0's G2
+rtl, bench, gatesim (24 of 24), goals  pass
+power, ir                              124.0 mW at typical (clock 36.5 mW); static drop 0.128%
+=====================================  ==========================================================
+
+Standard cells take 1.622 mm2 in the final database, 52.4% of the core
+less macros (3.097 mm2), against the 54% of the outline. DRC of this GDS
+ran in a run of its own (section 5).
+
+The project's own scripts on B0's final database: the scan shift
+simulation passed through all 16 chains (15,229 flip-flops, 47 s), the pin
+comparison against A0's final DEF of run G2 passed (991 pins, no finding),
+and the floorplan check passed (0 failed, 52.4% utilization).

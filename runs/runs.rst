@@ -39,9 +39,11 @@ sign-off of F, routed         sign-off run 1        -1.55     n/a        -0.15  
 sign-off of F, repaired       sign-off run 2        -0.66     -58.26     >= 0       0         n/a  n/a
 a0_closure G (586936d)        global route          -0.33     -5.36      +0.01      0         n/a  1.590
 a0_closure G1, routed         detailed route        -1.39     -130.4     -0.01      0         0    n/a
-a0_closure G2 (6e15c9e)       routed repair         -0.36     -8.93      -0.11      0         0    1.619
+a0_closure G2 (6e15c9e)       routed repair x1      -0.36     -8.93      -0.11      0         0    1.619
+a0_closure G3 (7e738b5)       routed repair x2      -0.09     -1.34      -0.01      0         0    1.622
 b0_outline on F               global route          -0.28     -0.72      -0.06      0         n/a  1.639
 b0_outline G (586936d)        global route          -0.39     -3.94      -0.08      0         n/a  1.595
+b0_outline G, repaired        routed repair         -0.51     -5.26      +0.00      0         0    1.622
 ============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -78,7 +80,7 @@ is generated from the placed DEF by ``scripts/layout_image.py`` through
 blockages (channels of the middle pair, A0 strip above row N) hatched in
 orange.
 
-``a0_route.png`` shows the routed A0 of run G2 from its final GDS, through
+``a0_route.png`` shows the routed A0 of run G3 from its final GDS, through
 ``make final-image``: Metal2 red, Metal3 green, Metal4 yellow and Metal5
 blue. Metal5 carries most of the long horizontal routes between the west
 pins and the drive ports, over both halves of the logic.
