@@ -17,7 +17,9 @@ database:
 - G2 is one round of routed repair with the flow of commit 6e15c9e (repair
   at sign-off's corners, clock leaf split), taken to GDS and judged by every
   sign-off check, DRC in a run of its own.
-- G3 is two rounds of routed repair with the flow of commit 7e738b5.
+- G3 is two rounds of routed repair with the flow of commit 7e738b5, taken
+  to GDS and views and judged by ``signoff run signoff/satl_a0.toml
+  --record``.
 
 Every stage ran at eight threads. Global placement to global route took 17
 minutes, detailed routing 2,989 s, and one round of routed repair 2,071 s,
@@ -39,7 +41,16 @@ routed, before repair (G1)        -1.3885     -130.4     -0.0104     sign-off
 one round, before rerouting       +0.062      0          +0.050      flow, new nets estimated
 one round, rerouted (G2)          -0.365      -8.93      -0.106      flow, extracted
 one round, rerouted (G2)          -0.3648     -8.93      -0.1065     sign-off
+one round, rerouted (G3)          -0.402      -10.20     -0.087      flow, extracted
+second round, before rerouting    +0.041      0          +0.050      flow, new nets estimated
+second round, rerouted (G3)       -0.087      -1.34      -0.006      flow, extracted
+second round, rerouted (G3)       -0.0871     -1.34      -0.0063     sign-off
 ================================  ==========  =========  ==========  ============================
+
+The first round of G3 differs from G2 only in where the clock split comes,
+which changes the routes of the repair's nets. The second round moved 303
+cells in legalization (worst 173 um) and routed 615 nets again, against
+672 and 1,424 in the first.
 
 3. Correlation
 ==============
@@ -58,7 +69,9 @@ changes are estimated from placement until they are routed, and
 legalization, with every unchanged cell locked, moved new cells up to
 157 um (319 of 672 beyond 20 um). One round therefore read +0.062 ns before
 rerouting and -0.365 ns after. A second round on the first round's
-extracted database is the fix (stage ``eco2``).
+extracted database is the fix (stage ``eco2``): in G3 the second round
+left -0.087 ns and -0.006 ns, and flow and sign-off still agreed to 0.3 ps.
+The hold margin of 0.05 ns was used up by the rerouting in both rounds.
 
 4. Electrical
 =============
@@ -88,7 +101,9 @@ to 0.160 ns. Routed (G2), it read 221 ps at typical, 5 pins over. The new
 net of one split had no route: it was made before the incremental global
 route started, so sign-off's ``routing`` check found it open
 (``net50072``) while the router reported no violation. G3 splits after the
-incremental route has started. The cause is the tree's 800 um leaf reach
+incremental route has started, and sign-off found no open net. Its split
+took the clock slew to 167.5 ps at one pin
+(``u_port0.u_segbuf.g_stage[2].capture[34]``). The cause is the tree's 800 um leaf reach
 (``runs/a0_clock_rebuild.rst``), which a smaller leaf reach removes at the
 tree.
 
@@ -96,8 +111,9 @@ tree.
 ==========
 
 The routing stage ended with no antenna net. The repair's four antenna
-rounds went from 17 nets to 2, 1 and 0 (G2), and sign-off's antenna check
-passed.
+rounds went from 17 nets to 2, 1 and 0 (G2), and from 16 to 2, 1 and 0
+and then 2 to 0 in the second round (G3). Sign-off's antenna check passed
+on both.
 
 7. Sign-off of G2
 =================
@@ -107,3 +123,31 @@ On G2, ``rtl`` (6 of 6), ``equiv``, ``crossings``, ``structure``,
 ``constrained`` and ``exceptions`` passed. ``slack``, ``electrical``,
 ``clocks`` (slew), ``routing`` (one open net) and ``parasitics`` (the same
 net) failed as above.
+
+8. Sign-off of G3
+=================
+
+``signoff run signoff/satl_a0.toml --record -j 8`` on G3: lock, design,
+bench (16 of 16), coverage, size, structure, placement, equiv, grid,
+antenna, crossings, corners, rtl (6 of 6), macros, power, sdc, constrained,
+exceptions, routing, parasitics, gatesim (24 of 24) and ir passed. Setup
+(-0.087 ns, 32 endpoints), hold (-0.006 ns, 4 endpoints), electrical (5
+slew and 246 capacitance pins at the slow corner) and clock slew (167.5 ps,
+one pin) stand in the pending list. LVS passed 11 of 11 and mutants 28 of
+30 (20 of 20 in control logic). DRC had not ended when this record was
+written: the kit's main deck had finished and one extra deck was still
+running after 50 minutes, so the run wrote no verdict and no row of
+``runs/signoff.csv``, and DRC of G3 is unchecked. Before the pending list was
+brought up to date, the run also failed ``parasitics`` and ``routing`` on
+the stale rows of G2's open net; ``--only routing,parasitics`` with the
+new list passed both.
+
+The project's scripts on G3: the scan shift simulation passed through all
+16 chains (15,229 flip-flops, 80 s), the floorplan check passed (0 failed,
+52.4% of the B0 core less macros), the pin comparison against B0 passed
+(991 pins) and the four-state reset run passed (``make xcheck``). The worst
+paths stay 98% cell delay (``make path-shares``: ``port_started`` to
+``u_segbuf.drive_left[4]``, 23 cells, 6.04 ns of logic at the slow corner),
+so setup is now set by logic depth on a few control paths of the drive
+port. That path was not among the 20 worst groups of sign-off run 1, which
+the RTL batch timed, and it was not retimed.

@@ -14,45 +14,51 @@ layouts, A0 and B0, where B0 gives up a strip of the north edge.
 **Status: not signed off.** The RTL is frozen at commit 6009e59 (one batch
 of changes after the first freeze at 8fcc1c1, each with its reason in
 `runs/a0_rtl_batch.rst`). A0 was rebuilt from an empty build folder in run
-G (`runs/a0_closure.rst`) and judged by every sign-off check. Its last
-fully judged layout, G2, has one round of routed repair: setup misses by
-0.365 ns and hold by 0.106 ns, 248 pins break the capacitance limit, five
-clock pins break the clock slew limit, and one clock net that the repair
-split is open. The RTL-to-layout check, equivalence, crossings and antenna
-now pass. Every miss stands in `signoff/pending` with its figure and cause.
-B0 is placed and routed from A0's netlist in its own outline
-(`runs/b0_outline.rst`) but has no full sign-off run yet.
+G (`runs/a0_closure.rst`), with two rounds of repair on the routed database
+at sign-off's corners, and judged by `signoff run` (G3, every check but DRC, which had not ended at landing). Setup
+misses by 0.087 ns and hold by 0.006 ns, 246 pins break the capacitance
+limit and one clock pin the clock slew limit. The RTL-to-layout check,
+equivalence, crossings, antenna, routing and IR drop pass. Every miss
+stands in `signoff/pending` with its figure and cause. B0 is placed and
+routed from A0's netlist in its own outline and judged by sign-off with one
+round of repair (`runs/b0_outline.rst`); it misses setup by 0.508 ns and
+has one open clock net that the later repair fixes in A0.
 
 ## Targets and measured results
 
 The targets of the requirements and the locked limits are listed below with
-the latest measured figure and the run that gave it. Layout figures come
-from run G2 of A0 (`make REV=a0 THREADS=8` on the flow of commit 6e15c9e,
-`runs/a0_closure.rst`), judged by `signoff run` on its final database and
-GDS (every check, DRC in a run of its own). Bench figures come from the
-sign-off bench of commit bc7bcee.
+the latest measured figure and the run that gave it. A0 layout figures come
+from run G3 (`make REV=a0 THREADS=8` from an empty build folder, stages
+after detailed routing on the flow of commit 7e738b5, `runs/a0_closure.rst`),
+judged by `signoff run signoff/satl_a0.toml --record`. That run had not
+ended at landing, since its DRC was still running, so `runs/signoff.csv`
+still holds sign-off run 3 of run F, and the figures below are the checks'
+own lines. B0 figures come from B0 run G (`runs/b0_outline.rst`).
+Bench figures come from the same sign-off run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | -0.365 ns, TNS -8.93 ns, 90 endpoints | sign-off of G2 | open |
-| hold, every corner | >= 0 | -0.106 ns at the fast corner, 25 endpoints | sign-off of G2 | open |
-| flow and sign-off timing on one database | within 25 ps | 0.2 ps setup, 0.5 ps hold | G2 | met |
-| port budgets: USB 3.2 ns, SATA 2.5 ns, channel 7.5 ns | SDC no easier | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sign-off of G2 | met |
+| setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | -0.087 ns, TNS -1.34 ns, 32 endpoints | sign-off of G3 | open |
+| hold, every corner | >= 0 | -0.006 ns at the fast corner, 4 endpoints | sign-off of G3 | open |
+| flow and sign-off timing on one database | within 25 ps | 0.3 ps setup and hold | G3 | met |
+| port budgets: USB 3.2 ns, SATA 2.5 ns, channel 7.5 ns | SDC no easier | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sign-off of G3 | met |
 | clock skew (own target) | 150 ps | `clk` 0.259 ns, `mcu_clk` 0.111 ns at the slow corner | clock report of G | open |
-| clock slew at typical | 150 ps | 221 ps at 5 pins | sign-off of G2 | open |
-| slew, capacitance, fanout | Liberty and SDC | 5 slew, 248 capacitance pins over at the slow corner | sign-off of G2 | open |
+| clock slew at typical | 150 ps | 167.5 ps at 1 pin | sign-off of G3 | open |
+| slew, capacitance, fanout | Liberty and SDC | 5 slew, 246 capacitance pins over at the slow corner | sign-off of G3 | open |
 | SRAM clock lead | 0.5 to 0.8 ns | 0.611 to 0.758 ns | clock report of G | met |
 | global route overflow | 0 | 0 | G | met |
-| routing | no open, no short | 1 open net (a split clock net) | sign-off of G2 | open |
-| antenna | clean | 0 nets | sign-off of G2 | met |
-| RTL to layout (`rtl`) | pass | 6 of 6 | sign-off of G2 | met |
-| equivalence | pass | pass | sign-off of G2 | met |
-| utilization in the B0 outline | 54% | 51.5% at B0's global route | b0_outline G | met |
-| write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | bench of bc7bcee | met, no margin |
-| command rate (`bench_iu_interval_cycles`) | <= 2 cycles | 2 | bench of bc7bcee | met |
-| sustained rate (`bench_sata_min_mbps`, `bench_min_sata_min_mbps`) | >= 600 MB/s | 600 at every seed 1 to 8 | bench of bc7bcee | met |
-| mutation check | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `--only mutants` on bc7bcee | met |
-| coverage | 90% of lines and branches | 98.50% lines, 98.19% branches | `--only mutants,coverage` on 52f3ff3 | met |
+| routing, antenna | clean | no open, no short; 0 antenna nets | sign-off of G3 | met |
+| DRC, LVS | clean | LVS 11 of 11; DRC of G3 not finished when this was written (the kit's main deck had ended, one extra deck still ran) | sign-off of G3 | LVS met, DRC open |
+| RTL to layout (`rtl`), equivalence, gate simulation | pass | rtl 6 of 6, equiv pass, gatesim 24 of 24 | sign-off of G3 | met |
+| static IR drop per rail | 3% (block share 1%) | 0.12% VDD, 0.12% VSS | sign-off of G3 | met |
+| power on the workload | none | 124.9 mW at typical (37.5 mW clock) | sign-off of G2 | recorded |
+| utilization in the B0 outline | 54% | 52.4% of the core less macros in B0's final database | floorplan check, B0 run G | met |
+| B0 logic, ports and pin order against A0 | frozen | frozen 3 of 3, pin comparison 991 pins | sign-off and `make compare-pins`, B0 run G | met |
+| write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | sign-off of G3 | met, no margin |
+| command rate (`bench_iu_interval_cycles`) | <= 2 cycles | 2 | sign-off of G3 | met |
+| sustained rate (`bench_sata_min_mbps`, `bench_min_sata_min_mbps`) | >= 600 MB/s | 600 at every seed 1 to 8 | sign-off of G3 | met |
+| mutation check | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off of G3 | met |
+| coverage | 90% of lines and branches | 98.50% lines, 98.19% branches (check passed in G3's run) | `--only mutants,coverage` on 52f3ff3 | met |
 
 The block is one flat level, so its timing is flat and no partition budget
 applies. Two mutants survive. `~write` stuck at 1 in a bank wrapper changes
