@@ -3,7 +3,7 @@
 # ============================================================================
 
 REV     ?= a0
-THREADS ?= 8
+THREADS ?= 7
 PYTHON  ?= python3
 
 .PHONY: all test test-model bench mutants signoff-ci lint xcheck clean signoff

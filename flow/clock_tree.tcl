@@ -22,9 +22,11 @@ set clock_buffers      {}
 # Each net is planned to 0.19 pF against the limit of 0.3 pF. The plan
 # read up to 13% below the placement estimate, and sign-off's extraction
 # read the largest clock net 37% above that estimate. Wire capacitance is
-# the platform's clock wire figure (pF/um).
+# the platform's clock wire figure (pF/um) times the fit of clock nets to
+# extraction and the slow corner's extraction scale (settings.tcl), which
+# together account for 29% of that difference.
 set cts_max_capacitance   0.19
-set cts_wire_capacitance  1.448e-4
+set cts_wire_capacitance  [expr {1.448e-4 * [dict get $wire_cap_fit clock] * [dict get $extraction_scales slow]}]
 
 # Input capacitance at the slow corner (pF), from the kit's Liberty views
 set clock_pin_capacitance {
@@ -117,11 +119,11 @@ proc group_load {items} {
   return [list $cx $cy [expr {$pins + $wire * $cts_wire_capacitance}] [expr {$reach / $dbu}]]
 }
 
-proc split_items {items} {
-  global cts_cluster_size cts_max_capacitance cts_max_wire_length
+proc split_items {items reach_limit} {
+  global cts_cluster_size cts_max_capacitance
   set count [llength $items]
   lassign [group_load $items] cx cy load reach
-  if {$count <= $cts_cluster_size && $load <= $cts_max_capacitance && $reach <= $cts_max_wire_length} {
+  if {$count <= $cts_cluster_size && $load <= $cts_max_capacitance && $reach <= $reach_limit} {
     return [list $items]
   }
   if {$count == 1} {
@@ -136,7 +138,8 @@ proc split_items {items} {
   # Full groups where the count allows it
   set parts [expr {max(2, ($count + $cts_cluster_size - 1) / $cts_cluster_size)}]
   set low   [expr {max(1, round(double($count) * ($parts / 2) / $parts))}]
-  return [concat [split_items [lrange $sorted 0 [expr {$low - 1}]]] [split_items [lrange $sorted $low end]]]
+  return [concat [split_items [lrange $sorted 0 [expr {$low - 1}]] $reach_limit] \
+            [split_items [lrange $sorted $low end] $reach_limit]]
 }
 
 # ----------------------------------------------------------------------------
@@ -190,7 +193,7 @@ proc sink_capacitance {iterm} {
 # them. A lone item far from the rest gets a repeater toward the centre, so
 # that every path keeps one buffer a level. Returns the top buffer.
 proc build_levels {clock items joining} {
-  global cts_leaf_buffer cts_tree_buffer cts_max_wire_length dbu
+  global cts_leaf_buffer cts_tree_buffer cts_max_wire_length cts_leaf_reach dbu
   set level 1
   set top [expr {[dict size $joining] ? [tcl::mathfunc::max {*}[dict keys $joining]] : 1}]
   while {1} {
@@ -204,7 +207,8 @@ proc build_levels {clock items joining} {
     set cy [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
     set master [expr {$level == 1 ? $cts_leaf_buffer : $cts_tree_buffer}]
     set next {}
-    foreach group [split_items $items] {
+    set reach_limit [expr {$level == 1 ? $cts_leaf_reach : $cts_max_wire_length}]
+    foreach group [split_items $items $reach_limit] {
       lassign [group_load $group] x y
       if {[llength $group] == 1} {
         set step [expr {$cts_max_wire_length * $dbu}]

@@ -2,15 +2,8 @@
 # extract.tcl : parasitics of a routed checkpoint at each corner
 # ============================================================================
 
-# The kit's rules hold one nominal set. Maximum and minimum RC keep the
-# extracted resistance and scale every capacitance by 12 %, through the
-# SPEF's capacitance unit, which matches sign-off's slow and fast files of
-# the same database value for value.
-# corner  capacitance
-set extraction_scales {
-  slow    1.12
-  fast    0.88
-}
+# The corner scales of the extraction are set in settings.tcl
+# (extraction_scales).
 
 # Writes STEM.spef (nominal) and STEM_CORNER.spef. The nominal file goes
 # through NOMINAL_SUFFIX, so that make can keep an unchanged one.

@@ -3,7 +3,7 @@
 # ============================================================================
 
 REV       ?= a0
-THREADS   ?= 8
+THREADS   ?= 7
 BUILD_DIR ?= build/$(REV)
 
 DESIGN_JSON ?= design.json

@@ -28,6 +28,7 @@ proc read_abstracts {} {
 # Stages from the clock tree on read both corners, the others the slow one.
 proc read_timing_views {{names slow}} {
   global platform_dir sram_cells corners build
+  set ::session_corners $names
   if {[llength $names] > 1} {
     define_corners {*}$names
   }
@@ -62,7 +63,43 @@ proc read_constraints {mode {test_controls held}} {
   if {[regexp {STA-\d+\].*(not found|matches nothing|no .* match)} $messages line]} {
     error "constraints/satl_$mode.sdc: $line"
   }
-  source $::platform_dir/setRC.tcl
+  set_corner_wire_rc
+}
+
+# The platform's wire figures, with each capacitance times the fit to
+# extraction and the corner's extraction scale (settings.tcl), for each
+# corner of the session. The kit's file is read as it stands and each of
+# its commands is run again with the scaled capacitance.
+proc set_corner_wire_rc {} {
+  global platform_dir wire_cap_fit extraction_scales session_corners
+  source $platform_dir/setRC.tcl
+  set source [open $platform_dir/setRC.tcl r]
+  set commands {}
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s.*-capacitance\s} $line]} {
+      lappend commands $line
+    }
+  }
+  close $source
+  if {![llength $commands]} {
+    error "no wire capacitance in $platform_dir/setRC.tcl"
+  }
+  set corners [expr {[info exists session_corners] ? $session_corners : {slow}}]
+  foreach corner $corners {
+    set scale 1.0
+    if {[dict exists $extraction_scales $corner]} {
+      set scale [dict get $extraction_scales $corner]
+    }
+    foreach command $commands {
+      set fit [dict get $wire_cap_fit [expr {[lsearch -exact $command -clock] >= 0 ? "clock" : "signal"}]]
+      set index [expr {[lsearch -exact $command -capacitance] + 1}]
+      set command [lreplace $command $index $index [expr {[lindex $command $index] * $fit * $scale}]]
+      if {[llength $corners] > 1} {
+        lappend command -corner $corner
+      }
+      {*}$command
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

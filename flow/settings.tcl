@@ -20,6 +20,29 @@ set corners {
   slow    {slow_1p08V_125C  slow_1p08V_125C}
   fast    {fast_1p32V_m40C  fast_1p32V_m55C}
 }
+# The kit's rules hold one nominal set. Maximum and minimum RC keep the
+# extracted resistance and scale every capacitance by 12 %, through the
+# SPEF's capacitance unit, which matches sign-off's slow and fast files of
+# the same database value for value.
+# corner  capacitance
+set extraction_scales {
+  slow    1.12
+  fast    0.88
+}
+
+# Wire capacitance of the placement estimates against extraction. On the
+# routed and repaired A0 of run G (round two), the extracted wire
+# capacitance of 4,663 sampled nets was 1.09 to 1.16 times the placement
+# estimate with the platform's wire figures, in every length class from
+# under 50 um to over 800 um (median 1.10; clock nets 1.15), and sign-off
+# then reads 1.12 times more at its slow corner. Repair therefore left
+# long two-pin nets of its own buffers at 0.40 to 0.44 pF against 0.3 pF.
+# Every estimate takes the platform's figures times the fit times the
+# corner's extraction scale (scripts/wire_cap_fit.tcl measures the fit).
+set wire_cap_fit {
+  signal  1.10
+  clock   1.15
+}
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -184,6 +207,13 @@ set cts_leaf_buffer      sg13g2_buf_8
 set cts_tree_buffer      sg13g2_buf_8
 set cts_cluster_size     8
 set cts_max_wire_length  800
+
+# Leaf nets reach at most this far from their buffer (um). Leaves of up to
+# 800 um read 167.5 ps of clock slew at the typical corner at a register of
+# run G (round two) against 150 ps; the split of such nets on the routed
+# database mended most but not all. A leaf of 400 um has a quarter of the
+# wire's own RC delay.
+set cts_leaf_reach       400
 
 # SRAM clock pins lead the registers at their pins by this window at the
 # slow corner (ns), so that DOUT has more of the cycle.
