@@ -6,7 +6,7 @@ REV     ?= a0
 THREADS ?= 7
 PYTHON  ?= python3
 
-.PHONY: all test test-model bench mutants signoff-ci lint xcheck clean signoff
+.PHONY: all test test-model bench mutants signoff-ci flow-ci-b0 lint xcheck clean signoff
 
 all: test
 
@@ -14,7 +14,11 @@ all: test
 # CI entry
 # ----------------------------------------------------------------------------
 
-test: test-model signoff-ci flow-ci
+test: test-model signoff-ci flow-ci flow-ci-b0
+
+# B0 is placed from the A0 placement that flow-ci has just made.
+flow-ci-b0: flow-ci
+	$(MAKE) REV=b0 THREADS=$(THREADS) flow-ci
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -55,16 +59,23 @@ clean:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The revision is built to GDS and views, and every check then runs, so
-# that one failure does not hide another. It starts from a clean checkout.
+# Both revisions are built to GDS and views from a clean checkout, A0
+# first since B0 starts from A0's placement, and every check then runs, so
+# that one failure does not hide another.
+SIGNOFF_REVS ?= a0 b0
+
 signoff:
 	@status=0; \
-	$(MAKE) REV=$(REV) THREADS=$(THREADS) finish clock-report || status=1; \
-	signoff run signoff/satl_$(REV).toml || status=1; \
-	$(MAKE) REV=$(REV) scan-shift || status=1; \
-	$(MAKE) REV=$(REV) THREADS=$(THREADS) path-shares || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --def build/$(REV)/11_final.def \
-	  --settings flow/settings.tcl --rev $(REV) --pending signoff/pending || status=1; \
+	for rev in $(SIGNOFF_REVS); do \
+	  $(MAKE) REV=$$rev THREADS=$(THREADS) finish clock-report || status=1; \
+	  signoff run signoff/satl_$$rev.toml -j $(THREADS) || status=1; \
+	  $(MAKE) REV=$$rev scan-shift || status=1; \
+	  $(MAKE) REV=$$rev THREADS=$(THREADS) path-shares || status=1; \
+	  $(MAKE) REV=$$rev THREADS=$(THREADS) check-views || status=1; \
+	  $(PYTHON) scripts/check_floorplan.py --def build/$$rev/11_final.def \
+	    --settings flow/settings.tcl --rev $$rev --pending signoff/pending || status=1; \
+	done; \
+	$(MAKE) compare-pins || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
 -include model/model.mk

@@ -42,12 +42,11 @@ compare-pins:
 # Setup at the slow corner and hold at the fast one, each in a session of
 # its own, on the final checkpoint and its extracted parasitics.
 SHARES_CHECKPOINT ?= 11_final.odb
-SHARES_SPEF       ?= build/$(REV)/11_final.spef
 
 .PHONY: path-shares
 path-shares:
 	@for corner in slow fast; do \
 	  REV=$(REV) TOP=satl THREADS=$(THREADS) BUILD_DIR=build/$(REV) CORNER=$$corner MODE=func \
-	  CHECKPOINT=$(SHARES_CHECKPOINT) SPEF=$(SHARES_SPEF) \
+	  CHECKPOINT=$(SHARES_CHECKPOINT) SPEF=build/$(REV)/11_final_$$corner.spef \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/path_shares.tcl | grep '^path_shares' || exit 1; \
 	done

@@ -293,7 +293,7 @@ puts "eco: $split clock nets split for clock slew"
 
 # Both corners are timed with sign-off's parasitics, so the margins cover
 # only the nets that repair makes or changes, which are estimated from
-# placement at nominal RC.
+# placement with the wire figures fitted to extraction.
 set eco_slew_margin  10
 set eco_cap_margin   10
 set eco_setup_margin 0.05

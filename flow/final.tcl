@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/load.tcl
+source flow/extract.tcl
 
 load_checkpoint 10_fill.odb {slow fast}
 set ::clock_tree_built 1
@@ -40,13 +41,9 @@ write_sdc -no_timestamp $build/11_final.sdc.new
 # Parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/11_final.spef.new
-
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/11_final.spef.new
-}
+# Nominal, and maximum and minimum RC as sign-off reads them
+extract_corners $build/11_final .new
+read_corner_parasitics $build/11_final
 
 # ----------------------------------------------------------------------------
 # Timing

@@ -29,10 +29,10 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
-# The global routes are timed at the kit's nominal layer RC, while
-# sign-off's slow corner reads 12 % more capacitance on the routed layout,
-# and single nets come out of detailed routing longer than their global
-# route. Slew and capacitance are therefore repaired with a margin.
+# The layer capacitance of the global routes is fitted to extraction at
+# each corner, but one net in ten comes out of detailed routing with 30 to
+# 70 % more than its estimate. Slew and capacitance are therefore repaired
+# with a margin.
 set design_slew_margin 20
 set design_cap_margin  20
 repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin

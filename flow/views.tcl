@@ -38,8 +38,13 @@ set model_corners {
   fast    {fast_1p32V_m40C  fast_1p32V_m55C}
 }
 
+set corner_parasitics [dict create \
+  slow $build/11_final_slow.spef \
+  typ  $build/11_final.spef \
+  fast $build/11_final_fast.spef]
+
 proc write_model {corner} {
-  global build views top platform_dir sram_cells model_corners
+  global build views top platform_dir sram_cells model_corners corner_parasitics
   lassign [dict get $model_corners $corner] cell_view sram_view
   read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_view.lib
   foreach cell $sram_cells {
@@ -55,7 +60,7 @@ proc write_model {corner} {
   rename set_driving_cell {}
   rename sdc_set_driving_cell set_driving_cell
 
-  read_spef $build/11_final.spef
+  read_spef [dict get $corner_parasitics $corner]
   write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib.new
 }
 
