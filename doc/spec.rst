@@ -979,8 +979,9 @@ pair through one of its channels or west of it. A channel of 100 um offers
 
 The pins of each edge are listed in the following table. Pins on the west
 and east edges are on Metal3 and pins on the north and south edges on
-Metal2, placed by the tool's pin placer within the span given, in the order
-of the port list.
+Metal2, placed by the tool's pin placer within the span given. The placer
+interleaves the ports of an edge and keeps no bus in bit order, so the pin
+file of the hand-off views gives each pin's place.
 
 ===== ================================ ==== ========================================
 Edge  Ports                            Pins Span (um from the die's corner)
@@ -1047,6 +1048,8 @@ Layer     Direction  Width   Pitch                      Use
 ========= ========== ======= ========================== ==============================
 Metal1    horizontal 0.44 um 3.78 um (one row)          standard-cell rails, VDD and
                                                         VSS alternating
+Metal5    horizontal 2.0 um  60.48 um a VDD and VSS     over the logic, midway
+                             pair                       between two rails
 Metal5    horizontal 2.0 um  six over a 256x64 macro,   macro grid over each SRAM
                              four over the 64x64
 TopMetal1 vertical   2.2 um  75.6 um a VDD and VSS pair block supply pins, full height
@@ -1056,7 +1059,8 @@ Measured from the pin edge, the Metal5 straps of a 256x64 macro lie at 12, 64
 and 100 um for VDD and at 30, 82 and 110 um for VSS, and those of the 64x64
 macro at 12 and 55 um for VDD and at 30 and 42 um for VSS. Each VDD strap
 crosses ``VDD!`` or ``VDDARRAY!``, and each VSS strap crosses ``VSS!``. The
-straps cover only the macros, which keeps Metal5 in the channels free.
+logic's Metal5 straps lie midway between two Metal1 rails, since a strap
+over a rail would block that rail's via stacks to TopMetal1.
 TopMetal1 straps are centred at ``x = 20.0 + 75.6 k`` um for VDD and
 ``x = 57.8 + 75.6 k`` um for VSS, measured from the west die edge, as far as
 they lie inside the core. In standard-cell regions, the Metal1 rails are
@@ -1092,7 +1096,9 @@ Static drop is at most 3% on each rail, 36 mV of 1.2 V, from the chip's supply
 to any cell. In a hierarchy the drops of the levels add, and the limit is
 shared between them. The block takes 1.0% (12 mV) from the feed points to any
 cell or macro supply pin, and the chip grid and package take 2.0% (24 mV) to
-the feed points. The sign-off limit of the block is therefore 1.0% a rail.
+the feed points. The block's own target is therefore 1.0% a rail, which
+the records hold the measured drop to, while sign-off checks the
+specification's 3% limit.
 
 The block is estimated at 40 mW, about 17 mW in the banks at 600 MB/s a
 drive (from the typical access energies of the macro, 63 pJ a write and 50 pJ
@@ -1109,10 +1115,10 @@ within the block's 1.0% (``runs/a0_full_pass.rst``).
 10. Scan
 ========
 
-Scan uses 16 chains. Chains 0 to 14 hold the ``clk`` domain, 966 or 967
-flip-flops each, and chain 15 holds the ``mcu_clk`` domain with 476
-flip-flops, 14,968 in all, and no chain crosses clocks (floorplan check of
-the placement in the outline of RTL freeze). At 25 MHz a chain of 967 loads
+Scan uses 16 chains. Chains 0 to 14 hold the ``clk`` domain, 983 or 984
+flip-flops each, and chain 15 holds the ``mcu_clk`` domain with 478
+flip-flops, 15,229 in all, and no chain crosses clocks (chains traced on the
+final netlists of A0 run G3 and B0 run G). At 25 MHz a chain of 984 loads
 in 39 us. Flip-flops are replaced by scan flip-flops before the power
 grid is built and stitched in placement order. No chain ends on the first
 stage of a synchronizer. Clock gates take ``scan_en`` as their test enable,

@@ -16,7 +16,7 @@ SCAN_SOURCE_DIR   ?= build/$(REV)
 SCAN_SHIFT_DIR    ?= build/scan_shift/$(REV)_$(basename $(SCAN_CHECKPOINT))
 SCAN_SHIFT_TIMEOUT ?= 3600
 
-.PHONY: scan-shift compare-pins
+.PHONY: scan-shift compare-pins check-views
 
 scan-shift:
 	@test -f $(SCAN_SOURCE_DIR)/$(SCAN_CHECKPOINT) || { echo "FAIL scan_shift: $(SCAN_SOURCE_DIR)/$(SCAN_CHECKPOINT) not found"; exit 1; }
@@ -50,3 +50,11 @@ path-shares:
 	  CHECKPOINT=$(SHARES_CHECKPOINT) SPEF=build/$(REV)/11_final_$$corner.spef \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/path_shares.tcl | grep '^path_shares' || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Hand-off views against the layout and flat timing
+# ----------------------------------------------------------------------------
+
+check-views:
+	$(CHECKS_PYTHON) scripts/check_views.py --views build/$(REV)/views --def build/$(REV)/11_final.def \
+	  --work build/$(REV)/check_views --threads $(THREADS)

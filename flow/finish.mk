@@ -97,7 +97,8 @@ VIEWS_DIR    = $(BUILD_DIR)/views
 VIEW_CORNERS = slow typ fast
 
 $(STAMPS)/views.hash: FORCE $(STAMPS)/final.done
-	$(call hash_inputs,$(BUILD_DIR)/11_final.odb $(BUILD_DIR)/11_final.spef flow/views.tcl $(COMMON_TCL) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD_DIR)/11_final.odb $(addprefix $(BUILD_DIR)/11_final,.spef _slow.spef _fast.spef) \
+	  flow/views.tcl scripts/pin_file.tcl $(COMMON_TCL) $(SDC_FILES))
 
 ABSTRACT_VIEWS = $(addprefix $(VIEWS_DIR)/$(SATL_TOP),.lef _shift.sdc)
 
@@ -108,12 +109,21 @@ $(STAMPS)/views_abstract.done: $(STAMPS)/views.hash
 $(STAMPS)/views_%.done: $(STAMPS)/views.hash
 	$(call run_stage,views_$*,VIEW=$* $(call TIMED,views_$*) $(OPENROAD) flow/views.tcl,$(VIEWS_DIR)/$(SATL_TOP)_$*.lib)
 
-$(STAMPS)/views.done: $(STAMPS)/views_abstract.done $(addprefix $(STAMPS)/views_,$(addsuffix .done,$(VIEW_CORNERS)))
+# Pin file: name, edge, layer, x, y, width, height
+$(STAMPS)/views_pins.done: $(STAMPS)/views.hash
+	$(call run_stage,views_pins,PIN_FILE=$(VIEWS_DIR)/$(SATL_TOP)_pins.csv.new $(OPENROAD) scripts/pin_file.tcl,$(VIEWS_DIR)/$(SATL_TOP)_pins.csv)
+
+# The SPEF of the typical corner is the nominal extraction.
+$(STAMPS)/views.done: $(STAMPS)/views_abstract.done $(STAMPS)/views_pins.done \
+                      $(addprefix $(STAMPS)/views_,$(addsuffix .done,$(VIEW_CORNERS)))
 	cp $(BUILD_DIR)/11_final.v $(VIEWS_DIR)/$(SATL_TOP).v
 	cp $(BUILD_DIR)/11_final_physical.v $(VIEWS_DIR)/$(SATL_TOP)_physical.v
 	cp $(BUILD_DIR)/11_final.sdc $(VIEWS_DIR)/$(SATL_TOP)_func.sdc
-	cp $(BUILD_DIR)/11_final.spef $(VIEWS_DIR)/$(SATL_TOP).spef
+	cp $(BUILD_DIR)/11_final_slow.spef $(VIEWS_DIR)/$(SATL_TOP)_slow.spef
+	cp $(BUILD_DIR)/11_final.spef $(VIEWS_DIR)/$(SATL_TOP)_typ.spef
+	cp $(BUILD_DIR)/11_final_fast.spef $(VIEWS_DIR)/$(SATL_TOP)_fast.spef
 	cp $(BUILD_DIR)/11_final.gds $(VIEWS_DIR)/$(SATL_TOP).gds
+	@rm -f $(VIEWS_DIR)/$(SATL_TOP).spef
 	@touch $@
 
 $(STAMPS)/views.done: $(STAMPS)/gds.done

@@ -62,6 +62,34 @@ proc write_model {corner} {
 
   read_spef [dict get $corner_parasitics $corner]
   write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib.new
+  supply_pins_as_pg $views/${top}_$corner.lib.new
+}
+
+# The model lists the supply ports as signal inputs without arcs, which a
+# chip-level timer would take for unconstrained inputs. They become
+# pg_pin groups on a voltage map of the corner's voltage.
+proc supply_pins_as_pg {file} {
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+
+  if {![regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+)\s*;$} $text line voltage]} {
+    error "$file: no nom_voltage"
+  }
+  set map "$line\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);"
+  set text [string map [list $line $map] $text]
+
+  foreach {net type} {VDD primary_power VSS primary_ground} {
+    set pattern "pin\\(\"$net\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+    set group "pg_pin(\"$net\") {\n      voltage_name : $net;\n      pg_type : $type;\n    }"
+    if {[regsub $pattern $text $group text] != 1} {
+      error "$file: supply pin $net not found as a plain input"
+    }
+  }
+
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
 }
 
 # ----------------------------------------------------------------------------
