@@ -151,3 +151,8 @@ paths stay 98% cell delay (``make path-shares``: ``port_started`` to
 so setup is now set by logic depth on a few control paths of the drive
 port. That path was not among the 20 worst groups of sign-off run 1, which
 the RTL batch timed, and it was not retimed.
+
+DRC of G3 was run again on its own in the next session with
+``signoff run signoff/satl_a0.toml --only drc -j 3``, on the unchanged G3
+GDS. It passed 3 of 3 items in 4,603 s, with the SRAMs as black boxes and
+density not checked, as the check's notes say.
