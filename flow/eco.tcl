@@ -299,7 +299,14 @@ set eco_cap_margin   10
 set eco_setup_margin 0.05
 set eco_hold_margin  0.05
 
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# Two-pin nets of 1.1 to 1.3 mm between the macro rows extract at 0.30
+# fF/um at the slow corner, 1.4 times their estimate, so their buffers
+# stay over 0.3 pF while the estimate reads them within it. No net may
+# run longer than 0.27 pF at that figure allows, less the pins.
+set eco_max_wire_length 800
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
+  -max_wire_length $eco_max_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns_percent \
   -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_max_buffer_percent
