@@ -123,3 +123,19 @@ reason = "asynchronous reset pins, released through their reset synchronizers"
 [[goal]]
 figure = "bench_min_sata_min_mbps"
 min    = 600
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed from make views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/a0/satl.lef"
+built     = "build/a0/views/satl.lef"
+
+[[rebuilt]]
+committed = "views/a0/satl_*.lib"
+built     = "build/a0/views/satl_*.lib"
+
+[[rebuilt]]
+committed = "views/a0/satl_pins.csv"
+built     = "build/a0/views/satl_pins.csv"

@@ -138,3 +138,19 @@ reason = "asynchronous reset pins, released through their reset synchronizers"
 [[goal]]
 figure = "bench_min_sata_min_mbps"
 min    = 600
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed from make views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/b0/satl.lef"
+built     = "build/b0/views/satl.lef"
+
+[[rebuilt]]
+committed = "views/b0/satl_*.lib"
+built     = "build/b0/views/satl_*.lib"
+
+[[rebuilt]]
+committed = "views/b0/satl_pins.csv"
+built     = "build/b0/views/satl_pins.csv"
