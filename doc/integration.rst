@@ -18,7 +18,7 @@ The block is delivered in two layouts. B0 is A0 less a full-width strip of
 the microcontroller subsystem takes. Both hold the same netlist, the macros
 at the same places and the same west, east and south pins. The ports and
 their protocols are given in the SATL bridge interface specification. Pin
-places below come from the final DEFs of run G3 of A0 and B0 run G.
+places below come from the final DEFs of run H of A0 and B0.
 
 1.1 Outline
 -----------
@@ -36,8 +36,8 @@ core                    2,834.64 x 1,610.28 um    2,834.64 x 1,406.16 um
 core inset (x, y)       11.52, 11.34 um           11.52, 11.34 um
 core less macros        3.675 mm2                 3.097 mm2
 SRAM macros, 0.889 mm2  9 x 256x64, 1 x 64x64     the same, at A0's places
-standard cells          1.622 mm2 (run G3)        1.622 mm2 (B0 run G)
-utilization             44.1%                     52.4%
+standard cells          1.665 mm2 (run H)         1.671 mm2 (run H)
+utilization             45.3%                     54.0%
 signal pins             991                       991
 supply pins             VDD, VSS on TopMetal1     VDD, VSS on TopMetal1
 ======================  ========================  ========================
@@ -158,18 +158,19 @@ Each clock has a tree of the block's own from its pin. The SRAM clock pins
 hang on an early branch, so that they see the clock 0.5 to 0.8 ns at the
 slow corner before the registers that launch into and capture from them
 (SATL bridge design specification, section 3.4). The insertion delays and
-SRAM leads of the tree of run G of A0 are listed in the following table.
+SRAM leads of the tree of run H of A0 are listed in the following table.
 They come from ``make clock-report`` on the tree checkpoint with placement
-parasitics, before routing, and the routed figures are in the timing models.
+estimates, before routing, and the routed figures are in the timing models.
+B0's tree reads within 0.06 ns of these.
 
 ==========================  ================  ================  ================
 Figure (ns)                 slow              typ               fast
 ==========================  ================  ================  ================
-``clk`` latency, mean       2.654             1.780             1.267
-``clk`` latency, range      2.566 to 2.825    1.690 to 1.954    1.172 to 1.487
-``mcu_clk`` latency, mean   1.490             1.017             0.741
-``mcu_clk`` latency, range  1.461 to 1.571    0.994 to 1.083    0.719 to 0.794
-SRAM clock lead             0.611 to 0.758    0.333 to 0.496    0.172 to 0.342
+``clk`` latency, mean       2.885             1.852             1.253
+``clk`` latency, range      2.757 to 3.086    1.744 to 2.033    1.162 to 1.426
+``mcu_clk`` latency, mean   1.636             1.082             0.759
+``mcu_clk`` latency, range  1.589 to 1.678    1.039 to 1.125    0.725 to 0.798
+SRAM clock lead             0.617 to 0.755    0.368 to 0.501    0.212 to 0.355
 ==========================  ================  ================  ================
 
 4. Resets
@@ -228,7 +229,7 @@ synchronizer. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 ``scan_en`` is the scan enable of every scan flip-flop and the test enable of
 all 122 clock gates, and ``test_mode`` routes both resets around their
 synchronizers. The chains are listed in the following table as traced on the
-final netlist of run G3 of A0. B0 holds the same chains in the same order.
+final netlist of run H of A0. B0 holds the same chains in the same order.
 
 =========  ===========  ==========  ===================
 Chains     Clock        Flip-flops  Load at 25 MHz
@@ -268,8 +269,8 @@ the final checkpoint. It traces every chain and checks its clock and scan
 enable, then shifts a marker and 128 random bits through each chain in
 Icarus Verilog with the kit's cell and SRAM models at 40 ns, ``test_mode``
 and ``scan_en`` high. Each pattern must leave after exactly the traced
-number of cycles, with no unknown or wrong bit. It passed on run G3 of A0
-(80 s) and on B0 run G (47 s).
+number of cycles, with no unknown or wrong bit. It passed on run H of A0
+(64 s) and of B0 (56 s).
 
 6. Power grid
 =============
@@ -337,13 +338,12 @@ figures in the following table meet the block's 1.0%.
 ==========  =================  =================  ===============================
 Layout      Static drop, VDD   Static drop, VSS   Workload power at typical
 ==========  =================  =================  ===============================
-A0          0.12% (run G3)     0.12% (run G3)     124.9 mW, clock 37.5 mW (G2)
-B0          0.128% (run G)     not given apart    124.0 mW, clock 36.5 mW (run G)
+A0          0.104% (run H)     0.109% (run H)     126.1 mW (run H)
+B0          0.100% (run H)     0.103% (run H)     125.7 mW (run H)
 ==========  =================  =================  ===============================
 
-B0 run G records one drop figure for the block. At 1.2 V, 124.9 mW is
-about 104 mA on each rail. The block uses about an eighth of its 1.0%
-share, so the chip's 2.0% is not reduced by the block.
+At 1.2 V, 126.1 mW is about 105 mA on each rail. The block uses about a
+tenth of its 1.0% share, so the chip's 2.0% is not reduced by the block.
 
 7. B0 differences
 =================
@@ -363,13 +363,13 @@ west, east and south pins  places of section 2             the same layer, shape
 macros                     places of the floorplan         A0's places and orientations
 TopMetal1 VDD straps       to y 1,621.84                   to y 1,417.72
 feed points                418 VDD, 370 VSS                380 VDD, 333 VSS
-utilization                44.1% (run G3)                  52.4% (run G)
+utilization                45.3% (run H)                   54.0% (run H)
 =========================  ==============================  ==============================
 
 Sign-off of B0 checks the logic, the ports and the pin order against A0's
-final database (frozen, 3 of 3 in B0 run G). ``make compare-pins`` compares
+final database (frozen, 3 of 3 in run H). ``make compare-pins`` compares
 the final DEFs of both layouts and fails on any west, east or south pin that
-moved. It passed on 991 pins in run G3 of A0.
+moved. It passed on 991 pins in run H.
 
 8. Hand-off views
 =================
@@ -427,26 +427,22 @@ Neither revision is signed off. The README's table of targets gives every
 target with its latest figure and the run that made it, and
 ``signoff/pending`` lists every open miss with its figure and cause.
 
-The latest sign-off figures of each layout are listed in the following
-table. Run G3 of A0 (flow of commit 7e738b5) was judged by a full sign-off
-run, and B0 run G by every check but DRC, coverage and mutants.
+The sign-off figures of both layouts in run H are listed in the following
+table.
 
 ==================  ==============================  ==============================
-Check               A0, run G3                      B0, run G
+Check               A0, run H                       B0, run H
 ==================  ==============================  ==============================
-routed repair       two rounds                      one round
-setup, slow         -0.087 ns, 32 endpoints         -0.508 ns, 35 endpoints
-hold                -0.006 ns at fast, 4 endpoints  met at every corner
-capacitance         246 pins over                   282 pins over
-clock slew, typ     167.5 ps at one pin             222.5 ps at one pin
-routing, LVS        pass, LVS 11 of 11              one open clock net
-DRC                 not finished, unchecked         not recorded
+routed repair       two rounds                      two rounds
+setup, slow         -0.151 ns, 7 endpoints          -0.077 ns, 5 endpoints
+hold                -0.071 ns at fast, 1 endpoint   met at every corner
+capacitance         40 pins over at slow            40 pins over at slow
+port register skew  0.713 ns at one register        met
+clock slew, typ     met                             272.7 ps at one pin
+routing, LVS        pass, LVS 11 of 11              pass, LVS 11 of 11
+DRC                 pass, with the extra rules      pass, main deck
+views check         pass at every corner            pass at every corner
 ==================  ==============================  ==============================
 
-B0's open net (``net31123``) was made by a repair step that commit 7e738b5
-fixed and that was not run again on B0. B0's final database and GDS were
-made by stage scripts called by hand, so that layout is not one that make
-rebuilds from a single commit. No recorded run has yet built the views of
-section 8. A0's views of run G3 come from an earlier flow, whose three
-timing models all read the nominal extraction and which wrote no pin file,
-and B0 run G wrote no views.
+The views of section 8 for both layouts come from run H, and the committed
+copies in ``views/`` equal them (sign-off's ``rebuilt`` check, 5 of 5).

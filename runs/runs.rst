@@ -11,40 +11,47 @@ parasitics and 5 % derates, with ideal clocks up to placement and propagated
 clocks from the clock tree on, where hold is the worse of the slow and fast
 corners. Area is the standard-cell area without macros.
 
-============================  ====================  ========  =========  =========  ========  ===  ==========
-Run                           Stage reached         WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Area (mm2)
-============================  ====================  ========  =========  =========  ========  ===  ==========
-a0_synth_memories             synthesis, failed     n/a       n/a        n/a        n/a       n/a  n/a
-a0_grid_metal5                grid, failed          n/a       n/a        n/a        n/a       n/a  n/a
-a0_sram_capacitance           placement, failed     n/a       n/a        n/a        n/a       n/a  n/a
-a0_scan_constraints           placement             n/a       n/a        n/a        n/a       n/a  n/a
-a0_first_placement            placement             -4.78     -8,102.91  -0.71      n/a       n/a  1.725
-a0_grid_metal5_rails          grid                  n/a       n/a        n/a        n/a       n/a  n/a
-a0_tie_cells                  placement             n/a       n/a        n/a        n/a       n/a  n/a
-a0_trial_outline              placement             -2.98     -588.77    -0.72      n/a       n/a  1.662
-a0_trial_placement (a8d2106)  placement             -2.11     -409.26    -0.71      n/a       n/a  1.488
-a0_trial_placement (c772596)  placement             -1.63     -371.58    -0.71      n/a       n/a  1.491
-a0_clock_tree                 clock tree            -2.10     -493.51    -0.11      n/a       n/a  1.955
-a0_global_route               global route, failed  n/a       n/a        n/a        39,487    n/a  1.955
-a0_edge_floorplan (d306868)   global route, failed  -0.33     -1.70      -0.44      35        n/a  1.630
-a0_freeze_outline B           global route, failed  -0.05     n/a        +0.02      1,279     n/a  1.658
-a0_freeze_outline C1          global route, failed  -0.03     -0.03      -0.03      45        n/a  n/a
-a0_freeze_outline C2          global route          -0.65     -2.39      -0.16      0         n/a  1.659
-a0_freeze_outline D (f9c20ab) global route          -0.10     -0.18      -0.17      0         n/a  1.657
-a0_gate_on_gate E             clock tree, stopped   -0.06     -0.22      -0.19      n/a       n/a  1.664
-a0_full_pass F                global route          -0.10     -0.48      -0.28      0         n/a  1.655
-a0_full_pass F, routed        detailed route        -0.95     -191.36    -0.16      0         0    1.676
-a0_full_pass F, repaired      routed repair         -0.10     -0.27      +0.02      0         0    1.679
-sign-off of F, routed         sign-off run 1        -1.55     n/a        -0.15      0         n/a  n/a
-sign-off of F, repaired       sign-off run 2        -0.66     -58.26     >= 0       0         n/a  n/a
-a0_closure G (586936d)        global route          -0.33     -5.36      +0.01      0         n/a  1.590
-a0_closure G1, routed         detailed route        -1.39     -130.4     -0.01      0         0    n/a
-a0_closure G2 (6e15c9e)       routed repair x1      -0.36     -8.93      -0.11      0         0    1.619
-a0_closure G3 (7e738b5)       routed repair x2      -0.09     -1.34      -0.01      0         0    1.622
-b0_outline on F               global route          -0.28     -0.72      -0.06      0         n/a  1.639
-b0_outline G (586936d)        global route          -0.39     -3.94      -0.08      0         n/a  1.595
-b0_outline G, repaired        routed repair         -0.51     -5.26      +0.00      0         0    1.622
-============================  ====================  ========  =========  =========  ========  ===  ==========
+==============================  ====================  ========  =========  =========  ========  ===  ==========
+Run                             Stage reached         WNS (ns)  TNS (ns)   Hold (ns)  Overflow  DRC  Area (mm2)
+==============================  ====================  ========  =========  =========  ========  ===  ==========
+a0_synth_memories               synthesis, failed     n/a       n/a        n/a        n/a       n/a  n/a
+a0_grid_metal5                  grid, failed          n/a       n/a        n/a        n/a       n/a  n/a
+a0_sram_capacitance             placement, failed     n/a       n/a        n/a        n/a       n/a  n/a
+a0_scan_constraints             placement             n/a       n/a        n/a        n/a       n/a  n/a
+a0_first_placement              placement             -4.78     -8,102.91  -0.71      n/a       n/a  1.725
+a0_grid_metal5_rails            grid                  n/a       n/a        n/a        n/a       n/a  n/a
+a0_tie_cells                    placement             n/a       n/a        n/a        n/a       n/a  n/a
+a0_trial_outline                placement             -2.98     -588.77    -0.72      n/a       n/a  1.662
+a0_trial_placement (a8d2106)    placement             -2.11     -409.26    -0.71      n/a       n/a  1.488
+a0_trial_placement (c772596)    placement             -1.63     -371.58    -0.71      n/a       n/a  1.491
+a0_clock_tree                   clock tree            -2.10     -493.51    -0.11      n/a       n/a  1.955
+a0_global_route                 global route, failed  n/a       n/a        n/a        39,487    n/a  1.955
+a0_edge_floorplan (d306868)     global route, failed  -0.33     -1.70      -0.44      35        n/a  1.630
+a0_freeze_outline B             global route, failed  -0.05     n/a        +0.02      1,279     n/a  1.658
+a0_freeze_outline C1            global route, failed  -0.03     -0.03      -0.03      45        n/a  n/a
+a0_freeze_outline C2            global route          -0.65     -2.39      -0.16      0         n/a  1.659
+a0_freeze_outline D (f9c20ab)   global route          -0.10     -0.18      -0.17      0         n/a  1.657
+a0_gate_on_gate E               clock tree, stopped   -0.06     -0.22      -0.19      n/a       n/a  1.664
+a0_full_pass F                  global route          -0.10     -0.48      -0.28      0         n/a  1.655
+a0_full_pass F, routed          detailed route        -0.95     -191.36    -0.16      0         0    1.676
+a0_full_pass F, repaired        routed repair         -0.10     -0.27      +0.02      0         0    1.679
+sign-off of F, routed           sign-off run 1        -1.55     n/a        -0.15      0         n/a  n/a
+sign-off of F, repaired         sign-off run 2        -0.66     -58.26     >= 0       0         n/a  n/a
+a0_closure G (586936d)          global route          -0.33     -5.36      +0.01      0         n/a  1.590
+a0_closure G1, routed           detailed route        -1.39     -130.4     -0.01      0         0    n/a
+a0_closure G2 (6e15c9e)         routed repair x1      -0.36     -8.93      -0.11      0         0    1.619
+a0_closure G3 (7e738b5)         routed repair x2      -0.09     -1.34      -0.01      0         0    1.622
+b0_outline on F                 global route          -0.28     -0.72      -0.06      0         n/a  1.639
+b0_outline G (586936d)          global route          -0.39     -3.94      -0.08      0         n/a  1.595
+b0_outline G, repaired          routed repair         -0.51     -5.26      +0.00      0         0    1.622
+run_h A0 (13a41de)              global route          -0.26     -3.68      -0.14      0         n/a  1.611
+run_h A0, routed                detailed route        -0.25     -0.42      -0.10      0         0    n/a
+run_h A0, repair stopped        routed repair         n/a       n/a        n/a        n/a       n/a  n/a
+run_h A0 (b8d27cc)              routed repair x2      -0.15     -0.54      -0.07      0         0    1.665
+run_h B0 (13a41de)              global route          -0.08     -0.16      -0.02      0         n/a  1.618
+run_h B0, routed                detailed route        -0.38     -8.95      -0.06      0         0    n/a
+run_h B0 (b8d27cc)              routed repair x2      -0.08     -0.22      +0.03      0         0    1.671
+==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
 ten macros before the RTL was complete, so their timing and area say
@@ -67,7 +74,10 @@ and run 2 the repaired one, without DRC (``a0_full_pass``). From run G on,
 routed rows give sign-off's slow corner, which the flow now reads exactly
 (``a0_closure``), and the area of G is the design area of the global-route
 log less the ten macros. The B0 rows are placed and routed from A0's
-netlist in the B0 outline (``b0_outline``).
+netlist in the B0 outline (``b0_outline``). Run H (``run_h``) built both
+revisions at seven threads with estimates fitted to extraction; its routed
+repair on A0 was stopped ten minutes in and started again on commit
+b8d27cc, which buffers long nets.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture
@@ -80,8 +90,8 @@ is generated from the placed DEF by ``scripts/layout_image.py`` through
 blockages (channels of the middle pair, A0 strip above row N) hatched in
 orange.
 
-``a0_route.png`` shows the routed A0 of run G3 from its final GDS, through
-``make final-image``: Metal2 red, Metal3 green, Metal4 yellow and Metal5
+``a0_route.png`` and ``b0_route.png`` show the routed A0 and B0 of run H
+from their final GDS, through ``make final-image``: Metal2 red, Metal3 green, Metal4 yellow and Metal5
 blue. Metal5 carries most of the long horizontal routes between the west
 pins and the drive ports, over both halves of the logic.
 

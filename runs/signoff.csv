@@ -2,16 +2,16 @@ name,figure,value
 satl_a0,bench_cut_through_cycles,8
 satl_a0,bench_iu_interval_cycles,2
 satl_a0,bench_sata_min_mbps,600
-satl_a0,cell_area_um2,1.67918e+06
+satl_a0,cell_area_um2,1.66466e+06
 satl_a0,core_area_um2,4.56418e+06
 satl_a0,die_area_um2,4.66648e+06
 satl_a0,excepted_endpoints,356
 satl_a0,exceptions,12
-satl_a0,hold_slack_ns,0.007792
+satl_a0,hold_slack_ns,-0.070823
 satl_a0,max_delays_ns,7.142
 satl_a0,period_ns,7.142
-satl_a0,power_mw,146.21
-satl_a0,setup_slack_ns,-0.66203
-satl_a0,synth_cells,135908
-satl_a0,timed_endpoints,65633
-satl_a0,wire_length_um,7.9189e+06
+satl_a0,power_mw,126.104
+satl_a0,setup_slack_ns,-0.151264
+satl_a0,synth_cells,137999
+satl_a0,timed_endpoints,66621
+satl_a0,wire_length_um,7.73574e+06

@@ -1,5 +1,14 @@
 # Ukulele-SATL
 
+**Status: not signed off.** Release 1.0 hands over A0 and B0 as they stand
+after run H, and neither is signed off. Both miss setup by less than
+0.16 ns, 40 pins of each break the capacitance limit, A0 misses hold at
+one endpoint and the port skew limit at one register, and one clock pin of
+B0 breaks the clock slew limit. Every miss stands in `signoff/pending` with
+its figure and cause, and sign-off gives SIGNOFF OPEN for A0 and
+SIGNOFF OPEN on every check that had ended for B0 (its DRC with the kit's extra rules was still running at this commit). The RTL is frozen at commit 6009e59
+(`runs/a0_rtl_batch.rst`).
+
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
 controller, built as one flat block (`satl`) in IHP SG13G2 at 140 MHz with
 ten SRAM macros. It translates UASP command, data and status pipes from the
@@ -7,58 +16,84 @@ dock's USB protocol layer into SATA NCQ traffic for two drives, and forwards
 every other command to the dock microcontroller. It is delivered in two
 layouts, A0 and B0, where B0 gives up a strip of the north edge.
 
-| Placed A0 | Routed A0 |
-|---|---|
-| ![Placed A0](runs/a0_place.png) | ![Routed A0](runs/a0_route.png) |
+<img src="runs/b0_route.png" alt="B0, routed, run H" width="560">
 
-**Status: not signed off.** The RTL is frozen at commit 6009e59 (one batch
-of changes after the first freeze at 8fcc1c1, each with its reason in
-`runs/a0_rtl_batch.rst`). A0 was rebuilt from an empty build folder in run
-G (`runs/a0_closure.rst`), with two rounds of repair on the routed database
-at sign-off's corners, and judged by `signoff run` (G3, every check but DRC, which had not ended at landing). Setup
-misses by 0.087 ns and hold by 0.006 ns, 246 pins break the capacitance
-limit and one clock pin the clock slew limit. The RTL-to-layout check,
-equivalence, crossings, antenna, routing and IR drop pass. Every miss
-stands in `signoff/pending` with its figure and cause. B0 is placed and
-routed from A0's netlist in its own outline and judged by sign-off with one
-round of repair (`runs/b0_outline.rst`); it misses setup by 0.508 ns and
-has one open clock net that the later repair fixes in A0.
+B0 after routing and repair in run H (`runs/b0_route.png`; A0 is in
+`runs/a0_route.png`).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It
+contains the frozen RTL and testbench, the flow that builds both layouts,
+the sign-off configurations, the hand-off views in `views/` and the
+integration datasheet (`doc/integration.rst`). Its figures come from run H
+(`runs/run_h.rst`): a clean clone built A0 and then B0 at seven threads
+with the make stages of `make signoff`, B0 side by side with A0 once A0's
+placement was written, and was brought forward to later commits before the
+stages that they changed, ending on the flow of commit b8d27cc; later
+commits change only views, records, documents and the sign-off
+configuration. `make signoff` was not run as the one command.
+
+| Revision | `signoff run` | `signoff run --release` |
+|---|---|---|
+| A0 | SIGNOFF OPEN: 26 passed, open slack, clocks, electrical | SIGNOFF FAIL: 26 passed, failed slack, clocks, electrical and record (run before the figures of run H were recorded) |
+| B0 | all but DRC ended: 25 passed, open slack, clocks, electrical; DRC with the extra rules still running at this commit | SIGNOFF FAIL: 27 passed, failed slack, clocks, electrical and record (no B0 figures recorded when it ran) |
+
+The open items of the release are listed below with their figures from
+run H.
+
+| Item | A0 | B0 |
+|---|---|---|
+| setup at the slow corner | -0.151 ns, 7 endpoints, TNS -0.543 ns | -0.077 ns, 5 endpoints, TNS -0.224 ns |
+| hold | -0.071 ns at fast, 1 endpoint | met, +0.025 ns |
+| capacitance limit 0.3 pF | 40 pins at slow, worst 491 fF | 40 pins at slow, worst 407 fF |
+| port register skew, 0.5 ns | 0.713 ns at one register | met |
+| clock slew at typical, 150 ps | met | 272.7 ps at one pin |
+| clock skew, own target 150 ps | 0.328 ns | 0.308 ns |
+
+The setup misses are logic paths of the drive ports (19 cells and 99%
+cell delay on A0's worst), which two rounds of repair on the routed
+database do not close. The capacitance pins are buffers whose nets the
+router detoured in the crowded channels between the macro rows. A0's hold
+and port skew misses come from the routed repair splitting one clock leaf
+net twice. The causes are given in `signoff/pending` and `runs/run_h.rst`.
 
 ## Targets and measured results
 
-The targets of the requirements and the locked limits are listed below with
-the latest measured figure and the run that gave it. A0 layout figures come
-from run G3 (`make REV=a0 THREADS=8` from an empty build folder, stages
-after detailed routing on the flow of commit 7e738b5, `runs/a0_closure.rst`),
-judged by `signoff run signoff/satl_a0.toml --record`. That run had not
-ended at landing, since its DRC was still running, so `runs/signoff.csv`
-still holds sign-off run 3 of run F, and the figures below are the checks'
-own lines. B0 figures come from B0 run G (`runs/b0_outline.rst`).
-Bench figures come from the same sign-off run.
+The targets of the requirements and the locked limits are listed below
+with the figures of run H and the check that gave them. Sign-off figures
+come from `signoff run signoff/satl_REV.toml --record` on run H
+(`runs/signoff.csv`), clock figures from `make clock-report` on the tree
+checkpoint with placement estimates, and the project's scripts ran on the
+final databases.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | A0, run H | B0, run H | State |
 |---|---|---|---|---|
-| setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | -0.087 ns, TNS -1.34 ns, 32 endpoints | sign-off of G3 | open |
-| hold, every corner | >= 0 | -0.006 ns at the fast corner, 4 endpoints | sign-off of G3 | open |
-| flow and sign-off timing on one database | within 25 ps | 0.3 ps setup and hold | G3 | met |
-| port budgets: USB 3.2 ns, SATA 2.5 ns, channel 7.5 ns | SDC no easier | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sign-off of G3 | met |
-| clock skew (own target) | 150 ps | `clk` 0.259 ns, `mcu_clk` 0.111 ns at the slow corner | clock report of G | open |
-| clock slew at typical | 150 ps | 167.5 ps at 1 pin | sign-off of G3 | open |
-| slew, capacitance, fanout | Liberty and SDC | 5 slew, 246 capacitance pins over at the slow corner | sign-off of G3 | open |
-| SRAM clock lead | 0.5 to 0.8 ns | 0.611 to 0.758 ns | clock report of G | met |
-| global route overflow | 0 | 0 | G | met |
-| routing, antenna | clean | no open, no short; 0 antenna nets | sign-off of G3 | met |
-| DRC, LVS | clean | LVS 11 of 11; DRC of G3 not finished when this was written (the kit's main deck had ended, one extra deck still ran) | sign-off of G3 | LVS met, DRC open |
-| RTL to layout (`rtl`), equivalence, gate simulation | pass | rtl 6 of 6, equiv pass, gatesim 24 of 24 | sign-off of G3 | met |
-| static IR drop per rail | 3% (block share 1%) | 0.12% VDD, 0.12% VSS | sign-off of G3 | met |
-| power on the workload | none | 124.9 mW at typical (37.5 mW clock) | sign-off of G2 | recorded |
-| utilization in the B0 outline | 54% | 52.4% of the core less macros in B0's final database | floorplan check, B0 run G | met |
-| B0 logic, ports and pin order against A0 | frozen | frozen 3 of 3, pin comparison 991 pins | sign-off and `make compare-pins`, B0 run G | met |
-| write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | sign-off of G3 | met, no margin |
-| command rate (`bench_iu_interval_cycles`) | <= 2 cycles | 2 | sign-off of G3 | met |
-| sustained rate (`bench_sata_min_mbps`, `bench_min_sata_min_mbps`) | >= 600 MB/s | 600 at every seed 1 to 8 | sign-off of G3 | met |
-| mutation check | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off of G3 | met |
-| coverage | 90% of lines and branches | 98.50% lines, 98.19% branches (check passed in G3's run) | `--only mutants,coverage` on 52f3ff3 | met |
+| setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | -0.151 ns | -0.077 ns | open |
+| hold, every corner | >= 0 | -0.071 ns at fast | +0.025 ns | A0 open |
+| flow and sign-off timing on one database | within 25 ps | 0.3 ps setup, 0.2 ps hold | 0.1 ps setup, 7.4 ps hold | met |
+| port budgets: USB 3.2 ns, SATA 2.5 ns, channel 7.5 ns | SDC no easier | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sdc 21 of 21, constrained, exceptions pass | met |
+| port register skew | 0.5 ns | 0.713 ns at one register | met | A0 open |
+| clock skew (own target) | 150 ps | `clk` 0.328 ns, `mcu_clk` 0.089 ns | `clk` 0.308 ns, `mcu_clk` 0.158 ns | open |
+| clock slew at typical | 150 ps | met | 272.7 ps at 1 pin | B0 open |
+| slew, capacitance, fanout | Liberty and SDC | 40 capacitance pins at slow | 40 capacitance pins at slow | open |
+| SRAM clock lead | 0.5 to 0.8 ns | 0.617 to 0.755 ns | 0.562 to 0.754 ns | met |
+| global route overflow | 0 | 0 | 0 | met |
+| routing, antenna | clean | pass, pass | pass, pass | met |
+| DRC, LVS | clean | DRC pass (kit deck and extra rules), LVS 11 of 11 | DRC pass (kit deck, release run), LVS 11 of 11 | LVS met, DRC met on the main deck |
+| RTL to layout (`rtl`), equivalence, gate simulation | pass | rtl 6 of 6, equiv pass, gatesim 24 of 24 | rtl, equiv pass, gatesim 24 of 24 | met |
+| B0 logic, ports and pin order against A0 | frozen | n/a | frozen 3 of 3, pin comparison 991 pins | met |
+| static IR drop per rail | 3% (block target 1%) | 0.104% VDD, 0.109% VSS | 0.100% VDD, 0.103% VSS | met |
+| power on the workload | none | 126.1 mW at typical | 125.7 mW at typical | recorded |
+| utilization in the B0 outline | 54% | 45.3% of A0's core less macros | 54.0% | met |
+| write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | 8 | met, no margin |
+| command rate (`bench_iu_interval_cycles`) | <= 2 cycles | 2 | 2 | met |
+| sustained rate (`bench_min_sata_min_mbps`) | >= 600 MB/s | 600 at seeds 1 to 8 | 600 at seeds 1 to 8 | met |
+| mutation check | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | met |
+| coverage | 90% of lines and branches | 98.50% lines, 98.19% branches | the same RTL, pass | met |
+| scan shift, every chain | pass | 16 chains, 15,229 flip-flops, 64 s | 16 chains, 56 s | met |
+| views against layout and flat timing | pass | abstract, pin file, 3 models within 0.3 ps | the same | met |
+| four-state reset run | no unknown control output | pass | pass | met |
 
 The block is one flat level, so its timing is flat and no partition budget
 applies. Two mutants survive. `~write` stuck at 1 in a bank wrapper changes
@@ -87,10 +122,13 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It runs the project's pytest tests (reference model, floorplan check, feed
-points, pin comparison, four-state reset run), `signoff run
-signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`, and the A0
+points, pin comparison, views check, four-state reset run), `signoff run
+signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`, the A0
 flow through placement with the early sign-off and the floorplan check
-(`make flow-ci`). Other targets:
+(`make flow-ci`), and then B0 through placement from that A0 placement with
+the same two checks. The CI rehearsal on a clean clone with an empty HOME
+took 25 minutes beside two layout runs at seven threads each (commit
+9c23054). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -99,18 +137,21 @@ flow through placement with the early sign-off and the floorplan check
 | `make lint` | Verilator lint of the RTL |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make model` | the Murphi models (needs the Debian package `rumur`), outside CI |
-| `make synth`, `floorplan`, `place` | flow stages of `REV=a0`, `THREADS=8` |
+| `make synth`, `floorplan`, `place` | flow stages of `REV=a0` or `REV=b0` |
 | `make cts`, `clock-report` | clock trees and the own skew, insertion and SRAM lead report |
 | `make route_repair`, `global_route` | repair with global-route parasitics, then a fresh global route |
-| `make finish` | detailed route, two rounds of repair on the routed database at sign-off's corners, fill, final database, GDS and timing views |
+| `make finish` | detailed route, two rounds of repair on the routed database at sign-off's corners, fill, final database, GDS and views |
+| `make views` | hand-off views in `build/REV/views` (integration datasheet, section 8) |
+| `make check-views` | abstract, pin file and timing models against the final DEF and flat timing at each corner |
 | `make place-image`, `final-image` | placed and routed pictures in `runs/` |
 | `make scan-shift`, `compare-pins`, `path-shares` | scan shift simulation of every chain; A0 to B0 pin comparison; worst paths split into logic and wire |
-| `make signoff` | the whole revision from a clean checkout to GDS, then `signoff run` and the own scripts |
+| `make signoff` | A0 and then B0 from a clean checkout to GDS and views, `signoff run` on each, the own scripts on each, the pin comparison and the four-state reset run |
 
-Runs repeat exactly only at a fixed thread count. Every A0 layout figure
-of this project comes from `THREADS=8` and every B0 figure from
-`THREADS=6`, unless its record says otherwise. B0 (`REV=b0`) starts from
-A0's global placement checkpoint and builds it first where it is missing.
+Runs repeat exactly only at a fixed thread count. The Makefile's default
+is `THREADS=7`, so that A0 and B0 can run side by side on 15 cores, and
+every figure of run H comes from it. Earlier records name their own count
+(eight for A0 and six for B0 up to run G). B0 (`REV=b0`) starts from A0's
+global placement checkpoint and builds it first where it is missing.
 
 ## Tools
 
@@ -132,6 +173,7 @@ pytest, and rumur for `make model`. The IHP SG13G2 kit is read from
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
 | `scripts/` | own checks and generators: floorplan and scan targets, feed points, scan shift, pin comparison, clock figures, pictures |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, review table, models |
+| `doc/` | specification, interface, integration datasheet, review table, models |
+| `views/` | hand-off abstract, timing models and pin files of A0 and B0, generated |
 | `runs/` | run table and records |
 | `tests/` | pytest tests and their cases |
