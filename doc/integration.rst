@@ -440,7 +440,7 @@ capacitance         40 pins over at slow            40 pins over at slow
 port register skew  0.713 ns at one register        met
 clock slew, typ     met                             272.7 ps at one pin
 routing, LVS        pass, LVS 11 of 11              pass, LVS 11 of 11
-DRC                 pass, with the extra rules      pass, main deck
+DRC                 pass, with the extra rules      pass, with the extra rules
 views check         pass at every corner            pass at every corner
 ==================  ==============================  ==============================
 

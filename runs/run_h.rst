@@ -181,9 +181,9 @@ workload at 600 MB/s on B0's final netlist), ir (0.100% on VDD, 0.103% on
 VSS), power (125.7 mW) and mutants (28 of 30, 20 of 20), and it failed
 slack, clocks and electrical (all on the pending list) and the record check,
 since no B0 figures were recorded when it ran. The normal run
-(``--record -j 6``) had reported every check but DRC when this record was
-written: 25 passed and slack, clocks and electrical are open on the pending
-list. Its DRC with the kit's extra rules was still running.
+(``--record -j 6``) ended SIGNOFF OPEN: 27 checks passed, DRC with the
+kit's extra rules among them (3,576 s), and slack, clocks and electrical
+are open on the pending list.
 
 The first B0 runs of both kinds, started beside the two A0 runs, were
 stopped by the kernel's out-of-memory killer 10 and 14 minutes in. They were

@@ -6,7 +6,7 @@ after run H, and neither is signed off. Both miss setup by less than
 one endpoint and the port skew limit at one register, and one clock pin of
 B0 breaks the clock slew limit. Every miss stands in `signoff/pending` with
 its figure and cause, and sign-off gives SIGNOFF OPEN for A0 and
-SIGNOFF OPEN on every check that had ended for B0 (its DRC with the kit's extra rules was still running at this commit). The RTL is frozen at commit 6009e59
+SIGNOFF OPEN for B0. The RTL is frozen at commit 6009e59
 (`runs/a0_rtl_batch.rst`).
 
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
@@ -37,7 +37,7 @@ configuration. `make signoff` was not run as the one command.
 | Revision | `signoff run` | `signoff run --release` |
 |---|---|---|
 | A0 | SIGNOFF OPEN: 26 passed, open slack, clocks, electrical | SIGNOFF FAIL: 26 passed, failed slack, clocks, electrical and record (run before the figures of run H were recorded) |
-| B0 | all but DRC ended: 25 passed, open slack, clocks, electrical; DRC with the extra rules still running at this commit | SIGNOFF FAIL: 27 passed, failed slack, clocks, electrical and record (no B0 figures recorded when it ran) |
+| B0 | SIGNOFF OPEN: 27 passed, open slack, clocks, electrical | SIGNOFF FAIL: 27 passed, failed slack, clocks, electrical and record (no B0 figures recorded when it ran) |
 
 The open items of the release are listed below with their figures from
 run H.
@@ -80,7 +80,7 @@ final databases.
 | SRAM clock lead | 0.5 to 0.8 ns | 0.617 to 0.755 ns | 0.562 to 0.754 ns | met |
 | global route overflow | 0 | 0 | 0 | met |
 | routing, antenna | clean | pass, pass | pass, pass | met |
-| DRC, LVS | clean | DRC pass (kit deck and extra rules), LVS 11 of 11 | DRC pass (kit deck, release run), LVS 11 of 11 | LVS met, DRC met on the main deck |
+| DRC, LVS | clean | DRC pass (kit deck and extra rules), LVS 11 of 11 | DRC pass (kit deck and extra rules), LVS 11 of 11 | met |
 | RTL to layout (`rtl`), equivalence, gate simulation | pass | rtl 6 of 6, equiv pass, gatesim 24 of 24 | rtl, equiv pass, gatesim 24 of 24 | met |
 | B0 logic, ports and pin order against A0 | frozen | n/a | frozen 3 of 3, pin comparison 991 pins | met |
 | static IR drop per rail | 3% (block target 1%) | 0.104% VDD, 0.109% VSS | 0.100% VDD, 0.103% VSS | met |
@@ -127,8 +127,8 @@ signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`, the A0
 flow through placement with the early sign-off and the floorplan check
 (`make flow-ci`), and then B0 through placement from that A0 placement with
 the same two checks. The CI rehearsal on a clean clone with an empty HOME
-took 25 minutes beside two layout runs at seven threads each (commit
-9c23054). Other targets:
+passed in 915 s on commit eb76560, beside one sign-off run (25 minutes on
+commit 9c23054 beside two layout runs at seven threads each). Other targets:
 
 | Target | What it does |
 |---|---|
