@@ -175,14 +175,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The antenna diodes of the routing stage joined their nets after global
-# routing, so the saved routes miss their pins, and the global routes are
-# made again for the incremental route after repair; the detailed wires are
-# kept. Repair estimates the nets it creates or changes from placement,
-# since on global routes setup repair stopped with a segmentation fault
-# (EST-0026) and repair_design on a route that misses a pin (RSZ-0074).
-# Every other net keeps its extracted parasitics.
-global_route -allow_congestion -congestion_iterations $route_congestion_iterations
+# The timing that chooses the clock steps below reads placement estimates
+# for the nets that have no extracted parasitics.
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -201,6 +195,77 @@ proc report_slack {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Cells moved and nets changed outside the repair commands leave the
+# estimator's incremental state out of date, and the next repair command
+# stops (EST-0104). Every net is then estimated again from placement, and
+# the extracted parasitics are read again, on top of the estimates, for
+# each net whose pins and cells are still as they were routed, from copies
+# of the corner files without the changed nets.
+proc changed_nets {} {
+  global signatures
+  set names [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+    dict set names [string map {\\ {}} $name] 1
+  }
+  return $names
+}
+
+proc spef_without {source target names} {
+  set in      [open $source r]
+  set out     [open $target w]
+  set ids     [dict create]
+  set in_map  0
+  set skip    0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {$skip} {
+      if {[string match {[*]END*} $line]} {
+        set skip 0
+      }
+      continue
+    }
+    if {$line eq "*NAME_MAP"} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^(\*\d+) (.+)$} $line -> id name]} {
+      if {[dict exists $names [string map {\\ {}} $name]]} {
+        dict set ids $id 1
+      }
+    } elseif {[string match {[*]D_NET *} $line]} {
+      set in_map 0
+      if {![regexp {^\*D_NET (\S+) } $line -> id]} {
+        error "unparsed line in $source: $line"
+      }
+      if {[dict exists $ids $id] || [dict exists $names [string map {\\ {}} $id]]} {
+        set skip 1
+        incr dropped
+        continue
+      }
+    } elseif {[string match {[*]*} $line]} {
+      set in_map 0
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  return $dropped
+}
+
+proc reload_parasitics {stem label} {
+  global extraction_scales build
+  set names [changed_nets]
+  estimate_parasitics -placement
+  foreach corner [dict keys $extraction_scales] {
+    set kept $build/9_eco_kept_$corner.spef
+    set dropped [spef_without ${stem}_$corner.spef $kept $names]
+    read_spef -increment -corner $corner $kept
+    file delete $kept
+  }
+  puts "eco: parasitics $label: [dict size $names] changed nets estimated, $dropped dropped from each corner file"
+}
+
 # The split tie nets read their old parasitics, which the routes of their
 # remaining pins can only overestimate. Their slack is not timed.
 read_corner_parasitics $build/9_detail_route
@@ -208,27 +273,169 @@ report_slack "before repair, extracted"
 report_check_types -max_slew -max_capacitance -violators \
   > $reports/9_eco_electrical_before.rpt
 
-# Tie nets are left out of repair, since their loads were set above.
-set_dont_touch [get_nets $tie_nets]
-global_route -start_incremental
+# ----------------------------------------------------------------------------
+# Load groups
+# ----------------------------------------------------------------------------
+
+# Parts a list of {x y item} in two groups by location (two-means, seeded
+# by the load farthest from the centre and the load farthest from that).
+proc two_groups {loads} {
+  set count [llength $loads]
+  set cx 0.0
+  set cy 0.0
+  foreach load $loads {
+    set cx [expr {$cx + [lindex $load 0]}]
+    set cy [expr {$cy + [lindex $load 1]}]
+  }
+  set centres [list [list [expr {$cx / $count}] [expr {$cy / $count}]]]
+  foreach step {0 1} {
+    lassign [lindex $centres end] px py
+    set best -1.0
+    foreach load $loads {
+      lassign $load x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance > $best} {
+        set best $distance
+        set seed [list $x $y]
+      }
+    }
+    lappend centres $seed
+  }
+  set centres [lrange $centres 1 2]
+  for {set round 0} {$round < 20} {incr round} {
+    set groups [list {} {}]
+    foreach load $loads {
+      lassign $load x y
+      set near 0
+      set best {}
+      foreach centre $centres side {0 1} {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$best eq {} || $distance < $best} {
+          set best $distance
+          set near $side
+        }
+      }
+      lset groups $near [concat [lindex $groups $near] [list $load]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+      return {}
+    }
+    set moved [list]
+    foreach group $groups {
+      lappend moved [group_centre $group]
+    }
+    if {$moved eq $centres} break
+    set centres $moved
+  }
+  return $groups
+}
+
+proc group_centre {group} {
+  set x 0.0
+  set y 0.0
+  foreach load $group {
+    set x [expr {$x + [lindex $load 0]}]
+    set y [expr {$y + [lindex $load 1]}]
+  }
+  return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+}
+
+# The loads of a net as {x y iterm}, and its driving iterm.
+proc net_loads {net} {
+  set loads  {}
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    lappend loads [concat [pin_centre $iterm] $iterm]
+  }
+  return [list $driver $loads]
+}
+
+# Cells moved or made by the steps below that legalization may move.
+set eco_movable {}
+
+# Only new, resized and moved cells may move in legalization, so that every
+# other net keeps its detailed wires.
+proc master_names {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc legalize {before} {
+  global eco_movable legalize_displacement dbu
+  set block   [ord::get_db_block]
+  set locked  {}
+  set movable {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] ||
+        $name in $eco_movable} {
+      lappend movable $inst {*}[$inst getLocation]
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set eco_movable {}
+  detailed_placement -max_displacement $legalize_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # A cell that legalization pushed far from where repair put it drives a
+  # longer wire than repair saw, so the distances are reported, and the
+  # nets of moved cells are estimated again.
+  set worst_move 0.0
+  set far_moves  0
+  foreach {inst x y} $movable {
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+    set worst_move [expr {max($worst_move, $distance)}]
+    if {$distance > 20.0} {
+      incr far_moves
+    }
+  }
+  puts [format "eco: %d cells legalized, worst move %.1f um, %d beyond 20 um" \
+    [expr {[llength $movable] / 3}] $worst_move $far_moves]
+  reload_parasitics $::build/9_detail_route "after legalization"
+}
 
 # ----------------------------------------------------------------------------
-# Clock leaf nets over the clock slew limit
+# Clock nets over the clock slew limit
 # ----------------------------------------------------------------------------
 
 # Sign-off holds clock pins to 150 ps at the typical corner, which reads
-# 1.45 to 1.7 times slower at the slow corner timed here. Leaf nets whose
-# sinks spread a few hundred um carry about 0.3 pF of wire, which a larger
-# driver does not cure (0.280 to 0.240 ns with sg13g2_buf_16). Their sinks
-# are split in two along the wider side, and each half gets a buffer of
-# its own at its centre, which the old driver then drives. The split comes
-# after the incremental global route has started, so that the new nets are
-# routed with the repair's (a net made before it had no route, and sign-off
-# found it open).
-set clock_slew_limit  0.20
-set clock_split_cell  sg13g2_buf_8
+# 1.45 to 1.7 times slower at the slow corner timed here. A net whose loads
+# spread a few hundred um carries about 0.3 pF of wire, which a larger
+# driver does not cure (0.280 to 0.240 ns with sg13g2_buf_16). Its loads
+# are parted in two groups by location; its driver moves to the centre of
+# one, and a copy of the driver, fed by the same parent net, goes to the
+# centre of the other. Every register below keeps its number of buffer
+# levels: in run H a buffer was put in front of each half instead, on
+# trunk nets of the tree (those that drive clock gates and lower tree
+# buffers) in both rounds, and the registers behind two such buffers were
+# clocked 0.54 ns late (hold -0.071 ns, one port register 0.713 ns from the
+# mean, and B0's clock pin at 272.7 ps on a half that spanned 375 um).
+# Nets that clock an SRAM are left: on A0 the copy of clock_clk_2318, which
+# drives an SRAM clock pin and three tree buffers, stopped the setup repair
+# that followed with GRT-0703 (no route segment at a pin), whether or not
+# its driver moved, and the cause was not found.
+# The copies are made before the global routes are made again, so that
+# their nets get routes (a split net made after the global routes and
+# before the incremental route had none in run G2, and sign-off found it
+# open).
+set clock_slew_limit   0.20
+set clock_fanout_limit 8
 
-proc clock_split_nets {limit} {
+proc clock_slow_nets {limit} {
   set nets [dict create]
   foreach pin [get_pins -quiet -hierarchical {*/CLK */A_CLK}] {
     if {[get_property $pin slew_max_rise] > $limit} {
@@ -238,54 +445,138 @@ proc clock_split_nets {limit} {
   return [dict keys $nets]
 }
 
-proc clock_split {net_name cell index} {
+proc clock_clone {net_name fanout_limit} {
+  global eco_movable
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set net   [$block findNet $net_name]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set box [$iterm getBBox]
-    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-      [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-  if {[llength $loads] < 2} {
+  lassign [net_loads $net] driver loads
+  if {$driver eq "NULL" || [llength $loads] < 2} {
+    puts "eco: clock net $net_name left: [llength $loads] loads"
     return 0
   }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-  set loads  [lsort -integer -index $axis $loads]
-  set middle [expr {[llength $loads] / 2}]
-  set half 0
-  foreach group [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
-    set x 0
-    set y 0
-    set pins {}
-    foreach load $group {
-      lassign $load load_x load_y name
-      incr x $load_x
-      incr y $load_y
-      lappend pins [get_pins $name]
-    }
-    set count [llength $group]
-    while {[$block findInst clock_split_${index}_$half] ne "NULL"} {
-      incr index
-    }
-    insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
-      -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
-      -buffer_name clock_split_${index}_$half
-    incr half
+  set inst   [$driver getInst]
+  set master [$inst getMaster]
+  set input  [$inst findITerm A]
+  if {![string match sg13g2_buf_* [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+    puts "eco: clock net $net_name left: driven by [$master getName]"
+    return 0
   }
+  foreach load $loads {
+    if {[[[[lindex $load 2] getInst] getMaster] isBlock]} {
+      puts "eco: clock net $net_name left: it clocks [[[lindex $load 2] getInst] getName]"
+      return 0
+    }
+  }
+  set parent [$input getNet]
+  lassign [net_loads $parent] parent_driver parent_loads
+  if {[llength $parent_loads] >= $fanout_limit} {
+    puts "eco: clock net $net_name left: its parent [$parent getName] has [llength $parent_loads] loads"
+    return 0
+  }
+  # Antenna diodes are left out of the parting and follow the nearest
+  # load that they guard.
+  set diodes {}
+  set cells  {}
+  foreach load $loads {
+    if {[[[[lindex $load 2] getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend diodes $load
+    } else {
+      lappend cells $load
+    }
+  }
+  if {[llength $cells] < 2} {
+    puts "eco: clock net $net_name left: [llength $cells] loads"
+    return 0
+  }
+  set groups [two_groups $cells]
+  if {![llength $groups]} {
+    puts "eco: clock net $net_name left: its loads do not part"
+    return 0
+  }
+  foreach diode $diodes {
+    lassign $diode diode_x diode_y
+    set best {}
+    foreach group $groups side {0 1} {
+      foreach load $group {
+        set distance [expr {abs([lindex $load 0] - $diode_x) + abs([lindex $load 1] - $diode_y)}]
+        if {$best eq {} || $distance < $best} {
+          set best $distance
+          set near $side
+        }
+      }
+    }
+    lset groups $near [concat [lindex $groups $near] [list $diode]]
+  }
+
+  # The driver keeps the group nearer to it.
+  lassign [$inst getLocation] driver_x driver_y
+  set distances {}
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    lappend distances [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  }
+  if {[lindex $distances 1] < [lindex $distances 0]} {
+    set groups [lreverse $groups]
+  }
+
+  set index 0
+  while {[$block findInst clock_clone_$index] ne "NULL" || [$block findNet clock_clone_${index}_net] ne "NULL"} {
+    incr index
+  }
+  set clone     [odb::dbInst_create $block $master clock_clone_$index]
+  set clone_net [odb::dbNet_create $block clock_clone_${index}_net]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect $parent
+  [$clone findITerm X] connect $clone_net
+  foreach load [lindex $groups 1] {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+
+  set half_width  [expr {[$master getWidth] / 2}]
+  set half_height [expr {[$master getHeight] / 2}]
+  foreach cell [list $inst $clone] group $groups {
+    lassign [group_centre $group] x y
+    if {[$cell getPlacementStatus] in {LOCKED FIRM COVER}} continue
+    $cell setLocation [expr {round($x) - $half_width}] [expr {round($y) - $half_height}]
+    $cell setPlacementStatus PLACED
+    lappend eco_movable [$cell getName]
+  }
+  puts [format "eco: clock net %s parted, %d loads kept, %d to %s" $net_name \
+    [llength [lindex $groups 0]] [llength [lindex $groups 1]] [$clone getName]]
   return 1
 }
 
-set split 0
-foreach net_name [clock_split_nets $clock_slew_limit] {
-  incr split [clock_split $net_name $clock_split_cell $split]
+set cloned 0
+foreach net_name [clock_slow_nets $clock_slew_limit] {
+  incr cloned [clock_clone $net_name $clock_fanout_limit]
 }
-puts "eco: $split clock nets split for clock slew"
+puts "eco: $cloned clock nets parted for clock slew"
+
+# The copies and the drivers that moved are legalized before the global
+# routes are made, so that the routes reach their pins where they stay.
+if {$cloned} {
+  legalize $cell_masters
+}
+
+# The antenna diodes of the routing stage joined their nets after global
+# routing, so the saved routes miss their pins, and the global routes are
+# routing, so the saved routes miss their pins, and the global routes are
+# made again, after the clock steps, for the incremental route after
+# repair; the detailed wires are kept. Repair estimates the nets it creates or changes from placement,
+# since on global routes setup repair stopped with a segmentation fault
+# (EST-0026) and repair_design on a route that misses a pin (RSZ-0074).
+# Every other net keeps its extracted parasitics.
+global_route -allow_congestion -congestion_iterations $route_congestion_iterations
+reload_parasitics $build/9_detail_route "with the clock steps"
+report_slack "after the clock steps"
+puts "eco: [llength [clock_slow_nets $clock_slew_limit]] clock nets over $clock_slew_limit ns after the clock steps"
+
+# Tie nets are left out of repair, since their loads were set above.
+set_dont_touch [get_nets $tie_nets]
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -307,48 +598,124 @@ set eco_max_wire_length 800
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
   -max_wire_length $eco_max_wire_length
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns_percent \
-  -max_passes $setup_repair_passes
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_max_buffer_percent
-global_connect
+
+# ----------------------------------------------------------------------------
+# Extracted nets over the capacitance limit
+# ----------------------------------------------------------------------------
+
+# repair_design buffers a net by the length of its Steiner tree, so a net
+# that the router detoured reads within the limit to it while its extracted
+# capacitance is over (run H: 46 pins before the second round and 40 after
+# it, up to 491 fF). Such a net's loads are parted in two groups, and the
+# group farther from the driver gets a buffer at its centre; a net of one
+# load gets a buffer halfway. Clock nets are parted above, and tie nets
+# keep the loads that were set for them.
+set cap_split_cell sg13g2_buf_4
+
+proc capacitance_violators {report} {
+  report_check_types -max_capacitance -violators > $report
+  set pins {}
+  set source [open $report r]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*$|^max capacitance$|^Pin\s+Limit\s+Cap\s+Slack$|^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+      close $source
+      error "unparsed line in $report: $line"
+    }
+    lappend pins $pin
+  }
+  close $source
+  return $pins
+}
+
+proc capacitance_split {pin_name cell index} {
+  global tie_nets
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set pin   [get_pins $pin_name]
+  set net   [get_nets -of_objects $pin]
+  set name  [get_full_name $net]
+  if {$name in $tie_nets} {
+    return 0
+  }
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] eq "CLOCK"} {
+    puts "eco: capacitance at $pin_name left to the clock steps"
+    return 0
+  }
+  lassign [net_loads $db_net] driver loads
+  if {$driver eq "NULL" || ![llength $loads]} {
+    puts "eco: capacitance at $pin_name left: no driver or load on $name"
+    return 0
+  }
+  lassign [pin_centre $driver] driver_x driver_y
+  if {[llength $loads] == 1} {
+    lassign [lindex $loads 0] x y
+    set far  $loads
+    set spot [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]]
+  } else {
+    set groups [two_groups $loads]
+    if {![llength $groups]} {
+      puts "eco: capacitance at $pin_name left: its loads do not part"
+      return 0
+    }
+    set distances {}
+    foreach group $groups {
+      lassign [group_centre $group] x y
+      lappend distances [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }
+    set far  [lindex $groups [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]]
+    set spot [group_centre $far]
+  }
+  set pins {}
+  foreach load $far {
+    set iterm [lindex $load 2]
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  while {[$block findInst capacitance_split_$index] ne "NULL"} {
+    incr index
+  }
+  insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
+    -location [list [expr {[lindex $spot 0] / $dbu}] [expr {[lindex $spot 1] / $dbu}]] \
+    -buffer_name capacitance_split_$index
+  return 1
+}
+
+set cap_split 0
+foreach pin_name [capacitance_violators $reports/9_eco_capacitance.rpt] {
+  incr cap_split [capacitance_split $pin_name $cap_split_cell $cap_split]
+}
+puts "eco: $cap_split nets over the capacitance limit parted"
+
+# ----------------------------------------------------------------------------
+# Timing repair and legalization
+# ----------------------------------------------------------------------------
+
+# Legalization with its neighbours locked moved new cells up to 195 um (run H, 547 of 1,505 beyond 20 um in
+# the first round), and the slack of +0.05 ns after repair fell to -0.15
+# ns once routed. So repair and legalization alternate, each repair timing
+# the nets of the cells that the last legalization moved, until the
+# legalized placement keeps half of each margin or the passes end.
+set eco_passes 3
+
+
+set before $cell_masters
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  if {$pass > 1} {
+    set before [master_names]
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
+      -max_wire_length $eco_max_wire_length
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns_percent \
+    -max_passes $setup_repair_passes
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_max_buffer_percent
+  global_connect
+  report_slack "pass $pass, after repair"
+  legalize $before
+  report_slack "pass $pass, legalized"
+  if {[sta::worst_slack_cmd max] >= $eco_setup_margin / 2 && [sta::worst_slack_cmd min] >= $eco_hold_margin / 2} break
+}
 unset_dont_touch [get_nets $tie_nets]
-report_slack "after repair, before legalization"
-
-# Only new and resized cells may move in legalization, so that every other
-# net keeps its detailed wires.
-set locked  {}
-set movable {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $cell_masters $name] || [dict get $cell_masters $name] ne [[$inst getMaster] getName]} {
-    lappend movable $inst {*}[$inst getLocation]
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-puts "eco: [llength $locked] cells locked"
-detailed_placement -max_displacement $legalize_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# A cell that legalization pushed far from where repair put it drives a
-# longer wire than repair saw, so the distances are reported.
-set worst_move 0.0
-set far_moves  0
-foreach {inst x y} $movable {
-  lassign [$inst getLocation] new_x new_y
-  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
-  set worst_move [expr {max($worst_move, $distance)}]
-  if {$distance > 20.0} {
-    incr far_moves
-  }
-}
-puts [format "eco: %d cells legalized, worst move %.1f um, %d beyond 20 um" \
-  [expr {[llength $movable] / 3}] $worst_move $far_moves]
 
 set touched 0
 foreach net [$block getNets] {
