@@ -51,6 +51,8 @@ run_h A0 (b8d27cc)              routed repair x2      -0.15     -0.54      -0.07
 run_h B0 (13a41de)              global route          -0.08     -0.16      -0.02      0         n/a  1.618
 run_h B0, routed                detailed route        -0.38     -8.95      -0.06      0         0    n/a
 run_h B0 (b8d27cc)              routed repair x2      -0.08     -0.22      +0.03      0         0    1.671
+run_i A0 (459332d)              routed repair x2      -0.09     -0.25      +0.03      0         48   n/a
+run_i B0 (459332d)              routed repair x2      +0.04     0.00       +0.05      0         0    n/a
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -77,7 +79,10 @@ log less the ten macros. The B0 rows are placed and routed from A0's
 netlist in the B0 outline (``b0_outline``). Run H (``run_h``) built both
 revisions at seven threads with estimates fitted to extraction; its routed
 repair on A0 was stopped ten minutes in and started again on commit
-b8d27cc, which buffers long nets.
+b8d27cc, which buffers long nets. Run I (``run_i``) repeated the routed
+repair of both revisions on run H's detailed routes with the clock nets
+parted by driver copies; its A0 ended with 48 routing violations (the DRC
+column gives the router's count), and its area was not measured.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture

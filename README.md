@@ -9,6 +9,17 @@ its figure and cause, and sign-off gives SIGNOFF OPEN for A0 and
 SIGNOFF OPEN for B0. The RTL is frozen at commit 6009e59
 (`runs/a0_rtl_batch.rst`).
 
+Since release 1.0, the routed repair parts slow clock nets by copies of
+their drivers instead of added buffer levels (commit 459332d, run I,
+`runs/run_i.rst`). On B0 of run I, `signoff run --only
+slack,clocks,electrical` passes slack (setup and hold met) and leaves
+9 capacitance pins and 2 clock pins at 182.39 ps open; a full sign-off run
+of it with the current pending list was not made. A0 of run I ends with
+48 routing violations (shorts of two tree nets with the power straps) and
+is not handed over; `views/a0` stays run H's, so sign-off's `rebuilt`
+check fails on A0 built by the current flow. `views/b0` holds run I's
+timing models.
+
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
 controller, built as one flat block (`satl`) in IHP SG13G2 at 140 MHz with
 ten SRAM macros. It translates UASP command, data and status pipes from the
