@@ -444,5 +444,10 @@ DRC                 pass, with the extra rules      pass, with the extra rules
 views check         pass at every corner            pass at every corner
 ==================  ==============================  ==============================
 
-The views of section 8 for both layouts come from run H, and the committed
-copies in ``views/`` equal them (sign-off's ``rebuilt`` check, 5 of 5).
+The views of section 8 for A0 come from run H. B0's timing models come from
+run I (``runs/run_i.rst``), whose routed repair parts slow clock nets by
+copies of their drivers; its abstract and pin file are the same as run H's.
+On B0 of run I, sign-off's slack check passes (setup and hold met at every
+corner), 9 pins break the capacitance limit at the slow corner (worst 465
+fF) and 2 clock pins read 182.39 ps at the typical corner; port register
+skew is met. A full sign-off run of B0 run I was not completed.
