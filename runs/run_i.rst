@@ -111,6 +111,9 @@ H's, but its routing is not clean.
   ``clock_clk_1881``).
 - The shorts of A0 are not repaired. A round that routes again the nets in
   the router's violation report, with their wires removed, was not written.
+- The capacitance step can leave a slew miss at its own buffer's input
+  (A0, ``capacitance_split_1954745``, 3.322 ns at slow): the buffer is
+  placed at the far loads' centre and the original driver is not resized.
 - B0's 9 capacitance pins at the slow corner include the tree buffer
   ``clock_clk_207`` (465 fF), which the capacitance step leaves to the clock
   steps and which they do not part since its pins are within the slew
@@ -139,7 +142,18 @@ every corner and mode), electrical open (9 capacitance pins at slow, 5 at
 typical, 3 at fast), clocks open (clock slew 182.39 ps at typical at 2 of
 15,229 pins; port register skew passes). SIGNOFF PARTIAL.
 
-A0 of run I was not signed off: its routing has 48 violations (section 4).
+``signoff run signoff/satl_a0.toml --only slack,clocks,electrical,routing``
+on A0 of run I (the clocks check had not ended when it was stopped):
+setup -0.089 ns at the slow corner, 4 of 31,293 endpoints, TNS -0.248 ns,
+worst ``u_port1.u_sata.sactive[13]`` to ``u_port1.u_segbuf.drive_none[0]``;
+hold met, so the pending hold row of run H has nothing under it for this
+layout; 14 capacitance pins at slow (worst the tree buffer
+``clock_clk_205`` at 520 fF); 8 slew pins at slow, the worst at the input
+of ``capacitance_split_1954745`` (3.322 ns against 2.507), a buffer of the
+new capacitance step whose driver then drives the long wire to it; routing
+fails on 24 Metal5 shorts of ``clock_clk_2225_net`` and
+``clock_clk_2232_net`` with the straps. A0 of run I is not signed off, and
+``signoff/pending`` keeps A0's rows of run H, the layout that is handed over.
 
 7. Not done
 ===========
