@@ -354,6 +354,152 @@ proc net_loads {net} {
   return [list $driver $loads]
 }
 
+# ----------------------------------------------------------------------------
+# Connections around the macros
+# ----------------------------------------------------------------------------
+
+# The SRAM pairs stand across the block, so a net whose pins lie on both
+# sides of one is routed around its end. In run I the clock step and the
+# capacitance step placed their cells by load centres alone: on A0 two
+# copies of clock drivers went to the far side of an SRAM pair from the
+# nets that feed them, and the router left 48 Metal5 shorts of those nets
+# with the pair's supply straps; a copy on B0 left its parent at 465 fF;
+# and a capacitance buffer went 580 um across a pair from a register that
+# then drove it at 3.3 ns of slew. Where the new connection of such a cell
+# would cross a macro, the cell goes halfway along the shortest path
+# around the macros, so that each side carries about half the detour.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set macro_clearance [expr {round(($macro_halo + 5.0) * $dbu)}]
+
+# Cells may not stand within a macro's keep-out or on a placement
+# blockage (the channels through the middle pair are one).
+set keep_out {}
+foreach box $macro_boxes {
+  lassign $box x0 y0 x1 y1
+  lappend keep_out [list [expr {$x0 - $macro_clearance}] [expr {$y0 - $macro_clearance}] \
+    [expr {$x1 + $macro_clearance}] [expr {$y1 + $macro_clearance}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc point_free {x y} {
+  global keep_out
+  foreach box $keep_out {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Whether a path of horizontal and vertical segments, {x y x y ...},
+# passes through a macro.
+proc path_blocked {path} {
+  global macro_boxes
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    if {$x1 eq ""} break
+    set xl [expr {min($x0, $x1)}]
+    set xh [expr {max($x0, $x1)}]
+    set yl [expr {min($y0, $y1)}]
+    set yh [expr {max($y0, $y1)}]
+    foreach box $macro_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$xh > $bx0 && $xl < $bx1 && $yh > $by0 && $yl < $by1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc path_length {path} {
+  set length 0.0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    if {$x1 eq ""} break
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# The point at a fraction of a path's length.
+proc path_point {path fraction} {
+  set goal [expr {[path_length $path] * $fraction}]
+  set done 0.0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    if {$x1 eq ""} break
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$done + $step >= $goal && $step > 0} {
+      set t [expr {($goal - $done) / $step}]
+      return [list [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}]]
+    }
+    set done [expr {$done + $step}]
+  }
+  return [lrange $path end-1 end]
+}
+
+# The shortest path from a to b around the macros: through a column beside
+# a macro's west or east edge, or a row beside its south or north edge.
+# Empty when one of the two L-shaped connections is free.
+proc detour_path {xa ya xb yb} {
+  global macro_boxes macro_clearance
+  if {![path_blocked [list $xa $ya $xb $ya $xb $yb]] || ![path_blocked [list $xa $ya $xa $yb $xb $yb]]} {
+    return {}
+  }
+  set best {}
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    set paths {}
+    foreach x [list [expr {$bx0 - $macro_clearance}] [expr {$bx1 + $macro_clearance}]] {
+      lappend paths [list $xa $ya $x $ya $x $yb $xb $yb]
+    }
+    foreach y [list [expr {$by0 - $macro_clearance}] [expr {$by1 + $macro_clearance}]] {
+      lappend paths [list $xa $ya $xa $y $xb $y $xb $yb]
+    }
+    foreach path $paths {
+      if {[path_blocked $path]} continue
+      if {$best eq {} || [path_length $path] < [path_length $best]} {
+        set best $path
+      }
+    }
+  }
+  return $best
+}
+
+# Where a cell that is fed from (xa, ya) and drives loads around (xb, yb)
+# goes: at (xb, yb) when a direct connection is free, else at the point
+# of the path around the macros nearest its middle where a cell may stand.
+# Reports the detours it takes.
+proc site_beside_macros {xa ya xb yb what} {
+  global dbu
+  set path [detour_path $xa $ya $xb $yb]
+  if {$path eq {}} {
+    return [list $xb $yb]
+  }
+  set spot [path_point $path 0.5]
+  for {set step 0} {$step <= 50} {incr step} {
+    foreach fraction [list [expr {0.5 - $step / 100.0}] [expr {0.5 + $step / 100.0}]] {
+      set point [path_point $path $fraction]
+      if {[point_free {*}$point]} {
+        set spot $point
+        break
+      }
+    }
+    if {[point_free {*}$spot]} break
+  }
+  puts [format "eco: %s placed around the macros at (%.1f, %.1f) um, path %.0f um" $what \
+    [expr {[lindex $spot 0] / $dbu}] [expr {[lindex $spot 1] / $dbu}] [expr {[path_length $path] / $dbu}]]
+  return $spot
+}
+
 # Cells moved or made by the steps below that legalization may move.
 set eco_movable {}
 
@@ -432,6 +578,22 @@ proc legalize {before} {
 # their nets get routes (a split net made after the global routes and
 # before the incremental route had none in run G2, and sign-off found it
 # open).
+proc capacitance_violators {report} {
+  report_check_types -max_capacitance -violators > $report
+  set pins {}
+  set source [open $report r]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*$|^max capacitance$|^Pin\s+Limit\s+Cap\s+Slack$|^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+      close $source
+      error "unparsed line in $report: $line"
+    }
+    lappend pins $pin
+  }
+  close $source
+  return $pins
+}
+
 set clock_slew_limit   0.20
 set clock_fanout_limit 8
 
@@ -540,6 +702,10 @@ proc clock_clone {net_name fanout_limit} {
   foreach cell [list $inst $clone] group $groups {
     lassign [group_centre $group] x y
     if {[$cell getPlacementStatus] in {LOCKED FIRM COVER}} continue
+    if {$parent_driver ne "NULL"} {
+      lassign [pin_centre $parent_driver] parent_x parent_y
+      lassign [site_beside_macros $parent_x $parent_y $x $y "[$cell getName] on $net_name"] x y
+    }
     $cell setLocation [expr {round($x) - $half_width}] [expr {round($y) - $half_height}]
     $cell setPlacementStatus PLACED
     lappend eco_movable [$cell getName]
@@ -549,11 +715,21 @@ proc clock_clone {net_name fanout_limit} {
   return 1
 }
 
+# Clock nets over the capacitance limit are parted the same way: in run I
+# they were clock drivers whose nets ran around an SRAM pair (A0
+# clock_clk_205 at 520 fF, B0 clock_clk_207 at 465 fF).
+set clock_nets [clock_slow_nets $clock_slew_limit]
+foreach pin_name [capacitance_violators $reports/9_eco_clock_capacitance.rpt] {
+  set db_net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+  if {[$db_net getSigType] eq "CLOCK" && [$db_net getName] ni $clock_nets} {
+    lappend clock_nets [$db_net getName]
+  }
+}
 set cloned 0
-foreach net_name [clock_slow_nets $clock_slew_limit] {
+foreach net_name $clock_nets {
   incr cloned [clock_clone $net_name $clock_fanout_limit]
 }
-puts "eco: $cloned clock nets parted for clock slew"
+puts "eco: $cloned clock nets parted for clock slew and capacitance"
 
 # The copies and the drivers that moved are legalized before the global
 # routes are made, so that the routes reach their pins where they stay.
@@ -608,25 +784,10 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
 # capacitance is over (run H: 46 pins before the second round and 40 after
 # it, up to 491 fF). Such a net's loads are parted in two groups, and the
 # group farther from the driver gets a buffer at its centre; a net of one
-# load gets a buffer halfway. Clock nets are parted above, and tie nets
-# keep the loads that were set for them.
+# load gets a buffer halfway. Where the way to the far group crosses a
+# macro, the buffer goes halfway around it instead. Clock nets are parted
+# above, and tie nets keep the loads that were set for them.
 set cap_split_cell sg13g2_buf_4
-
-proc capacitance_violators {report} {
-  report_check_types -max_capacitance -violators > $report
-  set pins {}
-  set source [open $report r]
-  while {[gets $source line] >= 0} {
-    if {[regexp {^\s*$|^max capacitance$|^Pin\s+Limit\s+Cap\s+Slack$|^-+$} $line]} continue
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
-      close $source
-      error "unparsed line in $report: $line"
-    }
-    lappend pins $pin
-  }
-  close $source
-  return $pins
-}
 
 proc capacitance_split {pin_name cell index} {
   global tie_nets
@@ -652,7 +813,11 @@ proc capacitance_split {pin_name cell index} {
   if {[llength $loads] == 1} {
     lassign [lindex $loads 0] x y
     set far  $loads
-    set spot [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]]
+    if {[detour_path $driver_x $driver_y $x $y] eq {}} {
+      set spot [list [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]]
+    } else {
+      set spot [site_beside_macros $driver_x $driver_y $x $y "capacitance buffer on $name"]
+    }
   } else {
     set groups [two_groups $loads]
     if {![llength $groups]} {
@@ -665,7 +830,8 @@ proc capacitance_split {pin_name cell index} {
       lappend distances [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     }
     set far  [lindex $groups [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]]
-    set spot [group_centre $far]
+    lassign [group_centre $far] x y
+    set spot [site_beside_macros $driver_x $driver_y $x $y "capacitance buffer on $name"]
   }
   set pins {}
   foreach load $far {
@@ -686,6 +852,14 @@ foreach pin_name [capacitance_violators $reports/9_eco_capacitance.rpt] {
   incr cap_split [capacitance_split $pin_name $cap_split_cell $cap_split]
 }
 puts "eco: $cap_split nets over the capacitance limit parted"
+
+# The cells that drive the new buffers were sized for their nets before
+# the split (run I, A0: a buffer's input at 3.3 ns of slew behind a
+# register of the smallest size), so the design rules are repaired again.
+if {$cap_split} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
+    -max_wire_length $eco_max_wire_length
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair and legalization
