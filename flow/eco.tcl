@@ -594,6 +594,24 @@ proc capacitance_violators {report} {
   return $pins
 }
 
+# The net of a violator: a cell pin, or a port for the net that an input
+# drives (B0 run J: usb_dout_data[29]). A name that does not give one
+# object stops the stage.
+proc violator_net {name} {
+  if {[string first / $name] < 0} {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port eq "NULL"} {
+      error "no port $name"
+    }
+    return [$port getNet]
+  }
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    error "[llength $pins] pins match $name"
+  }
+  return [sta::sta_to_db_net [get_nets -of_objects $pins]]
+}
+
 set clock_slew_limit   0.20
 set clock_fanout_limit 8
 
@@ -720,7 +738,7 @@ proc clock_clone {net_name fanout_limit} {
 # clock_clk_205 at 520 fF, B0 clock_clk_207 at 465 fF).
 set clock_nets [clock_slow_nets $clock_slew_limit]
 foreach pin_name [capacitance_violators $reports/9_eco_clock_capacitance.rpt] {
-  set db_net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+  set db_net [violator_net $pin_name]
   if {[$db_net getSigType] eq "CLOCK" && [$db_net getName] ni $clock_nets} {
     lappend clock_nets [$db_net getName]
   }
@@ -793,13 +811,12 @@ proc capacitance_split {pin_name cell index} {
   global tie_nets
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
-  set pin   [get_pins $pin_name]
-  set net   [get_nets -of_objects $pin]
-  set name  [get_full_name $net]
-  if {$name in $tie_nets} {
+  set db_net [violator_net $pin_name]
+  set name   [$db_net getName]
+  set net    [get_nets $name]
+  if {[get_full_name $net] in $tie_nets} {
     return 0
   }
-  set db_net [sta::sta_to_db_net $net]
   if {[$db_net getSigType] eq "CLOCK"} {
     puts "eco: capacitance at $pin_name left to the clock steps"
     return 0
