@@ -16,6 +16,22 @@ foreach {layer reduction} $route_reductions {
 
 set block [ord::get_db_block]
 
+# The detailed router finds no vertical Metal4 track over an SRAM (the
+# routed A0 of run I has no Metal4 wire across one), but the global router
+# counts the tracks between the macro's Metal4 obstructions and supply
+# pins. In runs I and J it sent two rerouted clock nets up across the
+# bank 3 pair, and the router left each with Metal5 jogs through
+# the pair's supply straps (48 shorts on A0). Metal4 over each macro
+# therefore has no capacity in the repair's global routes.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box  [$inst getBBox]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set_global_routing_region_adjustment [list [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] \
+      [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]] -layer Metal4 -adjustment 1.0
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Net and cell signatures
 # ----------------------------------------------------------------------------

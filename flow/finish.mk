@@ -6,7 +6,7 @@
 
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(LOGS)/$(1).time
 
-FINISH_STAMPS = $(addprefix $(STAMPS)/,detail_route.hash extract_route.hash eco.hash eco2.hash fill.hash final.hash views.hash)
+FINISH_STAMPS = $(addprefix $(STAMPS)/,detail_route.hash extract_route.hash eco.hash eco2.hash eco3.hash fill.hash final.hash views.hash)
 $(FINISH_STAMPS): $(SRAM_VIEWS)
 
 # ----------------------------------------------------------------------------
@@ -39,29 +39,36 @@ $(STAMPS)/eco.hash: FORCE $(STAMPS)/extract_route.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	$(call run_stage,eco,$(call TIMED,eco) $(OPENROAD) flow/eco.tcl,$(BUILD_DIR)/9_eco.odb)
 
-# A second round repairs what the first left once its nets were routed:
-# repair sees placement estimates for the nets that it makes, and
-# legalization moves some new cells far. The round runs the same script in
-# a folder of its own, whose routed checkpoint and parasitics are the first
-# round's results.
-ECO2_DIR = $(BUILD_DIR)/eco2
+# Later rounds repair what the round before left once its nets were
+# routed: repair sees placement estimates for the nets that it makes, and
+# legalization moves some new cells far. Each round runs the same script
+# in a folder of its own, whose routed checkpoint and parasitics are the
+# round before's results.
+# $(1) round, $(2) round before, $(3) its folder, $(4) that folder seen
+# from the round's folder
+define eco_round
+$$(STAMPS)/$(1).hash: FORCE $$(STAMPS)/$(2).done
+	$$(call hash_inputs,$(3)/9_eco.odb $(3)/9_eco_slow.spef $(3)/9_eco_fast.spef \
+	  flow/eco.tcl flow/extract.tcl $$(COMMON_TCL) $$(SDC_FILES))
 
-$(STAMPS)/eco2.hash: FORCE $(STAMPS)/eco.done
-	$(call hash_inputs,$(BUILD_DIR)/9_eco.odb $(BUILD_DIR)/9_eco_slow.spef $(BUILD_DIR)/9_eco_fast.spef \
-	  flow/eco.tcl flow/extract.tcl $(COMMON_TCL) $(SDC_FILES))
+$$(STAMPS)/$(1).done: $$(STAMPS)/$(1).hash
+	@mkdir -p $$(BUILD_DIR)/$(1)
+	@ln -sfn ../kit $$(BUILD_DIR)/$(1)/kit
+	@ln -sfn $(4)9_eco.odb $$(BUILD_DIR)/$(1)/9_detail_route.odb
+	@for corner in slow fast; do ln -sfn $(4)9_eco_$$$$corner.spef $$(BUILD_DIR)/$(1)/9_detail_route_$$$$corner.spef; done
+	$$(call run_stage,$(1),BUILD_DIR=$$(BUILD_DIR)/$(1) $$(call TIMED,$(1)) $$(OPENROAD) flow/eco.tcl,$$(BUILD_DIR)/$(1)/9_eco.odb)
+endef
 
-$(STAMPS)/eco2.done: $(STAMPS)/eco2.hash
-	@mkdir -p $(ECO2_DIR)
-	@ln -sfn ../kit $(ECO2_DIR)/kit
-	@ln -sfn ../9_eco.odb $(ECO2_DIR)/9_detail_route.odb
-	@for corner in slow fast; do ln -sfn ../9_eco_$$corner.spef $(ECO2_DIR)/9_detail_route_$$corner.spef; done
-	$(call run_stage,eco2,BUILD_DIR=$(ECO2_DIR) $(call TIMED,eco2) $(OPENROAD) flow/eco.tcl,$(ECO2_DIR)/9_eco.odb)
+$(eval $(call eco_round,eco2,eco,$(BUILD_DIR),../))
+$(eval $(call eco_round,eco3,eco2,$(BUILD_DIR)/eco2,../eco2/))
 
-$(STAMPS)/fill.hash: FORCE $(STAMPS)/eco2.done
-	$(call hash_inputs,$(ECO2_DIR)/9_eco.odb flow/fill.tcl $(COMMON_TCL))
+LAST_ECO = eco3
+
+$(STAMPS)/fill.hash: FORCE $(STAMPS)/$(LAST_ECO).done
+	$(call hash_inputs,$(BUILD_DIR)/$(LAST_ECO)/9_eco.odb flow/fill.tcl $(COMMON_TCL))
 
 $(STAMPS)/fill.done: $(STAMPS)/fill.hash
-	$(call run_stage,fill,FILL_INPUT=eco2/9_eco.odb $(call TIMED,fill) $(OPENROAD) flow/fill.tcl,$(BUILD_DIR)/10_fill.odb)
+	$(call run_stage,fill,FILL_INPUT=$(LAST_ECO)/9_eco.odb $(call TIMED,fill) $(OPENROAD) flow/fill.tcl,$(BUILD_DIR)/10_fill.odb)
 
 # ----------------------------------------------------------------------------
 # Final database, netlists, parasitics and timing
@@ -135,7 +142,7 @@ $(STAMPS)/views.done: $(STAMPS)/gds.done
 .PHONY: detail_route eco fill final gds views finish
 
 detail_route: $(STAMPS)/detail_route.done
-eco:          $(STAMPS)/eco2.done
+eco:          $(STAMPS)/$(LAST_ECO).done
 fill:         $(STAMPS)/fill.done
 final:        $(STAMPS)/final.done
 gds:          $(STAMPS)/gds.done
