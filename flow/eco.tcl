@@ -670,6 +670,19 @@ proc clock_clone {net_name fanout_limit} {
     puts "eco: clock net $net_name left: its parent [$parent getName] has [llength $parent_loads] loads"
     return 0
   }
+  # The copy's wire loads the parent's driver, so that driver must be a
+  # buffer at least as strong as the net's. B0 run J parted
+  # clock_clk_2347_net below a delay-trim sg13g2_buf_2, which then drove
+  # 0.18 pF at 0.57 ns of slew, and the registers below launched 0.45 ns
+  # late (setup -0.711 ns after routing).
+  set strength [regsub {^sg13g2_buf_} [$master getName] {}]
+  if {$parent_driver eq "NULL" ||
+      ![regexp {^sg13g2_buf_(\d+)$} [[[$parent_driver getInst] getMaster] getName] -> parent_strength] ||
+      $parent_strength < $strength} {
+    set parent_master [expr {$parent_driver eq "NULL" ? "a port" : [[[$parent_driver getInst] getMaster] getName]}]
+    puts "eco: clock net $net_name left: its parent [$parent getName] is driven by $parent_master"
+    return 0
+  }
   # Antenna diodes are left out of the parting and follow the nearest
   # load that they guard.
   set diodes {}
