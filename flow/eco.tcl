@@ -16,22 +16,6 @@ foreach {layer reduction} $route_reductions {
 
 set block [ord::get_db_block]
 
-# The detailed router finds no vertical Metal4 track over an SRAM (the
-# routed A0 of run I has no Metal4 wire across one), but the global router
-# counts the tracks between the macro's Metal4 obstructions and supply
-# pins. In runs I and J it sent two rerouted clock nets up across the
-# bank 3 pair, and the router left each with Metal5 jogs through
-# the pair's supply straps (48 shorts on A0). Metal4 over each macro
-# therefore has no capacity in the repair's global routes.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box  [$inst getBBox]
-    set unit [expr {double([$block getDbUnitsPerMicron])}]
-    set_global_routing_region_adjustment [list [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] \
-      [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]] -layer Metal4 -adjustment 1.0
-  }
-}
-
 # ----------------------------------------------------------------------------
 # Net and cell signatures
 # ----------------------------------------------------------------------------
@@ -381,9 +365,11 @@ proc net_loads {net} {
 # nets that feed them, and the router left 48 Metal5 shorts of those nets
 # with the pair's supply straps; a copy on B0 left its parent at 465 fF;
 # and a capacitance buffer went 580 um across a pair from a register that
-# then drove it at 3.3 ns of slew. Where the new connection of such a cell
-# would cross a macro, the cell goes halfway along the shortest path
-# around the macros, so that each side carries about half the detour.
+# then drove it at 3.3 ns of slew. Where the new connection of a
+# capacitance buffer would cross a macro, the buffer goes halfway along
+# the shortest path around the macros, so that each side carries about
+# half the detour; a clock net whose parting would need such a connection
+# is left (clock step below).
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -729,6 +715,21 @@ proc clock_clone {net_name fanout_limit} {
     set groups [lreverse $groups]
   }
 
+  # A group on the far side of a macro from the parent's driver is left
+  # on the net that reaches it now. In run J the copies of A0's
+  # clock_clk_1871 and clock_clk_1915 went halfway around the bank 3 pair,
+  # and the global router still sent their parent nets straight across the
+  # pair, where the detailed router left 24 Metal5 shorts with the straps
+  # in both rounds, with or without Metal4 capacity over the SRAMs.
+  lassign [pin_centre $parent_driver] parent_x parent_y
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    if {[detour_path $parent_x $parent_y $x $y] ne {}} {
+      puts "eco: clock net $net_name left: a group of its loads lies across a macro from [$parent getName]"
+      return 0
+    }
+  }
+
   set index 0
   while {[$block findInst clock_clone_$index] ne "NULL" || [$block findNet clock_clone_${index}_net] ne "NULL"} {
     incr index
@@ -749,10 +750,6 @@ proc clock_clone {net_name fanout_limit} {
   foreach cell [list $inst $clone] group $groups {
     lassign [group_centre $group] x y
     if {[$cell getPlacementStatus] in {LOCKED FIRM COVER}} continue
-    if {$parent_driver ne "NULL"} {
-      lassign [pin_centre $parent_driver] parent_x parent_y
-      lassign [site_beside_macros $parent_x $parent_y $x $y "[$cell getName] on $net_name"] x y
-    }
     $cell setLocation [expr {round($x) - $half_width}] [expr {round($y) - $half_height}]
     $cell setPlacementStatus PLACED
     lappend eco_movable [$cell getName]
