@@ -6,7 +6,7 @@
 
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(LOGS)/$(1).time
 
-FINISH_STAMPS = $(addprefix $(STAMPS)/,detail_route.hash extract_route.hash eco.hash eco2.hash fill.hash final.hash views.hash)
+FINISH_STAMPS = $(addprefix $(STAMPS)/,detail_route.hash extract_route.hash eco.hash eco2.hash eco3.hash fill.hash final.hash views.hash)
 $(FINISH_STAMPS): $(SRAM_VIEWS)
 
 # ----------------------------------------------------------------------------
@@ -59,10 +59,14 @@ $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).hash
 	$$(call run_stage,$(1),BUILD_DIR=$$(BUILD_DIR)/$(1) $$(call TIMED,$(1)) $$(OPENROAD) flow/eco.tcl,$$(BUILD_DIR)/$(1)/9_eco.odb)
 endef
 
-# A further round takes one more line like this one, and LAST_ECO names it.
+# A further round takes one more line like these, and LAST_ECO names it.
+# The third round repairs the cells that the second left on nets whose
+# routes extract above their estimate (run J: a22oi_1 at 0.132 pF and
+# 1.71 ns of slew on B0's worst path after round two).
 $(eval $(call eco_round,eco2,eco,$(BUILD_DIR),../))
+$(eval $(call eco_round,eco3,eco2,$(BUILD_DIR)/eco2,../eco2/))
 
-LAST_ECO = eco2
+LAST_ECO = eco3
 
 $(STAMPS)/fill.hash: FORCE $(STAMPS)/$(LAST_ECO).done
 	$(call hash_inputs,$(BUILD_DIR)/$(LAST_ECO)/9_eco.odb flow/fill.tcl $(COMMON_TCL))
