@@ -63,7 +63,15 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Cells moved or made by the steps below that legalization may move. A
+# new tie cell can take the name of one removed in the same round, which
+# the list of masters from before the round then holds as unchanged, so
+# every new tie cell is listed here (run J5's third round left six such
+# cells of A0 and 41 of B0 off the sites).
+set eco_movable {}
+
 set tie_count    0
+set new_ties     0
 set moved_pins   0
 set removed_ties 0
 foreach tie [$block getInsts] {
@@ -114,6 +122,8 @@ foreach tie [$block getInsts] {
     lassign [lindex $group 0] x y
     $new_tie setLocation $x $y
     $new_tie setPlacementStatus PLACED
+    lappend eco_movable [$new_tie getName]
+    incr new_ties
     foreach load $group {
       set iterm [lindex $load 2]
       $iterm disconnect
@@ -162,7 +172,7 @@ foreach tie [$block getInsts] {
     incr removed_ties
   }
 }
-puts "eco: $moved_pins SRAM pins moved to $tie_count new tie cells, $removed_ties emptied tie cells removed"
+puts "eco: $moved_pins SRAM pins moved to $new_ties new tie cells, $removed_ties emptied tie cells removed"
 
 set tie_nets {}
 foreach inst [$block getInsts] {
@@ -501,9 +511,6 @@ proc site_beside_macros {xa ya xb yb what} {
     [expr {[lindex $spot 0] / $dbu}] [expr {[lindex $spot 1] / $dbu}] [expr {[path_length $path] / $dbu}]]
   return $spot
 }
-
-# Cells moved or made by the steps below that legalization may move.
-set eco_movable {}
 
 # Only new, resized and moved cells may move in legalization, so that every
 # other net keeps its detailed wires.
