@@ -18,7 +18,8 @@ The block is delivered in two layouts. B0 is A0 less a full-width strip of
 the microcontroller subsystem takes. Both hold the same netlist, the macros
 at the same places and the same west, east and south pins. The ports and
 their protocols are given in the SATL bridge interface specification. Pin
-places below come from the final DEFs of run H of A0 and B0.
+places below come from the final DEFs of run H of A0 and B0, and run J5
+left every pin where it was.
 
 1.1 Outline
 -----------
@@ -36,8 +37,8 @@ core                    2,834.64 x 1,610.28 um    2,834.64 x 1,406.16 um
 core inset (x, y)       11.52, 11.34 um           11.52, 11.34 um
 core less macros        3.675 mm2                 3.097 mm2
 SRAM macros, 0.889 mm2  9 x 256x64, 1 x 64x64     the same, at A0's places
-standard cells          1.665 mm2 (run H)         1.671 mm2 (run H)
-utilization             45.3%                     54.0%
+standard cells          1.668 mm2 (run J5)        1.672 mm2 (run J5)
+utilization             45.4%                     54.0%
 signal pins             991                       991
 supply pins             VDD, VSS on TopMetal1     VDD, VSS on TopMetal1
 ======================  ========================  ========================
@@ -161,7 +162,8 @@ slow corner before the registers that launch into and capture from them
 SRAM leads of the tree of run H of A0 are listed in the following table.
 They come from ``make clock-report`` on the tree checkpoint with placement
 estimates, before routing, and the routed figures are in the timing models.
-B0's tree reads within 0.06 ns of these.
+B0's tree reads within 0.06 ns of these. Run J5 made the same trees (the
+same stage inputs at the same thread count; the same clock report).
 
 ==========================  ================  ================  ================
 Figure (ns)                 slow              typ               fast
@@ -270,7 +272,7 @@ enable, then shifts a marker and 128 random bits through each chain in
 Icarus Verilog with the kit's cell and SRAM models at 40 ns, ``test_mode``
 and ``scan_en`` high. Each pattern must leave after exactly the traced
 number of cycles, with no unknown or wrong bit. It passed on run H of A0
-(64 s) and of B0 (56 s).
+(64 s) and of B0 (56 s), and on run J5 of A0 (51 s) and of B0 (48 s).
 
 6. Power grid
 =============
@@ -338,11 +340,11 @@ figures in the following table meet the block's 1.0%.
 ==========  =================  =================  ===============================
 Layout      Static drop, VDD   Static drop, VSS   Workload power at typical
 ==========  =================  =================  ===============================
-A0          0.104% (run H)     0.109% (run H)     126.1 mW (run H)
-B0          0.100% (run H)     0.103% (run H)     125.7 mW (run H)
+A0          0.106% (run J5)    0.109% (run J5)    125.9 mW (run J5)
+B0          0.100% (run J5)    0.103% (run J5)    125.6 mW (run J5)
 ==========  =================  =================  ===============================
 
-At 1.2 V, 126.1 mW is about 105 mA on each rail. The block uses about a
+At 1.2 V, 125.9 mW is about 105 mA on each rail. The block uses about a
 tenth of its 1.0% share, so the chip's 2.0% is not reduced by the block.
 
 7. B0 differences
@@ -363,13 +365,13 @@ west, east and south pins  places of section 2             the same layer, shape
 macros                     places of the floorplan         A0's places and orientations
 TopMetal1 VDD straps       to y 1,621.84                   to y 1,417.72
 feed points                418 VDD, 370 VSS                380 VDD, 333 VSS
-utilization                45.3% (run H)                   54.0% (run H)
+utilization                45.4% (run J5)                  54.0% (run J5)
 =========================  ==============================  ==============================
 
 Sign-off of B0 checks the logic, the ports and the pin order against A0's
-final database (frozen, 3 of 3 in run H). ``make compare-pins`` compares
+final database (frozen, 3 of 3 in runs H and J5). ``make compare-pins`` compares
 the final DEFs of both layouts and fails on any west, east or south pin that
-moved. It passed on 991 pins in run H.
+moved. It passed on 991 pins in run H and in run J5.
 
 8. Hand-off views
 =================
@@ -427,27 +429,26 @@ Neither revision is signed off. The README's table of targets gives every
 target with its latest figure and the run that made it, and
 ``signoff/pending`` lists every open miss with its figure and cause.
 
-The sign-off figures of both layouts in run H are listed in the following
-table.
+The sign-off figures of both layouts in run J5 (``runs/run_j.rst``), from
+``signoff run signoff/satl_REV.toml --record`` on the final databases, are
+listed in the following table.
 
 ==================  ==============================  ==============================
-Check               A0, run H                       B0, run H
+Check               A0, run J5                      B0, run J5
 ==================  ==============================  ==============================
-routed repair       two rounds                      two rounds
-setup, slow         -0.151 ns, 7 endpoints          -0.077 ns, 5 endpoints
-hold                -0.071 ns at fast, 1 endpoint   met at every corner
-capacitance         40 pins over at slow            40 pins over at slow
-port register skew  0.713 ns at one register        met
-clock slew, typ     met                             272.7 ps at one pin
+routed repair       three rounds                    three rounds
+setup, slow         -0.049 ns, 3 endpoints          +0.029 ns, met
+hold                +0.048 ns, met                  +0.050 ns, met
+capacitance         1 pin over at slow (474 fF)     3 pins over at slow (364 fF)
+port register skew  met                             met
+clock slew, typ     184.8 ps at 7 pins              255.05 ps at 3 pins
 routing, LVS        pass, LVS 11 of 11              pass, LVS 11 of 11
-DRC                 pass, with the extra rules      pass, with the extra rules
+DRC                 pass, 862 rules                 pass, 862 rules
 views check         pass at every corner            pass at every corner
 ==================  ==============================  ==============================
 
-The views of section 8 for A0 come from run H. B0's timing models come from
-run I (``runs/run_i.rst``), whose routed repair parts slow clock nets by
-copies of their drivers; its abstract and pin file are the same as run H's.
-On B0 of run I, sign-off's slack check passes (setup and hold met at every
-corner), 9 pins break the capacitance limit at the slow corner (worst 465
-fF) and 2 clock pins read 182.39 ps at the typical corner; port register
-skew is met. A full sign-off run of B0 run I was not completed.
+The views of section 8 for both revisions come from run J5. Its routed
+databases up to detailed routing are the same as run H's, so the
+abstracts and pin files are unchanged and the timing models follow the
+three repair rounds. ``make check-views`` passed 39 of 39 items on each
+(models within 0.24 ps of flat timing on A0 and 0.32 ps on B0).

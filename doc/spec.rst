@@ -1184,11 +1184,11 @@ The following points are open.
 - The reference model ends an UNMAP whose descriptor runs past LBA
   2\ :sup:`48` with 21h/00h. The RTL passes such a descriptor on to the
   drive, and the interface specification states no rule for it.
-- The routed A0 misses setup by 0.087 ns and hold by 0.006 ns at
-  sign-off's corners after two rounds of routed repair, 246 pins break the
-  capacitance limit, and one clock pin the clock slew limit
-  (``runs/a0_closure.rst``). B0 has had one round of repair
-  (``runs/b0_outline.rst``).
+- After three rounds of routed repair in run J5 (``runs/run_j.rst``), A0
+  misses setup by 0.049 ns at sign-off's slow corner, one clock-tree buffer
+  breaks the capacitance limit and 7 clock pins the clock slew limit; B0
+  meets setup and hold, and 3 pins break the capacitance limit and 3 clock
+  pins the clock slew limit.
 - The ``clk`` tree misses the skew target of 150 ps. Its spread at the
   registers is 0.259 ns at the slow corner, 0.194 ns between the 1st and
   99th percentiles (``runs/a0_clock_rebuild.rst``).

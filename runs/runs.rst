@@ -53,6 +53,11 @@ run_h B0, routed                detailed route        -0.38     -8.95      -0.06
 run_h B0 (b8d27cc)              routed repair x2      -0.08     -0.22      +0.03      0         0    1.671
 run_i A0 (459332d)              routed repair x2      -0.09     -0.25      +0.03      0         48   n/a
 run_i B0 (459332d)              routed repair x2      +0.04     0.00       +0.05      0         0    n/a
+run_j J2 A0 (68f750a)           repair, stopped       n/a       n/a        n/a        0         45   n/a
+run_j J3 A0 (39b4430)           repair, stopped       n/a       n/a        n/a        0         24   n/a
+run_j J3 B0 (39b4430)           repair, stopped       n/a       n/a        n/a        0         20   n/a
+run_j J5 A0 (2807b4d)           routed repair x3      -0.05     -0.10      +0.05      0         0    1.668
+run_j J5 B0 (2807b4d)           routed repair x3      +0.03     0.00       +0.05      0         0    1.672
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -82,7 +87,13 @@ repair on A0 was stopped ten minutes in and started again on commit
 b8d27cc, which buffers long nets. Run I (``run_i``) repeated the routed
 repair of both revisions on run H's detailed routes with the clock nets
 parted by driver copies; its A0 ended with 48 routing violations (the DRC
-column gives the router's count), and its area was not measured.
+column gives the router's count), and its area was not measured. Run J
+(``run_j``) placed the cells of the routed repair around the SRAM pairs;
+its attempts J2 and J3 were stopped in the router on the shorts given, and
+J5 built both revisions again from an empty build folder at seven threads
+(the same routed databases as run H) with three repair rounds, the first
+two on commit e19788f; its area is that of the floorplan check on the final
+DEF.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture

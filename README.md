@@ -1,24 +1,24 @@
 # Ukulele-SATL
 
-**Status: not signed off.** Release 1.0 hands over A0 and B0 as they stand
-after run H, and neither is signed off. Both miss setup by less than
-0.16 ns, 40 pins of each break the capacitance limit, A0 misses hold at
-one endpoint and the port skew limit at one register, and one clock pin of
-B0 breaks the clock slew limit. Every miss stands in `signoff/pending` with
-its figure and cause, and sign-off gives SIGNOFF OPEN for A0 and
-SIGNOFF OPEN for B0. The RTL is frozen at commit 6009e59
+**Status: not signed off.** The latest layouts are those of run J5
+(`runs/run_j.rst`, flow of commit 2807b4d), and neither is signed off.
+A0 misses setup by 0.049 ns at 3 endpoints, one clock-tree buffer breaks
+the capacitance limit and 7 clock pins the clock slew limit; B0 meets setup
+and hold at every corner, and 3 pins break the capacitance limit and 3
+clock pins the clock slew limit. Every miss stands in `signoff/pending`
+with its figure and cause, and `signoff run --record` gives SIGNOFF OPEN for
+A0 (26 passed; open slack, clocks, electrical) and SIGNOFF OPEN for B0 (28
+passed; open clocks, electrical) on run J5. The RTL is frozen at commit 6009e59
 (`runs/a0_rtl_batch.rst`).
 
-Since release 1.0, the routed repair parts slow clock nets by copies of
-their drivers instead of added buffer levels (commit 459332d, run I,
-`runs/run_i.rst`). On B0 of run I, `signoff run --only
-slack,clocks,electrical` passes slack (setup and hold met) and leaves
-9 capacitance pins and 2 clock pins at 182.39 ps open; a full sign-off run
-of it with the current pending list was not made. A0 of run I ends with
-48 routing violations (shorts of two tree nets with the power straps) and
-is not handed over; `views/a0` stays run H's, so sign-off's `rebuilt`
-check fails on A0 built by the current flow. `views/b0` holds run I's
-timing models.
+Release 1.0 (below) handed over the layouts of run H. Since then the
+routed repair parts slow clock nets by copies of their drivers (run I),
+places its new cells around the SRAM pairs, and runs three rounds (run J).
+Run J5 built both revisions from an empty build folder at seven threads
+on commit e19788f, whose stages up to detailed routing made the same
+databases as run H; its third repair round ran on commit 2807b4d, to which
+the first two rounds were carried forward without being made again
+(`runs/run_j.rst`, section 3). `views/` holds the views of run J5.
 
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
 controller, built as one flat block (`satl`) in IHP SG13G2 at 140 MHz with
@@ -27,10 +27,10 @@ dock's USB protocol layer into SATA NCQ traffic for two drives, and forwards
 every other command to the dock microcontroller. It is delivered in two
 layouts, A0 and B0, where B0 gives up a strip of the north edge.
 
-<img src="runs/b0_route.png" alt="B0, routed, run H" width="560">
+<img src="runs/b0_route.png" alt="B0, routed, run J5" width="560">
 
-B0 after routing and repair in run H (`runs/b0_route.png`; A0 is in
-`runs/a0_route.png`).
+B0 after routing and three rounds of repair in run J5 (`runs/b0_route.png`;
+A0 is in `runs/a0_route.png`).
 
 ## Release 1.0
 
@@ -72,39 +72,42 @@ net twice. The causes are given in `signoff/pending` and `runs/run_h.rst`.
 ## Targets and measured results
 
 The targets of the requirements and the locked limits are listed below
-with the figures of run H and the check that gave them. Sign-off figures
-come from `signoff run signoff/satl_REV.toml --record` on run H
-(`runs/signoff.csv`), clock figures from `make clock-report` on the tree
-checkpoint with placement estimates, and the project's scripts ran on the
-final databases.
+with the figures of run J5 and the check that gave them. Sign-off figures
+come from `signoff run signoff/satl_REV.toml --record` on run J5
+(`runs/signoff.csv`; run in a clone without the specification's lock
+folder, so its `lock` check read N/A there, and CI runs it), clock figures
+from `make clock-report` on the tree checkpoint with placement estimates
+(the same trees as run H), and the project's scripts ran on the final
+databases of run J5. Release 1.0's figures of run H are in its section
+above.
 
-| Target | Limit | A0, run H | B0, run H | State |
+| Target | Limit | A0, run J5 | B0, run J5 | State |
 |---|---|---|---|---|
-| setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | -0.151 ns | -0.077 ns | open |
-| hold, every corner | >= 0 | -0.071 ns at fast | +0.025 ns | A0 open |
-| flow and sign-off timing on one database | within 25 ps | 0.3 ps setup, 0.2 ps hold | 0.1 ps setup, 7.4 ps hold | met |
-| port budgets: USB 3.2 ns, SATA 2.5 ns, channel 7.5 ns | SDC no easier | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | sdc 21 of 21, constrained, exceptions pass | met |
-| port register skew | 0.5 ns | 0.713 ns at one register | met | A0 open |
+| setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | -0.049 ns, 3 endpoints, TNS -0.104 ns | +0.029 ns | A0 open |
+| hold, every corner | >= 0 | +0.048 ns | +0.050 ns | met |
+| flow and sign-off timing on one database | within 25 ps | setup within 0.5 ps, hold 1.3 to 2.3 ps | within 0.5 ps | met |
+| port budgets: USB 3.2 ns, SATA 2.5 ns, channel 7.5 ns | SDC no easier | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | the same | met |
+| port register skew | 0.5 ns | met | met | met |
 | clock skew (own target) | 150 ps | `clk` 0.328 ns, `mcu_clk` 0.089 ns | `clk` 0.308 ns, `mcu_clk` 0.158 ns | open |
-| clock slew at typical | 150 ps | met | 272.7 ps at 1 pin | B0 open |
-| slew, capacitance, fanout | Liberty and SDC | 40 capacitance pins at slow | 40 capacitance pins at slow | open |
+| clock slew at typical | 150 ps | 184.8 ps at 7 pins | 255.05 ps at 3 pins | open |
+| slew, capacitance, fanout | Liberty and SDC | 1 capacitance pin at every corner (474 fF at slow) | 3 capacitance pins at slow (364 fF) | open |
 | SRAM clock lead | 0.5 to 0.8 ns | 0.617 to 0.755 ns | 0.562 to 0.754 ns | met |
 | global route overflow | 0 | 0 | 0 | met |
 | routing, antenna | clean | pass, pass | pass, pass | met |
-| DRC, LVS | clean | DRC pass (kit deck and extra rules), LVS 11 of 11 | DRC pass (kit deck and extra rules), LVS 11 of 11 | met |
-| RTL to layout (`rtl`), equivalence, gate simulation | pass | rtl 6 of 6, equiv pass, gatesim 24 of 24 | rtl, equiv pass, gatesim 24 of 24 | met |
+| DRC, LVS | clean | DRC pass (862 rules, density not checked), LVS 11 of 11 | the same | met |
+| RTL to layout (`rtl`), equivalence, gate simulation | pass | rtl 6 of 6, equiv 6 of 6, gatesim 24 of 24 | the same | met |
 | B0 logic, ports and pin order against A0 | frozen | n/a | frozen 3 of 3, pin comparison 991 pins | met |
-| static IR drop per rail | 3% (block target 1%) | 0.104% VDD, 0.109% VSS | 0.100% VDD, 0.103% VSS | met |
-| power on the workload | none | 126.1 mW at typical | 125.7 mW at typical | recorded |
-| utilization in the B0 outline | 54% | 45.3% of A0's core less macros | 54.0% | met |
+| static IR drop per rail | 3% (block target 1%) | 0.106% VDD, 0.109% VSS | 0.100% VDD, 0.103% VSS | met |
+| power on the workload | none | 125.9 mW at typical | 125.6 mW at typical | recorded |
+| utilization in the B0 outline | 54% | 45.4% of A0's core less macros | 54.0% | met |
 | write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | 8 | met, no margin |
 | command rate (`bench_iu_interval_cycles`) | <= 2 cycles | 2 | 2 | met |
 | sustained rate (`bench_min_sata_min_mbps`) | >= 600 MB/s | 600 at seeds 1 to 8 | 600 at seeds 1 to 8 | met |
 | mutation check | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | met |
 | coverage | 90% of lines and branches | 98.50% lines, 98.19% branches | the same RTL, pass | met |
-| scan shift, every chain | pass | 16 chains, 15,229 flip-flops, 64 s | 16 chains, 56 s | met |
-| views against layout and flat timing | pass | abstract, pin file, 3 models within 0.3 ps | the same | met |
-| four-state reset run | no unknown control output | pass | pass | met |
+| scan shift, every chain | pass | 16 chains, 15,229 flip-flops, 51 s | 16 chains, 48 s | met |
+| views against layout and flat timing | pass | 39 of 39 items, models within 0.24 ps | 39 of 39, within 0.32 ps | met |
+| four-state reset run | no unknown control output | pass (RTL, run in CI) | the same RTL | met |
 
 The block is one flat level, so its timing is flat and no partition budget
 applies. Two mutants survive. `~write` stuck at 1 in a bank wrapper changes
@@ -151,7 +154,7 @@ commit 9c23054 beside two layout runs at seven threads each). Other targets:
 | `make synth`, `floorplan`, `place` | flow stages of `REV=a0` or `REV=b0` |
 | `make cts`, `clock-report` | clock trees and the own skew, insertion and SRAM lead report |
 | `make route_repair`, `global_route` | repair with global-route parasitics, then a fresh global route |
-| `make finish` | detailed route, two rounds of repair on the routed database at sign-off's corners, fill, final database, GDS and views |
+| `make finish` | detailed route, three rounds of repair on the routed database at sign-off's corners, fill, final database, GDS and views |
 | `make views` | hand-off views in `build/REV/views` (integration datasheet, section 8) |
 | `make check-views` | abstract, pin file and timing models against the final DEF and flat timing at each corner |
 | `make place-image`, `final-image` | placed and routed pictures in `runs/` |
@@ -160,7 +163,7 @@ commit 9c23054 beside two layout runs at seven threads each). Other targets:
 
 Runs repeat exactly only at a fixed thread count. The Makefile's default
 is `THREADS=7`, so that A0 and B0 can run side by side on 15 cores, and
-every figure of run H comes from it. Earlier records name their own count
+every figure of runs H and J comes from it. Earlier records name their own count
 (eight for A0 and six for B0 up to run G). B0 (`REV=b0`) starts from A0's
 global placement checkpoint and builds it first where it is missing.
 
