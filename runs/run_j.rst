@@ -203,6 +203,11 @@ The full sign-off runs with ``--record`` are given in section 6.
 - The SRAM tie step splits tie nets again in every round (section 3).
 - Rounds one and two of J5 ran on commit e19788f and were carried forward
   to commit 2807b4d without being made again (section 3).
+- The duplicate-code probe over the changes of run J finds one pair of
+  alike loops in ``flow/eco.tcl`` (``point_free`` and ``path_blocked``),
+  which were left as they are.
+- ``make signoff`` was not run as one command; J5 ran its make stages, the
+  sign-off runs and the project's checks one by one.
 
 6. Full sign-off
 ================

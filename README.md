@@ -141,8 +141,8 @@ signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`, the A0
 flow through placement with the early sign-off and the floorplan check
 (`make flow-ci`), and then B0 through placement from that A0 placement with
 the same two checks. The CI rehearsal on a clean clone with an empty HOME
-passed in 915 s on commit eb76560, beside one sign-off run (25 minutes on
-commit 9c23054 beside two layout runs at seven threads each). Other targets:
+passed in 762 s on commit 694539e, beside the DRC steps of two sign-off
+runs; the commits after it change only records and documents. Other targets:
 
 | Target | What it does |
 |---|---|
