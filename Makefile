@@ -59,23 +59,50 @@ clean:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both revisions are built to GDS and views from a clean checkout, A0
-# first since B0 starts from A0's placement, and every check then runs, so
-# that one failure does not hide another.
-SIGNOFF_REVS ?= a0 b0
+# Both revisions are built to GDS and views from a clean checkout and every
+# check then runs, so that one failure does not hide another. A0's global
+# placement is made first, since B0 starts from it; the two revisions are
+# then built side by side, each stage at THREADS threads (two builds fill
+# 14 cores at the default), and each revision's checks start once its own
+# final database exists (B0's also once A0's does: the frozen check reads
+# it). Sign-off runs with SIGNOFF_FLAGS, --record by default, so that the
+# figures of the run land in runs/signoff.csv. A build's make output goes to
+# build/signoff-logs/build-REV.log. `make signoff REV=a0` judges A0 alone.
+ifeq ($(origin REV),command line)
+SIGNOFF_REVS ?= $(REV)
+endif
+SIGNOFF_REVS  ?= a0 b0
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_LOGS   = build/signoff-logs
 
 signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	for rev in $(SIGNOFF_REVS); do \
-	  $(MAKE) REV=$$rev THREADS=$(THREADS) finish clock-report || status=1; \
-	  signoff run signoff/satl_$$rev.toml -j $(THREADS) || status=1; \
-	  $(MAKE) REV=$$rev scan-shift || status=1; \
-	  $(MAKE) REV=$$rev THREADS=$(THREADS) path-shares || status=1; \
-	  $(MAKE) REV=$$rev THREADS=$(THREADS) check-views || status=1; \
-	  $(PYTHON) scripts/check_floorplan.py --def build/$$rev/11_final.def \
-	    --settings flow/settings.tcl --rev $$rev --pending signoff/pending || status=1; \
-	done; \
-	$(MAKE) compare-pins || status=1; \
+	$(MAKE) -j1 REV=a0 THREADS=$(THREADS) global_place || status=1; \
+	$(MAKE) -k -j2 -Otarget THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	  $(addprefix signoff-check-,$(SIGNOFF_REVS)) || status=1; \
+	if [ "$(sort $(SIGNOFF_REVS))" = "a0 b0" ]; then $(MAKE) compare-pins || status=1; fi; \
 	$(MAKE) xcheck || status=1; \
+	exit $$status
+
+SIGNOFF_ALL_REVS = a0 b0
+.PHONY: $(addprefix signoff-build-,$(SIGNOFF_ALL_REVS)) $(addprefix signoff-check-,$(SIGNOFF_ALL_REVS))
+
+$(addprefix signoff-build-,$(SIGNOFF_ALL_REVS)): signoff-build-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: building $* (log in $(SIGNOFF_LOGS)/build-$*.log)"
+	@$(MAKE) -j1 REV=$* THREADS=$(THREADS) finish clock-report >$(SIGNOFF_LOGS)/build-$*.log 2>&1 \
+	  || { tail -n 40 $(SIGNOFF_LOGS)/build-$*.log; echo "FAIL build of $*"; exit 1; }
+	@echo "signoff: $* built"
+
+signoff-check-b0: signoff-build-a0
+$(addprefix signoff-check-,$(SIGNOFF_ALL_REVS)): signoff-check-%: signoff-build-%
+	@status=0; \
+	signoff run signoff/satl_$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) REV=$* scan-shift || status=1; \
+	$(MAKE) REV=$* THREADS=$(THREADS) path-shares || status=1; \
+	$(MAKE) REV=$* THREADS=$(THREADS) check-views || status=1; \
+	$(PYTHON) scripts/check_floorplan.py --def build/$*/11_final.def \
+	  --settings flow/settings.tcl --rev $* --pending signoff/pending || status=1; \
 	exit $$status
 -include model/model.mk

@@ -166,7 +166,7 @@ the README and the run record. Other targets:
 | `make check-views` | abstract, pin file and timing models against the final DEF and flat timing at each corner |
 | `make place-image`, `final-image` | placed and routed pictures in `runs/` |
 | `make scan-shift`, `compare-pins`, `path-shares` | scan shift simulation of every chain; A0 to B0 pin comparison; worst paths split into logic and wire |
-| `make signoff` | A0 and then B0 from a clean checkout to GDS and views, `signoff run` on each, the own scripts on each, the pin comparison and the four-state reset run |
+| `make signoff` | A0 and B0 from a clean checkout to GDS and views, side by side once A0 is placed (logs in `build/signoff-logs/`), then on each `signoff run --record`, the scan shift, path shares, views check and floorplan check, then the pin comparison and the four-state reset run; `make signoff REV=a0` judges A0 alone |
 
 Runs repeat exactly only at a fixed thread count. The Makefile's default
 is `THREADS=7`, so that A0 and B0 can run side by side on 15 cores, and
