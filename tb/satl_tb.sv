@@ -243,6 +243,7 @@ module satl_tb;
   wire          mcu_tx_last;
   wire          mcu_tx_abort;
 
+  logic         test_mode       = 1'b0;
   wire  [15:0]  scan_out;
 
   satl dut (
@@ -250,7 +251,7 @@ module satl_tb;
     .rst_n           (rst_n),
     .mcu_clk         (mcu_clk),
     .mcu_rst_n       (mcu_rst_n),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_en         (1'b0),
     .scan_in         (16'h0000),
     .scan_out        (scan_out),
@@ -2424,13 +2425,17 @@ module satl_tb;
     end
   end
 
-  // The release passes a synchronizer of at least two stages, so the first two edges after it still
-  // see the reset. Abort outputs rise with the assertion itself, even for a reset of a single edge.
-  int core_release_edges = 0;
+  // The two-stage synchronizer lets the logic leave reset at the second clk edge after rst_n rises,
+  // and the abort outputs fall at the third, the first edge at which the logic runs. In test mode
+  // rst_n bypasses the synchronizer, so they fall at the first edge. Each sample is taken before its
+  // edge acts. Abort outputs rise with the assertion itself, even for a reset of a single edge.
+  int   core_release_edges = 0;
+  logic core_release_test  = 1'b0;
 
   always @(posedge clk) begin : core_release_check
     logic [3:0]  aborts;
     logic [15:0] outputs;
+    int          fall_edge;
     aborts = {usb_din_abort, usb_sts_abort, port_tx_abort};
     outputs = {usb_cmd_ready, usb_dout_ready, usb_din_valid, usb_sts_valid, usb_erdy_valid,
                port_tx_valid, port_rx_ready, 7'h00};
@@ -2438,13 +2443,19 @@ module satl_tb;
       if (cycle > 12 && aborts != 4'b1111)
         fail($sformatf("abort outputs %b at the first edge of the core reset", aborts));
       core_release_edges = 0;
-    end else begin
+      core_release_test = test_mode;
+    end else if (core_release_edges <= 4) begin
       core_release_edges++;
-      if (core_release_edges <= 2 && aborts != 4'b1111)
-        fail($sformatf("abort outputs %b at edge %0d after the core reset release", aborts, core_release_edges));
-      if (core_release_edges <= 2 && outputs != 0)
-        fail($sformatf("valid or ready output high at edge %0d after the core reset release (%b)",
-                       core_release_edges, outputs[15:7]));
+      fall_edge = core_release_test ? 1 : 3;
+      if (core_release_edges <= fall_edge && aborts != 4'b1111)
+        fail($sformatf("abort outputs %b before edge %0d after the core reset release, test_mode %b",
+                       aborts, core_release_edges, core_release_test));
+      if (core_release_edges == fall_edge + 1 && aborts != 4'b0000)
+        fail($sformatf("abort outputs %b after edge %0d of the core reset release, expected to fall there, test_mode %b",
+                       aborts, fall_edge, core_release_test));
+      if (core_release_edges <= fall_edge && outputs != 0)
+        fail($sformatf("valid or ready output high before edge %0d after the core reset release (%b), test_mode %b",
+                       core_release_edges, outputs[15:7], core_release_test));
     end
   end
 
@@ -4322,6 +4333,41 @@ module satl_tb;
                          read_cycle, answer_cycle, meet));
       end
     end
+
+    // Channel reset release on an idle channel, first in functional mode and then in test mode. In
+    // test mode mcu_rst_n bypasses its synchronizer, so the channel leaves reset two mcu_clk edges
+    // sooner and the FIFO clear ends exactly two edges sooner. The two resets follow each other
+    // closely, so both see the same phase between the clocks.
+    begin
+      int ready_edges [2];
+      wait_all(20000, "mcu before the release timing");
+      wait_channel(6000, "mcu before the release timing");
+      for (int mode = 0; mode < 2; mode++) begin
+        int released;
+        @(negedge mcu_clk);
+        test_mode = 1'(mode);
+        mcu_rst_n = 1'b0;
+        mcu_model_reset();
+        repeat (8) @(posedge mcu_clk);
+        @(negedge mcu_clk);
+        mcu_rst_n = 1'b1;
+        released = mcu_cycle;
+        start = cycle;
+        while (mcu_ready_rise < 0 && cycle - start < 2000) @(posedge clk);
+        ready_edges[mode] = mcu_ready_rise < 0 ? -1 : mcu_ready_rise - released;
+        @(negedge clk);
+        test_mode = 1'b0;
+        mcu_read(8'h00, 32'h5341_544c);
+        wait_channel(6000, "mcu release timing");
+      end
+      $display("mcu: mcu_rx_ready seen high %0d channel edges after the release, %0d in test mode",
+               ready_edges[0], ready_edges[1]);
+      if (ready_edges[0] < 0 || ready_edges[1] < 0)
+        fail("mcu: mcu_rx_ready never rose after a channel reset in the release timing");
+      else if (ready_edges[0] - ready_edges[1] != 2)
+        fail($sformatf("mcu: mcu_rx_ready rose %0d channel edges after the release and %0d in test mode, expected two apart",
+                       ready_edges[0], ready_edges[1]));
+    end
   endtask
 
   // ==========================================================================
@@ -4473,6 +4519,28 @@ module satl_tb;
     wait_channel(6000, "core_reset dropped data-out");
     submit(write_of(1, 64'h6500, 8));
     wait_all(20000, "core_reset after a cut data-out packet");
+
+    // A core reset in test mode, where rst_n bypasses its synchronizer. test_mode falls only once the
+    // link is up and both synchronizers are full, so the switch back cannot pulse the logic's reset.
+    @(negedge clk);
+    test_mode = 1'b1;
+    srst_before = '{srst_count[0], srst_count[1]};
+    @(negedge clk);
+    rst_n = 1'b0;
+    host_core_reset();
+    wait_cycles(6);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_link_up("core_reset in test mode");
+    @(negedge clk);
+    test_mode = 1'b0;
+    submit(read_of(0, 64'h5300, 4));
+    submit(write_of(1, 64'h6600, 4));
+    wait_all(20000, "core_reset after a reset in test mode");
+    if (srst_count[0] != srst_before[0] + 1 || srst_count[1] != srst_before[1] + 1)
+      fail("core_reset: no SRST sequence on both ports after a reset in test mode");
+    mcu_read(8'h02, depth_word);
+    wait_channel(6000, "core_reset after a reset in test mode");
 
     // a port whose drive never answers
     drive_absent[1] = 1'b1;
