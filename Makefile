@@ -65,8 +65,9 @@ clean:
 # then built side by side, each stage at THREADS threads (two builds fill
 # 14 cores at the default), and each revision's checks start once its own
 # final database exists (B0's also once A0's does: the frozen check reads
-# it). Sign-off runs with SIGNOFF_FLAGS, --record by default, so that the
-# figures of the run land in runs/signoff.csv. A build's make output goes to
+# it). The clock report is one of the checks, so that its own targets do
+# not stop the rest. Sign-off runs with SIGNOFF_FLAGS, --record by default,
+# so that the figures of the run land in runs/signoff.csv. A build's make output goes to
 # build/signoff-logs/build-REV.log. `make signoff REV=a0` judges A0 alone.
 ifeq ($(origin REV),command line)
 SIGNOFF_REVS ?= $(REV)
@@ -91,7 +92,7 @@ SIGNOFF_ALL_REVS = a0 b0
 $(addprefix signoff-build-,$(SIGNOFF_ALL_REVS)): signoff-build-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: building $* (log in $(SIGNOFF_LOGS)/build-$*.log)"
-	@$(MAKE) -j1 REV=$* THREADS=$(THREADS) finish clock-report >$(SIGNOFF_LOGS)/build-$*.log 2>&1 \
+	@$(MAKE) -j1 REV=$* THREADS=$(THREADS) finish >$(SIGNOFF_LOGS)/build-$*.log 2>&1 \
 	  || { tail -n 40 $(SIGNOFF_LOGS)/build-$*.log; echo "FAIL build of $*"; exit 1; }
 	@echo "signoff: $* built"
 
@@ -99,6 +100,7 @@ signoff-check-b0: signoff-build-a0
 $(addprefix signoff-check-,$(SIGNOFF_ALL_REVS)): signoff-check-%: signoff-build-%
 	@status=0; \
 	signoff run signoff/satl_$*.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -j1 REV=$* THREADS=$(THREADS) clock-report || status=1; \
 	$(MAKE) REV=$* scan-shift || status=1; \
 	$(MAKE) REV=$* THREADS=$(THREADS) path-shares || status=1; \
 	$(MAKE) REV=$* THREADS=$(THREADS) check-views || status=1; \
