@@ -37,8 +37,8 @@ core                    2,834.64 x 1,610.28 um    2,834.64 x 1,406.16 um
 core inset (x, y)       11.52, 11.34 um           11.52, 11.34 um
 core less macros        3.675 mm2                 3.097 mm2
 SRAM macros, 0.889 mm2  9 x 256x64, 1 x 64x64     the same, at A0's places
-standard cells          1.668 mm2 (run K)         1.673 mm2 (run K)
-utilization             45.4%                     54.015% (run K)
+standard cells          1.668 mm2 (run L)         1.673 mm2 (run L)
+utilization             45.4%                     54.015% (run L)
 signal pins             991                       991
 supply pins             VDD, VSS on TopMetal1     VDD, VSS on TopMetal1
 ======================  ========================  ========================
@@ -162,12 +162,12 @@ slow corner before the registers that launch into and capture from them
 SRAM leads of the tree of run H of A0 are listed in the following table.
 They come from ``make clock-report`` on the tree checkpoint with placement
 estimates, before routing, and the routed figures are in the timing models.
-B0's tree reads within 0.06 ns of these. Runs J5 and K made the same trees
-(the same stage inputs at the same thread count; the same clock report).
-Run K's routed clock edits then moved 9 A0 and 7 B0 registers to other
-leaves or to copies of their leaf drivers, which the clock report does not
-see; sign-off's port register skew on run K is 0.367 ns (A0) and 0.169 ns
-(B0) at the slow corner.
+B0's tree reads within 0.06 ns of these. Runs J5, K and L made the same
+trees (the same stage inputs at the same thread count; the same clock
+report). The routed clock edits of runs K and L then moved 9 A0 and 7 B0
+registers to other leaves or to copies of their leaf drivers, which the
+clock report does not see. Sign-off's port register skew on run L is
+0.367 ns (A0) and 0.169 ns (B0) at the slow corner.
 
 ==========================  ================  ================  ================
 Figure (ns)                 slow              typ               fast
@@ -277,7 +277,8 @@ Icarus Verilog with the kit's cell and SRAM models at 40 ns, ``test_mode``
 and ``scan_en`` high. Each pattern must leave after exactly the traced
 number of cycles, with no unknown or wrong bit. It passed on run H of A0
 (64 s) and of B0 (56 s), on run J5 of A0 (51 s) and of B0 (48 s), and on
-run K of A0 (85 s) and of B0 (109 s).
+run K of A0 (85 s) and of B0 (109 s), and within ``make signoff`` on
+run L of A0 (48 s) and of B0 (42 s).
 
 6. Power grid
 =============
@@ -345,8 +346,8 @@ figures in the following table meet the block's 1.0%.
 ==========  =================  =================  ===============================
 Layout      Static drop, VDD   Static drop, VSS   Workload power at typical
 ==========  =================  =================  ===============================
-A0          0.103% (run K)     0.109% (run K)     125.8 mW (run K)
-B0          0.100% (run K)     0.103% (run K)     125.7 mW (run K)
+A0          0.103% (run L)     0.109% (run L)     125.8 mW (run L)
+B0          0.100% (run L)     0.103% (run L)     125.7 mW (run L)
 ==========  =================  =================  ===============================
 
 At 1.2 V, 125.8 mW is about 105 mA on each rail. The block uses about a
@@ -370,11 +371,11 @@ west, east and south pins  places of section 2             the same layer, shape
 macros                     places of the floorplan         A0's places and orientations
 TopMetal1 VDD straps       to y 1,621.84                   to y 1,417.72
 feed points                418 VDD, 370 VSS                380 VDD, 333 VSS
-utilization                45.4% (run K)                   54.015% (run K)
+utilization                45.4% (run L)                   54.015% (run L)
 =========================  ==============================  ==============================
 
 Sign-off of B0 checks the logic, the ports and the pin order against A0's
-final database (frozen, 3 of 3 in runs H, J5 and K). ``make compare-pins`` compares
+final database (frozen, 3 of 3 in runs H, J5, K and L). ``make compare-pins`` compares
 the final DEFs of both layouts and fails on any west, east or south pin that
 moved. It passed on 991 pins in runs H, J5 and K.
 
@@ -430,20 +431,17 @@ are also committed in ``views/a0/`` and ``views/b0/``, and sign-off's
 9. Status
 =========
 
-Both revisions pass sign-off on run K (``runs/run_k.rst``): ``signoff run
-signoff/satl_REV.toml --record`` on the final databases gave SIGNOFF PASS
-for A0 and B0. They are not yet a release: run K was built on run J5's
-stages up to the third routed repair round rather than by one ``make
-signoff`` from a clean checkout, and release 1.0 (tag ``v1.0``) holds the
-views of run H. The README's table of targets gives every target with its
-latest figure and the run that made it, and ``signoff/pending`` lists the
-open own target (clock skew).
+Release 1.0 (tag ``v1.0``) holds the views of run L (``runs/run_l.rst``),
+in which one ``make signoff`` from a clean checkout built both revisions
+and gave SIGNOFF PASS for A0 and B0, and ``signoff run --release`` then
+passed on both. The README's table of targets gives every target with its
+figure, and ``signoff/pending`` lists the open own target (clock skew).
 
-The sign-off figures of both layouts in run K are listed in the following
+The sign-off figures of both layouts in run L are listed in the following
 table.
 
 ==================  ==============================  ==============================
-Check               A0, run K                       B0, run K
+Check               A0, run L                       B0, run L
 ==================  ==============================  ==============================
 routed repair       three rounds, clock edits and   three rounds, clock edits and
                     a last round                    a last round
@@ -457,9 +455,10 @@ DRC                 pass, 862 rules                 pass, 862 rules
 views check         pass at every corner            pass at every corner
 ==================  ==============================  ==============================
 
-The views of section 8 for both revisions come from run K. Its routed
-databases up to detailed routing are the same as run H's, and its clock
-edits and last round changed no pin, so the abstracts and pin files are
-unchanged and the timing models follow the repair rounds. ``make
+The views of section 8 for both revisions come from run L, whose final
+databases are identical to run K's. Its routed databases up to detailed
+routing are the same as run H's, and its clock edits and last round
+changed no pin, so the abstracts and pin files are unchanged since run H
+and the timing models follow the repair rounds. ``make
 check-views`` passed 39 of 39 items on each (models within 0.23 ps of
 flat timing on A0 and 0.30 ps on B0).

@@ -1184,12 +1184,10 @@ The following points are open.
 - The reference model ends an UNMAP whose descriptor runs past LBA
   2\ :sup:`48` with 21h/00h. The RTL passes such a descriptor on to the
   drive, and the interface specification states no rule for it.
-- Run K (``runs/run_k.rst``) passes sign-off on both revisions, but was
-  built on run J5's stages up to the third routed repair round rather than
-  by one ``make signoff`` from a clean checkout, and no release has been
-  made from it. B0's final cell area is 54.015% of its core less macros,
-  over the 54% target by 464 um2 (hold buffers and clock copies of the
-  last rounds).
+- Release 1.0 (run L, ``runs/run_l.rst``) passes sign-off on both
+  revisions from one ``make signoff``, but B0's final cell area is 54.015%
+  of its core less macros, over the 54% target by 464 um2 (hold buffers
+  and clock copies of the last rounds).
 - The ``clk`` tree misses the skew target of 150 ps. Its spread at the
   registers is 0.259 ns at the slow corner, 0.194 ns between the 1st and
   99th percentiles (``runs/a0_clock_rebuild.rst``).

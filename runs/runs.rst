@@ -63,6 +63,8 @@ run_k K1 B0 (23ed7cf)           clock edits, last     +0.01     0.00       +0.05
 run_k K2 A0 (ecd0533)           clock edits, stopped  n/a       n/a        n/a        0         12   n/a
 run_k K3 A0 (8210cb3)           clock edits, last     +0.03     0.00       +0.05      0         0    1.668
 run_k K2 B0 (ecd0533)           clock edits, last     +0.01     0.00       +0.05      0         0    1.673
+run_l A0 (7ae1fb4)              make signoff          +0.03     0.00       +0.05      0         0    1.668
+run_l B0 (7ae1fb4)              make signoff          +0.01     0.00       +0.05      0         0    1.673
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -101,7 +103,10 @@ two on commit e19788f; its area is that of the floorplan check on the final
 DEF. Run K (``run_k``) added the clock edits and a last repair round
 after J5's third round, in build folders that held J5's stages; K1 failed
 sign-off's clock slew check, K2's A0 stopped in the router on the Metal5
-shorts given, and K3 (A0) and K2 (B0) are the layouts of ``views/``.
+shorts given, and K3 (A0) and K2 (B0) were the layouts of ``views/``. Run L (``run_l``)
+built both revisions from an empty build folder and ran ``make signoff``;
+every checkpoint equals run J5's and run K's, and its layouts are those of
+``views/`` and release 1.0.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture
@@ -114,8 +119,8 @@ is generated from the placed DEF by ``scripts/layout_image.py`` through
 blockages (channels of the middle pair, A0 strip above row N) hatched in
 orange.
 
-``a0_route.png`` and ``b0_route.png`` show the routed A0 (K3) and B0 (K2) of run K
-from their final GDS, through ``make final-image``: Metal2 red, Metal3 green, Metal4 yellow and Metal5
+``a0_route.png`` and ``b0_route.png`` show the routed A0 (K3) and B0 (K2)
+of run K, whose final GDS run L rebuilt unchanged, drawn from that GDS, through ``make final-image``: Metal2 red, Metal3 green, Metal4 yellow and Metal5
 blue. Metal5 carries most of the long horizontal routes between the west
 pins and the drive ports, over both halves of the logic.
 
