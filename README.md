@@ -139,9 +139,8 @@ signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`, the A0
 flow through placement with the early sign-off and the floorplan check
 (`make flow-ci`), and then B0 through placement from that A0 placement with
 the same two checks. The CI rehearsal on a clean clone with an empty HOME
-passed in 780 s on commit adc9ca5; the commits after it change the
-`make signoff` target, the pending list, records and documents, which
-`make test` does not read. Other targets:
+passed in 757 s on commit c9a312c; the commit after it changes only this
+line. Other targets:
 
 | Target | What it does |
 |---|---|
