@@ -68,7 +68,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc clear_point {x y} {
+# The region is that of flow/clock_regions.tcl, which defines this again;
+# this tree has none.
+proc clear_point {x y {region ""}} {
   global macro_boxes core
   foreach box $macro_boxes {
     lassign $box x0 y0 x1 y1
@@ -119,11 +121,18 @@ proc group_load {items} {
   return [list $cx $cy [expr {$pins + $wire * $cts_wire_capacitance}] [expr {$reach / $dbu}]]
 }
 
-proc split_items {items reach_limit} {
-  global cts_cluster_size cts_max_capacitance
+# Without limits given, the planned load and cluster size of the settings
+proc split_items {items reach_limit {capacitance_limit ""} {cluster_size ""}} {
+  global cts_max_capacitance cts_cluster_size
+  if {$capacitance_limit eq ""} {
+    set capacitance_limit $cts_max_capacitance
+  }
+  if {$cluster_size eq ""} {
+    set cluster_size $cts_cluster_size
+  }
   set count [llength $items]
   lassign [group_load $items] cx cy load reach
-  if {$count <= $cts_cluster_size && $load <= $cts_max_capacitance && $reach <= $reach_limit} {
+  if {$count <= $cluster_size && $load <= $capacitance_limit && $reach <= $reach_limit} {
     return [list $items]
   }
   if {$count == 1} {
@@ -136,20 +145,20 @@ proc split_items {items reach_limit} {
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
 
   # Full groups where the count allows it
-  set parts [expr {max(2, ($count + $cts_cluster_size - 1) / $cts_cluster_size)}]
+  set parts [expr {max(2, ($count + $cluster_size - 1) / $cluster_size)}]
   set low   [expr {max(1, round(double($count) * ($parts / 2) / $parts))}]
-  return [concat [split_items [lrange $sorted 0 [expr {$low - 1}]] $reach_limit] \
-            [split_items [lrange $sorted $low end] $reach_limit]]
+  return [concat [split_items [lrange $sorted 0 [expr {$low - 1}]] $reach_limit $capacitance_limit $cluster_size] \
+            [split_items [lrange $sorted $low end] $reach_limit $capacitance_limit $cluster_size]]
 }
 
 # ----------------------------------------------------------------------------
 # Buffers
 # ----------------------------------------------------------------------------
 
-proc add_clock_buffer {clock master_name x y loads} {
+proc add_clock_buffer {clock master_name x y loads {region ""}} {
   global block core clock_buffer_count clock_buffers
   set master [[ord::get_db] findMaster $master_name]
-  lassign [clear_point $x $y] x y
+  lassign [clear_point $x $y $region] x y
   set name [format "clock_%s_%d" $clock [incr clock_buffer_count]]
   set inst [odb::dbInst_create $block $master $name]
   set x [expr {min(max($x - [$master getWidth] / 2.0, [$core xMin]), [$core xMax] - [$master getWidth])}]
@@ -234,13 +243,16 @@ proc sink_items {net} {
   return $items
 }
 
-proc build_clock_tree {clock} {
-  global block dbu core cts_max_wire_length sram_clock_levels cts_gate_levels clock_buffers cts_tree_buffer
-  set root [[$block findBTerm $clock] getNet]
-  set first [llength $clock_buffers]
+# The tree below one clock gate; returns its top buffer
+proc gate_tree_head {clock items} {
+  return [build_levels $clock $items {}]
+}
 
-  # Gates first, each with a tree below it and placed beside that tree's
-  # top buffer, since its weak output must not drive a long wire.
+# Gates first, each with a tree below it and placed beside that tree's top
+# buffer, since its weak output must not drive a long wire. Returns the
+# items that join the main tree by level, the gate count and the sinks.
+proc build_gate_trees {clock root} {
+  global core sram_clock_levels cts_gate_levels
   set joining [dict create]
   set gates 0
   set sinks 0
@@ -252,7 +264,7 @@ proc build_clock_tree {clock} {
       set gated [[$inst findITerm GCLK] getNet]
       set items [sink_items $gated]
       incr sinks [llength $items]
-      set head [build_levels $clock $items {}]
+      set head [gate_tree_head $clock $items]
       [$head findITerm A] connect $gated
       set depth [gate_depth $head]
       set box [$head getBBox]
@@ -265,8 +277,11 @@ proc build_clock_tree {clock} {
       incr sinks
     }
   }
+  return [list $joining $gates $sinks]
+}
 
-  # Main tree over the ungated registers
+# The ungated registers of the main tree
+proc main_tree_items {root} {
   set items {}
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -274,27 +289,46 @@ proc build_clock_tree {clock} {
     if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
     lappend items [list {*}[pin_point $iterm] [sink_capacitance $iterm] $iterm]
   }
-  incr sinks [llength $items]
-  set head [build_levels $clock $items $joining]
-  set levels [gate_depth $head]
+  return $items
+}
 
-  # Trunk from the clock pin, a buffer at the pin and repeaters up to the
-  # top buffer of the tree
+# Trunk from the clock pin to a point: a buffer at the pin and repeaters
+# on the way, at least the count given; the last one drives the loads.
+# Returns the number of trunk buffers.
+proc build_trunk {clock loads head_x head_y master least} {
+  global block core cts_max_wire_length dbu
+  set root  [[$block findBTerm $clock] getNet]
   set pin   [lindex [[$block findBTerm $clock] getBPins] 0]
   set box   [$pin getBBox]
   set pin_x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin]), [$core xMax])}]
   set pin_y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin]), [$core yMax])}]
-  lassign [pin_point [$head findITerm A]] head_x head_y
   set length [expr {abs($head_x - $pin_x) + abs($head_y - $pin_y)}]
-  set count  [expr {int(ceil($length / ($cts_max_wire_length * $dbu)))}]
-  set load   [$head findITerm A]
+  set count  [expr {max($least, int(ceil($length / ($cts_max_wire_length * $dbu))))}]
   for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
     set share [expr {double($index) / $count}]
-    set trunk [add_clock_buffer $clock $cts_tree_buffer [expr {$pin_x + $share * ($head_x - $pin_x)}] \
-      [expr {$pin_y + $share * ($head_y - $pin_y)}] [list $load]]
-    set load [$trunk findITerm A]
+    set trunk [add_clock_buffer $clock $master [expr {$pin_x + $share * ($head_x - $pin_x)}] \
+      [expr {$pin_y + $share * ($head_y - $pin_y)}] $loads]
+    set loads [list [$trunk findITerm A]]
   }
-  $load connect $root
+  foreach load $loads {
+    $load connect $root
+  }
+  return $count
+}
+
+proc build_clock_tree {clock} {
+  global block clock_buffers cts_tree_buffer
+  set root  [[$block findBTerm $clock] getNet]
+  set first [llength $clock_buffers]
+  lassign [build_gate_trees $clock $root] joining gates sinks
+  set items [main_tree_items $root]
+  incr sinks [llength $items]
+  set head [build_levels $clock $items $joining]
+  set levels [gate_depth $head]
+
+  # Trunk up to the top buffer of the tree
+  lassign [pin_point [$head findITerm A]] head_x head_y
+  set count [build_trunk $clock [list [$head findITerm A]] $head_x $head_y $cts_tree_buffer 0]
 
   puts [format "clock tree %-8s %6d sinks, %d levels, %d trunk buffers, %d buffers, %d clock gates" \
     $clock $sinks $levels $count [expr {[llength $clock_buffers] - $first}] $gates]
@@ -379,11 +413,21 @@ proc mean_arrival {iterms} {
   return [expr {$total / [llength $iterms]}]
 }
 
-# A gate whose registers arrive late moves one level up where that net
-# has room. One that arrives early gets trim buffers in front of its clock
-# pin, each worth about one trim delay. Returns the number of changes.
-proc balance_clock_gates {clock round} {
-  global block cts_trim_buffer cts_trim_delay cts_cluster_size
+# Trim buffers in front of a cell's clock input, named prefix_INDEX_suffix
+proc add_trims {name pin count prefix suffix} {
+  global cts_trim_buffer dbu
+  lassign [pin_point [[[ord::get_db_block] findInst $name] findITerm $pin]] x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $cts_trim_buffer -net [get_nets -of_objects [get_pins $name/$pin]] \
+      -load_pins [get_pins $name/$pin] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name ${prefix}_${index}_$suffix
+  }
+  return $count
+}
+
+# The clock gates below a clock, and the clock pins of its ungated registers
+proc gates_and_free {clock} {
+  global block
   set free  {}
   set gates {}
   foreach iterm [sinks_below [[$block findBTerm $clock] getNet]] {
@@ -395,6 +439,15 @@ proc balance_clock_gates {clock round} {
       lappend free $iterm
     }
   }
+  return [list $gates $free]
+}
+
+# A gate whose registers arrive late moves one level up where that net
+# has room. One that arrives early gets trim buffers in front of its clock
+# pin, each worth about one trim delay. Returns the number of changes.
+proc balance_clock_gates {clock round} {
+  global cts_trim_delay cts_cluster_size
+  lassign [gates_and_free $clock] gates free
   if {![llength $gates]} {
     return 0
   }
@@ -402,7 +455,6 @@ proc balance_clock_gates {clock round} {
 
   set trims 0
   set moves 0
-  set dbu [$block getDbUnitsPerMicron]
   foreach gate $gates {
     set late [expr {[mean_arrival [sinks_below [[$gate findITerm GCLK] getNet]]] - $target}]
     set clock_pin [$gate findITerm CLK]
@@ -422,14 +474,8 @@ proc balance_clock_gates {clock round} {
       incr moves
     } elseif {$late < -0.6 * $cts_trim_delay} {
       set name [$gate getName]
-      lassign [pin_point $clock_pin] x y
-      set count [expr {max(1, round(-$late / $cts_trim_delay))}]
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $cts_trim_buffer -net [get_nets -of_objects [get_pins $name/CLK]] \
-          -load_pins [get_pins $name/CLK] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-          -buffer_name clock_trim_${round}_${index}_[string map {. _} $name]
-        incr trims
-      }
+      incr trims [add_trims $name CLK [expr {max(1, round(-$late / $cts_trim_delay))}] \
+        clock_trim_$round [string map {. _} $name]]
     }
   }
   puts [format "clock gates of %s, round %d: %d moved up, %d trim buffers, ungated registers at %.3f ns" \
@@ -468,11 +514,10 @@ proc walk_branches {net} {
 # buffers in front of it, since long and short wires of the upper levels
 # make branches of the same depth differ by several buffer delays.
 proc balance_branches {clock} {
-  global block branch_height branch_registers cts_trim_buffer cts_trim_delay
+  global block branch_height branch_registers cts_trim_delay
   set branch_height    [dict create]
   set branch_registers [dict create]
   set top [lindex [walk_branches [[$block findBTerm $clock] getNet]] 0]
-  set dbu [$block getDbUnitsPerMicron]
   set trims 0
   for {set height [expr {$top - 1}]} {$height >= 2} {incr height -1} {
     set branches {}
@@ -492,13 +537,8 @@ proc balance_branches {clock} {
     set added 0
     foreach inst $branches mean $means {
       set count [expr {round(($target - $mean) / $cts_trim_delay)}]
-      set name [$inst getName]
-      lassign [pin_point [$inst findITerm A]] x y
-      for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $cts_trim_buffer -net [get_nets -of_objects [get_pins $name/A]] \
-          -load_pins [get_pins $name/A] -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-          -buffer_name clock_trim_${height}_${index}_$name
-        incr added
+      if {$count > 0} {
+        incr added [add_trims [$inst getName] A $count clock_trim_$height [$inst getName]]
       }
     }
     puts [format "branches of %s at height %d: %d, %.3f to %.3f ns, %d trim buffers" \

@@ -14,8 +14,14 @@ estimate_parasitics -placement
 
 # The tool's tree builder puts the clock gates on a tree of their own and
 # pads the register tree to match, which left 2.1 ns of skew. The trees are
-# built here instead.
-source flow/clock_tree.tcl
+# built here instead: by level over the whole core (release 1.0), or by
+# region around the middle SRAM pair with CLOCK_TREE=regions.
+set clock_tree_style [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "levels"}]
+switch $clock_tree_style {
+  levels  { source flow/clock_tree.tcl;   set clock_gate_rounds 3 }
+  regions { source flow/clock_regions.tcl; set clock_gate_rounds 5 }
+  default { error "CLOCK_TREE $clock_tree_style: levels or regions" }
+}
 build_clock_tree clk
 build_clock_tree mcu_clk
 
@@ -28,7 +34,11 @@ detailed_placement -max_displacement $legalize_displacement
 set_propagated_clock [all_clocks]
 balance_branches clk
 balance_branches mcu_clk
-for {set round 1} {$round <= 3} {incr round} {
+if {$clock_tree_style eq "regions"} {
+  estimate_parasitics -placement
+  balance_gated_trees clk
+}
+for {set round 1} {$round <= $clock_gate_rounds} {incr round} {
   estimate_parasitics -placement
   if {[balance_clock_gates clk $round] == 0} break
 }

@@ -13,6 +13,15 @@ $(FINISH_STAMPS): $(SRAM_VIEWS)
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# The routed rounds end with the revision's named clock edits, which name
+# nets and cells of the release 1.0 tree; the regions tree has no routed
+# stages yet.
+ifneq ($(CLOCK_TREE),levels)
+ifneq ($(filter detail_route eco fill final gds views finish final-image signoff%,$(MAKECMDGOALS)),)
+$(error CLOCK_TREE=$(CLOCK_TREE) is judged up to global_route; its routed stages are not written)
+endif
+endif
+
 $(STAMPS)/detail_route.hash: FORCE $(STAMPS)/global_route.done
 	$(call hash_inputs,$(BUILD_DIR)/8_global_route.odb flow/detail_route.tcl flow/antenna.tcl $(COMMON_TCL) $(SDC_FILES))
 

@@ -4,7 +4,19 @@
 
 REV       ?= a0
 THREADS   ?= 7
-BUILD_DIR ?= build/$(REV)
+
+# The clock tree: levels (release 1.0) or regions (flow/clock_regions.tcl,
+# with the recovery of flow/recover.tcl at global route), which builds in a
+# folder of its own and is judged up to global routing.
+CLOCK_TREE ?= levels
+ifeq ($(CLOCK_TREE),levels)
+TREE_SUFFIX =
+else ifeq ($(CLOCK_TREE),regions)
+TREE_SUFFIX = -regions
+else
+$(error CLOCK_TREE=$(CLOCK_TREE): levels or regions)
+endif
+BUILD_DIR ?= build/$(REV)$(TREE_SUFFIX)
 
 DESIGN_JSON ?= design.json
 FLOW_PYTHON ?= python3
@@ -25,7 +37,7 @@ endif
 endif
 SATL_TOP ?= satl
 
-FLOW_ENV = REV=$(REV) THREADS=$(THREADS) BUILD_DIR=$(BUILD_DIR) TOP=$(SATL_TOP) \
+FLOW_ENV = REV=$(REV) THREADS=$(THREADS) BUILD_DIR=$(BUILD_DIR) TOP=$(SATL_TOP) CLOCK_TREE=$(CLOCK_TREE) \
            SATL_FILES="$(SATL_FILES)" SATL_INCLUDES="$(SATL_INCLUDES)"
 
 OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
@@ -51,7 +63,7 @@ SDC_FILES  = constraints/satl_func.sdc constraints/satl_shift.sdc \
 define hash_inputs
 	@mkdir -p $(STAMPS)
 	@sha256sum $(1) > $@.files
-	@{ echo "$(REV) $(SATL_TOP)"; cat $@.files; } | sha256sum > $@.new
+	@{ echo "$(REV) $(SATL_TOP)$(if $(TREE_SUFFIX), $(CLOCK_TREE))"; cat $@.files; } | sha256sum > $@.new
 	@rm -f $@.files
 	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 endef
@@ -105,7 +117,7 @@ ifeq ($(REV),b0)
 # pins from the same checkpoint. Every later change to A0 is buffering,
 # sizing or diodes, which B0 makes again. A0 is placed first where it is
 # missing.
-A0_DIR    ?= build/a0
+A0_DIR    ?= build/a0$(TREE_SUFFIX)
 A0_SOURCE  = $(A0_DIR)/5_global_place.v $(A0_DIR)/5_global_place.odb
 
 $(A0_SOURCE) &:
@@ -184,7 +196,8 @@ $(STAMPS)/place_timing_%.done: $(STAMPS)/place_timing.hash
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/cts.hash: FORCE $(STAMPS)/detail_place.done
-	$(call hash_inputs,$(BUILD_DIR)/6_detail_place.odb flow/cts.tcl flow/clock_tree.tcl flow/sram_clock.tcl flow/clock_lead.tcl $(COMMON_TCL) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD_DIR)/6_detail_place.odb flow/cts.tcl flow/clock_tree.tcl flow/clock_regions.tcl flow/sram_clock.tcl \
+	  flow/clock_lead.tcl $(COMMON_TCL) $(SDC_FILES))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl,$(BUILD_DIR)/7_cts.odb)
@@ -201,7 +214,7 @@ $(STAMPS)/clock_report_%.done: $(STAMPS)/clock_report.hash
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/route_repair.hash: FORCE $(STAMPS)/cts.done
-	$(call hash_inputs,$(BUILD_DIR)/7_cts.odb flow/route_repair.tcl $(COMMON_TCL) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD_DIR)/7_cts.odb flow/route_repair.tcl flow/recover.tcl $(COMMON_TCL) $(SDC_FILES))
 
 $(STAMPS)/route_repair.done: $(STAMPS)/route_repair.hash
 	$(call run_stage,route_repair,$(OPENROAD) flow/route_repair.tcl,$(BUILD_DIR)/8_repair.odb)

@@ -29,6 +29,16 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 
+# New and resized cells are connected to the supplies, legalized, and
+# their nets routed again on the global routes.
+proc legalize_and_route_again {} {
+  global legalize_displacement
+  global_connect
+  global_route -start_incremental
+  detailed_placement -max_displacement $legalize_displacement
+  global_route -end_incremental -allow_congestion
+}
+
 # The layer capacitance of the global routes is fitted to extraction at
 # each corner, but one net in ten comes out of detailed routing with 30 to
 # 70 % more than its estimate. Slew and capacitance are therefore repaired
@@ -36,20 +46,18 @@ report_tns -min
 set design_slew_margin 20
 set design_cap_margin  20
 repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
-global_connect
-global_route -start_incremental
-detailed_placement -max_displacement $legalize_displacement
-global_route -end_incremental -allow_congestion
+legalize_and_route_again
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns_percent \
   -max_passes $setup_repair_passes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buffer_percent
-global_connect
-global_route -start_incremental
-detailed_placement -max_displacement $legalize_displacement
-global_route -end_incremental -allow_congestion
+legalize_and_route_again
 check_placement -verbose
+
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "regions"} {
+  source flow/recover.tcl
+}
 
 # The figures after repair rest on the incremental routes, which the next
 # stage replaces.

@@ -82,6 +82,8 @@ set worst_cap {0.0 none}
 set worst_fan {0 none}
 set stages    [dict create]
 set pending   {}
+set trims     0
+set leaf_drivers [dict create]
 foreach clock {clk mcu_clk} {
   lappend pending [list [[[ord::get_db_block] findBTerm $clock] getNet] 0]
 }
@@ -96,10 +98,14 @@ while {[llength $pending]} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf* $master] || [string match sg13g2_slgcp* $master]} {
       dict incr buffers $master
+      if {[string match clock_trim_* [$inst getName]]} {
+        incr trims
+      }
       set output [expr {[string match sg13g2_slgcp* $master] ? "GCLK" : "X"}]
       lappend pending [list [[$inst findITerm $output] getNet] [expr {$depth + 1}]]
     } elseif {![[$inst getMaster] isBlock]} {
       dict incr stages $depth
+      dict set leaf_drivers [$net getName] 1
     }
   }
   set capacitance [[get_nets [$net getName]] capacitance $scene max]
@@ -114,6 +120,8 @@ puts $report "\ntree cells"
 dict for {master count} $buffers {
   puts $report [format "%-20s %6d" $master $count]
 }
+puts $report [format "delay trims (clock_trim_*) %6d" $trims]
+puts $report [format "nets that drive registers %6d" [dict size $leaf_drivers]]
 puts $report "\ncells from clock pin to register, registers"
 foreach depth [lsort -integer [dict keys $stages]] {
   puts $report [format "%6d %8d" $depth [dict get $stages $depth]]
