@@ -1029,6 +1029,14 @@ the outline of RTL freeze (``runs/a0_gate_on_gate.rst``). The tree above
 spreads by 0.319 ns on the same placement (``runs/a0_clock_rebuild.rst``),
 so the skew target of 150 ps is not met.
 
+A second tree (``flow/clock_regions.tcl``, ``CLOCK_TREE=regions``) groups
+the sinks within the regions that the middle SRAM pair bounds (north of
+it, south of it and the open part west of it), joins the region heads at
+a hub west of the pair by chains of equal buffer count that pass its west
+end, drives the leaves with ``sg13g2_buf_4`` and trims below the gates as
+well. It is judged up to global routing and is not part of a release
+(``runs/run_n.rst``).
+
 With a minimum input delay of 0 ns, each input path needs delay at the fast corner
 to meet hold, and the hold repair places it near the pins (SATL bridge
 design review, T8).
@@ -1190,4 +1198,6 @@ The following points are open.
   and clock copies of the last rounds).
 - The ``clk`` tree misses the skew target of 150 ps. Its spread at the
   registers is 0.259 ns at the slow corner, 0.194 ns between the 1st and
-  99th percentiles (``runs/a0_clock_rebuild.rst``).
+  99th percentiles (``runs/a0_clock_rebuild.rst``). The tree by region
+  spreads by 0.281 ns on A0 and 0.301 ns on B0 and reads worse setup at
+  global route (``runs/run_n.rst``).

@@ -65,6 +65,16 @@ run_k K3 A0 (8210cb3)           clock edits, last     +0.03     0.00       +0.05
 run_k K2 B0 (ecd0533)           clock edits, last     +0.01     0.00       +0.05      0         0    1.673
 run_l A0 (7ae1fb4)              make signoff          +0.03     0.00       +0.05      0         0    1.668
 run_l B0 (7ae1fb4)              make signoff          +0.01     0.00       +0.05      0         0    1.673
+run_n M A0 (ac99a4f)            global route          -0.26     -3.68      -0.14      0         n/a  1.611
+run_n M B0 (ac99a4f)            global route          -0.08     -0.16      -0.02      0         n/a  1.618
+run_n N1 A0                     clock tree            -0.01     -0.02      +0.02      n/a       n/a  n/a
+run_n N2 A0                     clock tree            -0.02     -0.03      +0.02      n/a       n/a  n/a
+run_n N3 A0                     clock tree            n/a       n/a        n/a        n/a       n/a  n/a
+run_n N4 A0                     clock tree            n/a       n/a        n/a        n/a       n/a  n/a
+run_n N5 A0                     global route          -0.55     -79.07     +0.03      0         n/a  1.578
+run_n N5 B0                     global route          -0.35     -7.36      +0.01      0         n/a  1.586
+run_n N6 A0                     global route          -0.39     -13.61     +0.03      0         n/a  1.578
+run_n N6 B0                     global route          -0.51     -14.32     -0.01      0         n/a  1.575
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -107,6 +117,15 @@ shorts given, and K3 (A0) and K2 (B0) were the layouts of ``views/``. Run L (``r
 built both revisions from an empty build folder and ran ``make signoff``;
 every checkpoint equals run J5's and run K's, and its layouts are those of
 ``views/`` and release 1.0.
+Run M (``run_n``) rebuilt release 1.0 from an empty build folder as the
+baseline of the clock tree by region; runs N1 to N6 built that tree on run
+M's placement, N1 to N4 on A0 alone at the tree checkpoint (the slacks are
+those of the tree stage's log after its repair, n/a where the log was not
+kept), N5 and N6 on both revisions up to global route. N1 to N5 ran
+uncommitted states of the tree script that the record describes; N6 is
+``CLOCK_TREE=regions`` of the commit that adds the record. The area of the
+M and N rows is the standard-cell area of the global-route checkpoint by
+``scripts/cell_area.tcl``.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture

@@ -1,0 +1,207 @@
+=====================================================================
+A0 and B0 runs M and N: release 1.0 baseline, clock tree by region
+=====================================================================
+
+1. Runs
+=======
+
+Run M rebuilt release 1.0 (commit ac99a4f) from an empty build folder in
+a clone of the repository, at seven threads a stage: ``make REV=a0
+THREADS=7 global_place``, then ``make -j1 REV=a0 THREADS=7 finish`` and
+``make -j1 REV=b0 THREADS=7 finish`` side by side, from 20:37. Its tree
+checkpoints and global routes are the baseline of the tree work below;
+``make -k REV=REV THREADS=1 clock-report`` read its tree checkpoints.
+Section 5 gives what run M's final databases gave and what they did not.
+
+Runs N1 to N6 built the clock tree again on run M's placement
+(``6_detail_place.odb`` of each revision, copied with its stamps), with
+the cts stage at one or two threads, and were read by the clock report
+at the slow and typical corners and by ``scripts/clock_paths.tcl``. N5 and
+N6 went on to global routing at two threads (``make REV=REV THREADS=2
+global_route``). N6 is what ``CLOCK_TREE=regions`` builds now:
+``flow/clock_regions.tcl``, which takes the procedures that it does not
+change from ``flow/clock_tree.tcl``, with ``flow/cts.tcl`` and
+``flow/recover.tcl``. Once the code was arranged so, both trees were built
+again from run M's A0 placement: ``make CLOCK_TREE=regions REV=a0
+THREADS=1 cts`` gave a ``7_cts.odb`` equal to N6's by SHA-256, and ``make
+REV=a0 THREADS=7 cts``, the default tree (``CLOCK_TREE=levels``), one equal
+to run M's, that is release 1.0's. ``make REV=a0 THREADS=7 route_repair``
+then gave an ``8_repair.odb`` equal to run M's, and ``make CLOCK_TREE=regions
+REV=a0 THREADS=2 route_repair`` one equal to N6's (commit 25be1da).
+
+2. Baseline at the tree checkpoint (run M)
+==========================================
+
+By the clock report (``scripts/clock_report.tcl``) on ``7_cts.odb`` with
+placement estimates; arrivals are at the registers' clock pins, in ns, at
+the slow corner unless named. The clock network's power is the ``Clock``
+group of ``report_power`` at typical with the timer's default activity
+(tree buffers, trims, gates and the nets they drive, with the register
+and SRAM clock pins' capacitance); the registers' own clock power is in
+the ``Sequential`` group. Trims are the ``clock_trim_*`` cells, counted by
+the clock report of this record's commit, which ran again on run M's
+checkpoints for that count.
+
+==========================================  ==================  ==================
+Figure                                      A0                  B0
+==========================================  ==================  ==================
+``clk`` earliest / mean / latest            2.757 / 2.885 /     2.701 / 2.834 /
+                                            3.086               3.009
+``clk`` spread, 1st to 99th percentile      0.328 (0.211)       0.308 (0.174)
+``clk`` clock slew, slow / typical          208 / 157 ps        144 / 96 ps
+``mcu_clk`` spread                          0.089               0.158
+tree cells ``sg13g2_buf_8`` /               2,426 / 497         2,433 / 519
+``sg13g2_buf_2``
+delay trims (``clock_trim_*``)              491                 517
+nets that drive registers                   1,943               1,944
+cells from the port to a register           7 to 17             n/a
+clock network power, typical, default       37.9 of 330 mW      37.8 of 328 mW
+activity
+==========================================  ==================  ==================
+
+The stage inserted 492 trims on A0 (112 in the ``clk`` tree, 6 in
+``mcu_clk``, 374 ahead of the gates) and 520 on B0, and removed one and
+three again where a gate moved up; the other ``sg13g2_buf_2`` cells are
+SRAM clock buffers. At
+global route (``8_repair.odb``, then ``8_global_route.odb``), by the
+stages' logs and ``scripts/cell_area.tcl``:
+
+==========================================  ==================  ==================
+Figure                                      A0                  B0
+==========================================  ==================  ==================
+after the route repair: setup WNS / TNS     -0.07 / -0.21       0.00 / 0.00
+global route: setup WNS / TNS               -0.26 / -3.68       -0.08 / -0.16
+global route: hold WNS                      -0.14               -0.02
+standard cells at global route              1,610,966 um2       1,617,971 um2
+utilization at global route (own script)    43.835%             52.252%
+==========================================  ==================  ==================
+
+3. Tree attempts
+================
+
+Each attempt changed ``flow/cts.tcl`` and the tree script on a cause read
+in the one before; the tree of release 1.0 is described in
+``runs/a0_clock_rebuild.rst``.
+
+- N1: sinks grouped level by level within three regions that the middle
+  SRAM pair bounds (north of it, south of it, and the open part west of
+  it), so that no leaf or branch net has loads on both sides; the region
+  heads joined at a hub 40 um west of the pair by chains of equal buffer
+  count that pass the pair's west end; ``sg13g2_buf_4`` leaves planned to
+  0.10 pF; trims below the gates down to the leaves; gates joined one level
+  above their own tree (two in release 1.0), since release 1.0's gates
+  came out about 0.2 ns early and took 374 trims. A first try grouped
+  every carried region head with the west region once it reached the hub;
+  heads now keep their region.
+- N2: nets from the third level up take seven loads, so that a late gate
+  finds room one level up (N1: 47 of 122 gates late); the gates are timed
+  before any change in a round, and trims go in only after a full
+  estimate, since an insertion after a timing query stopped the estimator
+  (EST-0104) in N1 and N2's first tries.
+- N3: the trim delay planned at 0.15 ns, the median of N2's 255 trims
+  (0.104 to 0.381 ns), in place of 0.10 ns, on which trims overshot.
+- N4: a late gate moves onto the net above its driver's trims, not onto a
+  trim's output: in N3 moved gates loaded a ``sg13g2_buf_2`` trim to
+  0.57 ns, and their registers came out 0.6 ns late.
+- N5: gates joined two levels above their tree again, as in release 1.0.
+  With one level (N1 to N4) the moved gates loaded long upper nets (N4:
+  0.281 pF) and the spread stayed at 0.49 to 0.85 ns.
+- N6: leaves of ``sg13g2_buf_4`` reach 200 um from their centroid, in
+  place of 400 um: B0's ``mcu_clk`` read 262 ps of clock slew at typical in
+  N5 at a register 0.137 ns down its leaf's wire. N6 read the same 262 ps,
+  so the reach is not that leaf's cause; its cause is not found.
+
+The figures of the clock report, slow corner unless named, are listed in
+the following table (buffers: ``sg13g2_buf_8`` plus ``sg13g2_buf_4``, without
+trims and gates).
+
+=============  =============  ==============  =============  ======  =======  ==========  ========
+Run            ``clk`` mean   latest          spread (1-99)  trims   buffers  slew, typ   cap (pF)
+=============  =============  ==============  =============  ======  =======  ==========  ========
+M A0           2.885          3.086           0.328 (0.211)  491     2,426    157 ps      0.212
+N1 A0          2.740          3.244           0.679 (0.549)  246     2,455    n/a         0.216
+N2 A0          2.716          3.054           0.493 (0.381)  255     2,445    n/a         0.203
+N3 A0          2.659          3.321           0.849 (0.794)  155     2,445    n/a         0.234
+N4 A0          2.630          3.074           0.603 (0.487)  165     2,445    n/a         0.281
+N5 A0          2.690          2.830           0.284 (0.190)  286     2,455    118 ps      0.203
+N6 A0          2.713          2.838           0.281 (0.182)  266     2,462    149 ps      0.203
+M B0           2.834          3.009           0.308 (0.174)  517     2,433    96 ps       0.206
+N5 B0          2.836          2.957           0.264 (0.197)  356     2,457    115 ps      0.201
+N6 B0          2.760          2.912           0.301 (0.201)  309     2,458    110 ps      0.201
+=============  =============  ==============  =============  ======  =======  ==========  ========
+
+The clock network's power at typical with the default activity fell from
+37.9 to 28.2 mW on A0 (N5) and 28.0 mW (N6), and from 37.8 to 28.1 (N5)
+and 27.9 mW (N6) on B0, about 26%, mainly from the ``sg13g2_buf_4``
+leaves and the fewer trims. The total at the same activity fell from 330
+to 319 mW on A0 and from 328 to 317 mW on B0 (N6). These are placement
+estimates at the default activity, not the workload power of sign-off.
+
+``mcu_clk`` got worse: its spread rose from 0.089 to 0.146 ns on A0 (N6)
+and from 0.158 to 0.299 ns on B0, with 262 ps of clock slew at typical on
+B0 at ``u_mcu.u_rx_fifo.storage[7][8]``, against the own 150 ps.
+
+4. Global route (N5, N6)
+========================
+
+``flow/recover.tcl`` sizes cells down on paths with slack to spare after
+the route repair, legalizes and routes them again, and repairs setup and
+hold again. N5 gave its margin as ``-setup_margin 0.15``: A0's total
+negative slack then rose from -0.64 to -31.36 ns after the moved cells
+were routed again. N6 gives it as ``-slack_margin 0.15`` and repairs
+setup again after the pass.
+
+==============================  ===================  ===================  ===================  ===================
+Figure                          M A0                 N6 A0                M B0                 N6 B0
+==============================  ===================  ===================  ===================  ===================
+before the route repair         -1.48 / -39.90       -0.67 / -32.90       -0.74 / -57.45       -0.65 / -51.48
+hold before the route repair    -0.31                -0.04                -0.69                -0.01
+after the route repair          -0.07 / -0.21        -0.12 / -0.25        0.00 / 0.00          +0.01 / 0.00
+recovery, cells sized down      n/a                  10,736 um2           n/a                  9,979 um2
+after recovery and repair       n/a                  -0.05 / -0.11        n/a                  +0.01 / 0.00
+global route, setup             -0.26 / -3.68        -0.39 / -13.61       -0.08 / -0.16        -0.51 / -14.32
+global route, hold              -0.14                +0.03                -0.02                -0.01
+standard cells                  1,610,966 um2        1,578,437 um2        1,617,971 um2        1,575,215 um2
+utilization (own script)        43.835%              42.950%              52.252%              50.871%
+==============================  ===================  ===================  ===================  ===================
+
+N5 read -0.55 / -79.07 ns (A0) and -0.35 / -7.36 ns (B0) at global route,
+with the recovery of N5. Both runs ended with no overflow.
+
+The regions tree saves about 32,500 um2 of standard cells on A0 and
+42,800 um2 on B0 at global route, of which the recovery gives about
+10,000 um2 and the tree and its fewer repairs the rest. Setup at global
+route is worse: the worst paths launch late and capture early across the
+tree (A0: ``u_port0.u_segbuf.level[19]`` to ``drive_left[5]``, clock
+arrivals 2.437 and 2.094 ns with 0.104 ns of reconvergence pessimism; B0:
+``u_sched.grant_used[2]`` to ``grant_stream[28]``, 2.675 and 2.387 ns with
+0.021 ns). The regions split at the hub, one or two cells below the port,
+so nearly all of every path's insertion delay is uncommon and takes the
+5% derate on both sides.
+
+5. Left
+=======
+
+- No attempt met the tree targets: ``clk`` spread 0.281 / 0.301 ns
+  against 150 ps; largest insertion delay 0.248 / 0.097 ns below release
+  1.0's against 0.3 ns; trims 266 / 309 against at most 245 / 258 (half of
+  491 / 517); buffers 2,462 / 2,458 against at most 2,426 / 2,433. Met:
+  ``clk`` clock slew at typical 149 / 110 ps, SRAM leads within 0.5 to
+  0.8 ns. ``mcu_clk`` got worse (section 3).
+- Setup at global route is worse than release 1.0's on both revisions;
+  the routed stages of the regions tree are not written, since the
+  routed rounds end with named clock edits of the release 1.0 tree, so
+  no regions layout was routed, extracted or signed off, and its workload
+  power was not measured.
+- The baseline's routed figures (workload power and its clock share, the
+  final cell area, the worst capacitance and slew pins) were to come from
+  run M's final databases; section 6 says what was read.
+- The next step is a tree whose regions share more of the path: a common
+  trunk to each region's head with the hub further down, or one region
+  tree whose upper levels pass the pair's west end, so that less of the
+  insertion is uncommon; and a cause for B0's ``mcu_clk`` leaf.
+
+6. Run M's final databases
+==========================
+
+Not reached when this record was written.

@@ -10,7 +10,15 @@ spreads 0.328 ns (A0) and 0.308 ns (B0) against 150 ps, the tree
 checkpoint of A0 reads 157 ps of clock slew at typical before routing
 (84.5 ps once routed, which sign-off judges), and B0's cell area is
 54.015% of its core less macros against 54%. `make signoff` therefore
-ends with exit status 1 although both sign-off verdicts pass.
+ends with exit status 2 (make's status for a failed recipe) although both
+sign-off verdicts pass.
+
+The default flow on this branch is release 1.0's. A second clock tree,
+built by region around the middle SRAM pair (`CLOCK_TREE=regions`), is
+judged up to global routing and not yet released: at the tree checkpoint
+it cuts the clock network's power by about 26% and B0's standard cells by
+42,800 um2 at global route, but it misses the tree targets and reads worse
+setup at global route than release 1.0 (below, and `runs/run_n.rst`).
 
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
 controller, built as one flat block (`satl`) in IHP SG13G2 at 140 MHz with
@@ -27,7 +35,9 @@ L rebuilt bit for bit; A0 is in `runs/a0_route.png`).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It contains the frozen RTL and
+Release 1.0 is commit ac99a4f (`ac99a4f48e3849e3c88001827847112c9f96aed6`),
+tagged `v1.0` where the tag has travelled with the copy; `git checkout
+ac99a4f` builds it. It contains the frozen RTL and
 testbench, the flow that builds both layouts, the sign-off configurations,
 the hand-off views in `views/` and the integration datasheet
 (`doc/integration.rst`). Its figures come from run L: a clean clone built
@@ -66,6 +76,42 @@ given in `signoff/pending`. B0's area is over by the hold buffers and clock
 copies of the last two rounds, and no area recovery was run. The margins
 are thin: B0 meets setup by 12 ps, and the worst capacitance pins stand
 within 1 fF of 0.3 pF on both revisions.
+
+## Toward release 1.1: clock tree by region
+
+`make CLOCK_TREE=regions REV=REV cts clock-report global_route` builds in
+`build/REV-regions` with `flow/clock_regions.tcl`: sinks are grouped within
+the regions that the middle SRAM pair bounds, so that no leaf or branch
+net has loads on both sides of it, the region heads are joined at a hub
+west of the pair by chains that pass its west end, leaves are
+`sg13g2_buf_4`, trims are planned at their measured 0.15 ns and also go
+below the clock gates, and `flow/recover.tcl` sizes cells down after the
+route repair. Its routed stages are not written, since the routed rounds
+end with the release 1.0 tree's named clock edits, so it stops at
+`global_route`. With `CLOCK_TREE=levels`, the default, the cts stage of
+this commit rebuilt run M's (release 1.0's) A0 tree checkpoint bit for
+bit. The figures are from runs M (release 1.0 rebuilt) and N6 (the
+regions tree), with the clock report at the slow corner unless named, on
+placement estimates; A0 / B0.
+
+| Figure | Release 1.0 (run M) | Regions (run N6) | Target |
+|---|---|---|---|
+| `clk` spread (1st to 99th percentile) | 0.328 (0.211) / 0.308 (0.174) ns | 0.281 (0.182) / 0.301 (0.201) ns | 150 ps, missed |
+| `clk` largest insertion delay | 3.086 / 3.009 ns | 2.838 / 2.912 ns | 0.3 ns lower, missed |
+| `clk` clock slew at typical | 157 / 96 ps | 149 / 110 ps | 150 ps, met |
+| `mcu_clk` spread; clock slew at typical | 0.089 / 0.158 ns; 44 / 70 ps | 0.146 / 0.299 ns; 84 / 262 ps | worse |
+| delay trims | 491 / 517 | 266 / 309 | half, missed |
+| tree buffers (without trims and gates) | 2,426 / 2,433 | 2,462 / 2,458 | no more, missed |
+| clock network power, typical, default activity | 37.9 / 37.8 mW | 28.0 / 27.9 mW | (workload power not measured) |
+| standard cells at global route (`scripts/cell_area.tcl`) | 1,610,966 / 1,617,971 um2 | 1,578,437 / 1,575,215 um2 | B0 at most 53.8% at sign-off, not built |
+| B0 utilization at global route | 52.252% | 50.871% | |
+| setup WNS / TNS at global route | -0.26 / -3.68, -0.08 / -0.16 ns | -0.39 / -13.61, -0.51 / -14.32 ns | no worse at sign-off, not built |
+| hold WNS at global route | -0.14 / -0.02 ns | +0.03 / -0.01 ns | |
+
+Six attempts (N1 to N6) and their causes are in `runs/run_n.rst`. The
+regions split one or two cells below the port, so almost all of a path's
+insertion delay is uncommon and takes the 5% derate on both sides; that
+and B0's `mcu_clk` leaf are the next causes to work on.
 
 ## Targets and measured results
 
@@ -150,7 +196,7 @@ line. Other targets:
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make model` | the Murphi models (needs the Debian package `rumur`), outside CI |
 | `make synth`, `floorplan`, `place` | flow stages of `REV=a0` or `REV=b0` |
-| `make cts`, `clock-report` | clock trees and the own skew, insertion and SRAM lead report |
+| `make cts`, `clock-report` | clock trees and the own skew, insertion and SRAM lead report; `CLOCK_TREE=regions` for the tree by region (up to `global_route`, in `build/REV-regions`) |
 | `make route_repair`, `global_route` | repair with global-route parasitics, then a fresh global route |
 | `make finish` | detailed route, three rounds of repair on the routed database at sign-off's corners, the clock edits and the last round (sizing, pin swaps, hold), fill, final database, GDS and views |
 | `make views` | hand-off views in `build/REV/views` (integration datasheet, section 8) |
@@ -179,7 +225,7 @@ pytest, and rumur for `make model`. The IHP SG13G2 kit is read from
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench, the specification's, copied unchanged from its lock |
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
