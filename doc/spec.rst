@@ -1199,5 +1199,5 @@ The following points are open.
 - The ``clk`` tree misses the skew target of 150 ps. Its spread at the
   registers is 0.259 ns at the slow corner, 0.194 ns between the 1st and
   99th percentiles (``runs/a0_clock_rebuild.rst``). The tree by region
-  spreads by 0.281 ns on A0 and 0.301 ns on B0 and reads worse setup at
+  spreads by 0.278 ns on A0 and 0.301 ns on B0 and reads worse setup at
   global route (``runs/run_n.rst``).

@@ -189,7 +189,8 @@ proc clear_point {x y {region ""}} {
 # them. Items are grouped within their region, level by level in every
 # region alike, so that no leaf or branch net has loads on both sides of
 # the middle pair and every path keeps one buffer a level. A lone item far
-# from the rest of its region gets a repeater toward the region's centre,
+# from the rest of its region gets a repeater toward the region's centre
+# above the leaves,
 # and a region that is down to its head while others still group gets a
 # repeater toward the hub. Returns the region heads once every region is
 # down to one; with merge set, the heads are then grouped across regions
@@ -243,7 +244,10 @@ proc build_levels {clock items joining {merge 0}} {
         if {$carried} {
           set path [lreverse [hub_path $x $y]]
           lassign [path_point $path [expr {min($step, [path_length $path])}]] x y
-        } elseif {[llength $group] == 1} {
+        } elseif {[llength $group] == 1 && $level > 1} {
+          # A lone leaf stays at its register: in run N6 a leaf of one
+          # mcu_clk register in the west region stood 800 um from it,
+          # toward the region's centre, at 262 ps of clock slew at typical.
           set distance [expr {abs($cx - $x) + abs($cy - $y)}]
           set share [expr {$distance > $step ? $step / $distance : 1.0}]
           set x [expr {$x + $share * ($cx - $x)}]

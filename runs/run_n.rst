@@ -13,12 +13,16 @@ checkpoints and global routes are the baseline of the tree work below;
 ``make -k REV=REV THREADS=1 clock-report`` read its tree checkpoints.
 Section 5 gives what run M's final databases gave and what they did not.
 
-Runs N1 to N6 built the clock tree again on run M's placement
+Runs N1 to N7 built the clock tree again on run M's placement
 (``6_detail_place.odb`` of each revision, copied with its stamps), with
 the cts stage at one or two threads, and were read by the clock report
 at the slow and typical corners and by ``scripts/clock_paths.tcl``. N5 and
 N6 went on to global routing at two threads (``make REV=REV THREADS=2
-global_route``). N6 is what ``CLOCK_TREE=regions`` builds now:
+global_route``), and N7 at three (``make CLOCK_TREE=regions REV=REV
+THREADS=3 global_route``). N7's clock reports ran the script by hand (``CORNER=slow CHECKPOINT=7_cts.odb
+BUILD_DIR=build/REV-regions REV=REV TOP=satl openroad -no_init -no_splash
+-exit scripts/clock_report.tcl``, and ``CORNER=typ``). N7 is what
+``CLOCK_TREE=regions`` builds now:
 ``flow/clock_regions.tcl``, which takes the procedures that it does not
 change from ``flow/clock_tree.tcl``, with ``flow/cts.tcl`` and
 ``flow/recover.tcl``. Once the code was arranged so, both trees were built
@@ -27,7 +31,8 @@ THREADS=1 cts`` gave a ``7_cts.odb`` equal to N6's by SHA-256, and ``make
 REV=a0 THREADS=7 cts``, the default tree (``CLOCK_TREE=levels``), one equal
 to run M's, that is release 1.0's. ``make REV=a0 THREADS=7 route_repair``
 then gave an ``8_repair.odb`` equal to run M's, and ``make CLOCK_TREE=regions
-REV=a0 THREADS=2 route_repair`` one equal to N6's (commit 25be1da).
+REV=a0 THREADS=2 route_repair`` one equal to N6's (commit 25be1da). N7
+then changed one rule of that code (section 3).
 
 2. Baseline at the tree checkpoint (run M)
 ==========================================
@@ -109,7 +114,13 @@ in the one before; the tree of release 1.0 is described in
 - N6: leaves of ``sg13g2_buf_4`` reach 200 um from their centroid, in
   place of 400 um: B0's ``mcu_clk`` read 262 ps of clock slew at typical in
   N5 at a register 0.137 ns down its leaf's wire. N6 read the same 262 ps,
-  so the reach is not that leaf's cause; its cause is not found.
+  so the reach is not that leaf's cause.
+- N7: a lone leaf stays at its register. The leaf of N6's 262 ps drove one
+  register, ``u_mcu.u_rx_fifo.storage[7][8]`` at (1,018, 1,217) um, the
+  only ``mcu_clk`` register of its region near there, from (706, 733) um:
+  the rule that moves a lone item's buffer toward its region's centre, by
+  up to 800 um, had moved the leaf. It now applies above the leaves only.
+  B0's ``mcu_clk`` then read 73 ps at typical.
 
 The figures of the clock report, slow corner unless named, are listed in
 the following table (buffers: ``sg13g2_buf_8`` plus ``sg13g2_buf_4``, without
@@ -128,66 +139,72 @@ N6 A0          2.713          2.838           0.281 (0.182)  266     2,462    14
 M B0           2.834          3.009           0.308 (0.174)  517     2,433    96 ps       0.206
 N5 B0          2.836          2.957           0.264 (0.197)  356     2,457    115 ps      0.201
 N6 B0          2.760          2.912           0.301 (0.201)  309     2,458    110 ps      0.201
+N7 A0          2.711          2.835           0.278 (0.177)  264     2,462    113 ps      0.203
+N7 B0          2.760          2.912           0.301 (0.201)  307     2,459    110 ps      0.201
 =============  =============  ==============  =============  ======  =======  ==========  ========
 
 The clock network's power at typical with the default activity fell from
-37.9 to 28.2 mW on A0 (N5) and 28.0 mW (N6), and from 37.8 to 28.1 (N5)
-and 27.9 mW (N6) on B0, about 26%, mainly from the ``sg13g2_buf_4``
+37.9 to 28.2 mW on A0 (N5) and 28.0 mW (N6, N7), and from 37.8 to 28.1
+(N5) and 27.9 mW (N6, N7) on B0, about 26%, mainly from the ``sg13g2_buf_4``
 leaves and the fewer trims. The total at the same activity fell from 330
-to 319 mW on A0 and from 328 to 317 mW on B0 (N6). These are placement
+to 319 mW on A0 and from 328 to 317 mW on B0 (N6, N7). These are placement
 estimates at the default activity, not the workload power of sign-off.
 
-``mcu_clk`` got worse: its spread rose from 0.089 to 0.146 ns on A0 (N6)
-and from 0.158 to 0.299 ns on B0, with 262 ps of clock slew at typical on
-B0 at ``u_mcu.u_rx_fifo.storage[7][8]``, against the own 150 ps.
+``mcu_clk`` got worse: its spread rose from 0.089 to 0.146 ns on A0 (N6,
+N7) and from 0.158 to 0.299 ns on B0 (N6) and 0.204 ns (N7); B0's clock
+slew at typical was 262 ps in N5 and N6 and is 73 ps in N7.
 
-4. Global route (N5, N6)
-========================
+4. Global route (N5 to N7)
+==========================
 
 ``flow/recover.tcl`` sizes cells down on paths with slack to spare after
 the route repair, legalizes and routes them again, and repairs setup and
 hold again. N5 gave its margin as ``-setup_margin 0.15``: A0's total
 negative slack then rose from -0.64 to -31.36 ns after the moved cells
-were routed again. N6 gives it as ``-slack_margin 0.15`` and repairs
+were routed again. N6 and N7 give it as ``-slack_margin 0.15`` and repair
 setup again after the pass.
 
 ==============================  ===================  ===================  ===================  ===================
-Figure                          M A0                 N6 A0                M B0                 N6 B0
+Figure                          M A0                 N7 A0                M B0                 N7 B0
 ==============================  ===================  ===================  ===================  ===================
-before the route repair         -1.48 / -39.90       -0.67 / -32.90       -0.74 / -57.45       -0.65 / -51.48
-hold before the route repair    -0.31                -0.04                -0.69                -0.01
-after the route repair          -0.07 / -0.21        -0.12 / -0.25        0.00 / 0.00          +0.01 / 0.00
-recovery, cells sized down      n/a                  10,736 um2           n/a                  9,979 um2
-after recovery and repair       n/a                  -0.05 / -0.11        n/a                  +0.01 / 0.00
-global route, setup             -0.26 / -3.68        -0.39 / -13.61       -0.08 / -0.16        -0.51 / -14.32
-global route, hold              -0.14                +0.03                -0.02                -0.01
-standard cells                  1,610,966 um2        1,578,437 um2        1,617,971 um2        1,575,215 um2
-utilization (own script)        43.835%              42.950%              52.252%              50.871%
+before the route repair         -1.48 / -39.90       -0.83 / -43.98       -0.74 / -57.45       -0.57 / -39.37
+hold before the route repair    -0.31                +0.01                -0.69                -0.03
+after the route repair          -0.07 / -0.21        -0.03 / -0.09        0.00 / 0.00          -0.02 / -0.02
+recovery, cells sized down      n/a                  10,427 um2           n/a                  6,319 um2
+after recovery and repair       n/a                  -0.02 / -0.04        n/a                  -0.01 / -0.01
+global route, setup             -0.26 / -3.68        -0.27 / -10.93       -0.08 / -0.16        -0.52 / -9.26
+global route, hold              -0.14                +0.03                -0.02                -0.00
+standard cells                  1,610,966 um2        1,578,622 um2        1,617,971 um2        1,578,976 um2
+utilization (own script)        43.835%              42.955%              52.252%              50.992%
 ==============================  ===================  ===================  ===================  ===================
 
 N5 read -0.55 / -79.07 ns (A0) and -0.35 / -7.36 ns (B0) at global route,
-with the recovery of N5. Both runs ended with no overflow.
+with the recovery of N5, and N6 -0.39 / -13.61 and -0.51 / -14.32 ns, with
+1,578,437 and 1,575,215 um2 of standard cells. Every run ended with no
+overflow.
 
-The regions tree saves about 32,500 um2 of standard cells on A0 and
-42,800 um2 on B0 at global route, of which the recovery gives about
-10,000 um2 and the tree and its fewer repairs the rest. Setup at global
-route is worse: the worst paths launch late and capture early across the
-tree (A0: ``u_port0.u_segbuf.level[19]`` to ``drive_left[5]``, clock
-arrivals 2.437 and 2.094 ns with 0.104 ns of reconvergence pessimism; B0:
-``u_sched.grant_used[2]`` to ``grant_stream[28]``, 2.675 and 2.387 ns with
-0.021 ns). The regions split at the hub, one or two cells below the port,
+The regions tree saves about 32,300 um2 of standard cells on A0 and
+39,000 um2 on B0 at global route (N7), of which the recovery gives 6,000
+to 10,000 um2 and the tree and its fewer repairs the rest. Setup at global
+route is worse, on B0 by 0.44 ns: the worst paths launch late and capture
+early across the tree (N7 B0: ``u_sched.owner[1]`` to
+``u_port1.u_segbuf.u_rd_queue.out_data[61]``, clock arrivals 2.725 and
+2.159 ns with 0.089 ns of reconvergence pessimism; N7 A0:
+``u_command.u_status.g_intake[0].held[90]`` to ``context_data[45]``,
+2.445 and 2.245 ns with 0.117 ns; N6 A0 and B0 alike). The regions split
+at the hub, one or two cells below the port,
 so nearly all of every path's insertion delay is uncommon and takes the
 5% derate on both sides.
 
 5. Left
 =======
 
-- No attempt met the tree targets: ``clk`` spread 0.281 / 0.301 ns
-  against 150 ps; largest insertion delay 0.248 / 0.097 ns below release
-  1.0's against 0.3 ns; trims 266 / 309 against at most 245 / 258 (half of
-  491 / 517); buffers 2,462 / 2,458 against at most 2,426 / 2,433. Met:
-  ``clk`` clock slew at typical 149 / 110 ps, SRAM leads within 0.5 to
-  0.8 ns. ``mcu_clk`` got worse (section 3).
+- No attempt met the tree targets. N7: ``clk`` spread 0.278 / 0.301 ns
+  against 150 ps; largest insertion delay 0.251 / 0.097 ns below release
+  1.0's against 0.3 ns; trims 264 / 307 against at most 245 / 258 (half of
+  491 / 517); buffers 2,462 / 2,459 against at most 2,426 / 2,433. Met:
+  ``clk`` clock slew at typical 113 / 110 ps, SRAM leads within 0.5 to
+  0.8 ns. ``mcu_clk`` spreads more than in release 1.0 (section 3).
 - Setup at global route is worse than release 1.0's on both revisions;
   the routed stages of the regions tree are not written, since the
   routed rounds end with named clock edits of the release 1.0 tree, so
@@ -199,7 +216,7 @@ so nearly all of every path's insertion delay is uncommon and takes the
 - The next step is a tree whose regions share more of the path: a common
   trunk to each region's head with the hub further down, or one region
   tree whose upper levels pass the pair's west end, so that less of the
-  insertion is uncommon; and a cause for B0's ``mcu_clk`` leaf.
+  insertion is uncommon.
 
 6. Run M's final databases
 ==========================

@@ -75,6 +75,8 @@ run_n N5 A0                     global route          -0.55     -79.07     +0.03
 run_n N5 B0                     global route          -0.35     -7.36      +0.01      0         n/a  1.586
 run_n N6 A0                     global route          -0.39     -13.61     +0.03      0         n/a  1.578
 run_n N6 B0                     global route          -0.51     -14.32     -0.01      0         n/a  1.575
+run_n N7 A0                     global route          -0.27     -10.93     +0.03      0         n/a  1.579
+run_n N7 B0                     global route          -0.52     -9.26      -0.00      0         n/a  1.579
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -118,12 +120,13 @@ built both revisions from an empty build folder and ran ``make signoff``;
 every checkpoint equals run J5's and run K's, and its layouts are those of
 ``views/`` and release 1.0.
 Run M (``run_n``) rebuilt release 1.0 from an empty build folder as the
-baseline of the clock tree by region; runs N1 to N6 built that tree on run
+baseline of the clock tree by region; runs N1 to N7 built that tree on run
 M's placement, N1 to N4 on A0 alone at the tree checkpoint (the slacks are
 those of the tree stage's log after its repair, n/a where the log was not
-kept), N5 and N6 on both revisions up to global route. N1 to N5 ran
-uncommitted states of the tree script that the record describes; N6 is
-``CLOCK_TREE=regions`` of the commit that adds the record. The area of the
+kept), N5 to N7 on both revisions up to global route. N1 to N5 ran
+uncommitted states of the tree script that the record describes, N6 the
+tree of commit 25be1da, and N7 is ``CLOCK_TREE=regions`` of the commit
+that adds its figures. The area of the
 M and N rows is the standard-cell area of the global-route checkpoint by
 ``scripts/cell_area.tcl``.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.

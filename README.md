@@ -17,7 +17,7 @@ The default flow on this branch is release 1.0's. A second clock tree,
 built by region around the middle SRAM pair (`CLOCK_TREE=regions`), is
 judged up to global routing and not yet released: at the tree checkpoint
 it cuts the clock network's power by about 26% and B0's standard cells by
-42,800 um2 at global route, but it misses the tree targets and reads worse
+39,000 um2 at global route, but it misses the tree targets and reads worse
 setup at global route than release 1.0 (below, and `runs/run_n.rst`).
 
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
@@ -90,28 +90,28 @@ route repair. Its routed stages are not written, since the routed rounds
 end with the release 1.0 tree's named clock edits, so it stops at
 `global_route`. With `CLOCK_TREE=levels`, the default, the cts stage of
 this commit rebuilt run M's (release 1.0's) A0 tree checkpoint bit for
-bit. The figures are from runs M (release 1.0 rebuilt) and N6 (the
+bit. The figures are from runs M (release 1.0 rebuilt) and N7 (the
 regions tree), with the clock report at the slow corner unless named, on
 placement estimates; A0 / B0.
 
-| Figure | Release 1.0 (run M) | Regions (run N6) | Target |
+| Figure | Release 1.0 (run M) | Regions (run N7) | Target |
 |---|---|---|---|
-| `clk` spread (1st to 99th percentile) | 0.328 (0.211) / 0.308 (0.174) ns | 0.281 (0.182) / 0.301 (0.201) ns | 150 ps, missed |
-| `clk` largest insertion delay | 3.086 / 3.009 ns | 2.838 / 2.912 ns | 0.3 ns lower, missed |
-| `clk` clock slew at typical | 157 / 96 ps | 149 / 110 ps | 150 ps, met |
-| `mcu_clk` spread; clock slew at typical | 0.089 / 0.158 ns; 44 / 70 ps | 0.146 / 0.299 ns; 84 / 262 ps | worse |
-| delay trims | 491 / 517 | 266 / 309 | half, missed |
-| tree buffers (without trims and gates) | 2,426 / 2,433 | 2,462 / 2,458 | no more, missed |
+| `clk` spread (1st to 99th percentile) | 0.328 (0.211) / 0.308 (0.174) ns | 0.278 (0.177) / 0.301 (0.201) ns | 150 ps, missed |
+| `clk` largest insertion delay | 3.086 / 3.009 ns | 2.835 / 2.912 ns | 0.3 ns lower, missed |
+| `clk` clock slew at typical | 157 / 96 ps | 113 / 110 ps | 150 ps, met |
+| `mcu_clk` spread; clock slew at typical | 0.089 / 0.158 ns; 44 / 70 ps | 0.146 / 0.204 ns; 84 / 73 ps | spread worse |
+| delay trims | 491 / 517 | 264 / 307 | half, missed |
+| tree buffers (without trims and gates) | 2,426 / 2,433 | 2,462 / 2,459 | no more, missed |
 | clock network power, typical, default activity | 37.9 / 37.8 mW | 28.0 / 27.9 mW | (workload power not measured) |
-| standard cells at global route (`scripts/cell_area.tcl`) | 1,610,966 / 1,617,971 um2 | 1,578,437 / 1,575,215 um2 | B0 at most 53.8% at sign-off, not built |
-| B0 utilization at global route | 52.252% | 50.871% | |
-| setup WNS / TNS at global route | -0.26 / -3.68, -0.08 / -0.16 ns | -0.39 / -13.61, -0.51 / -14.32 ns | no worse at sign-off, not built |
-| hold WNS at global route | -0.14 / -0.02 ns | +0.03 / -0.01 ns | |
+| standard cells at global route (`scripts/cell_area.tcl`) | 1,610,966 / 1,617,971 um2 | 1,578,622 / 1,578,976 um2 | B0 at most 53.8% at sign-off, not built |
+| B0 utilization at global route | 52.252% | 50.992% | |
+| setup WNS / TNS at global route | -0.26 / -3.68, -0.08 / -0.16 ns | -0.27 / -10.93, -0.52 / -9.26 ns | no worse at sign-off, not built |
+| hold WNS at global route | -0.14 / -0.02 ns | +0.03 / -0.00 ns | |
 
-Six attempts (N1 to N6) and their causes are in `runs/run_n.rst`. The
+Seven attempts (N1 to N7) and their causes are in `runs/run_n.rst`. The
 regions split one or two cells below the port, so almost all of a path's
 insertion delay is uncommon and takes the 5% derate on both sides; that
-and B0's `mcu_clk` leaf are the next causes to work on.
+is the next cause to work on.
 
 ## Targets and measured results
 
