@@ -210,9 +210,11 @@ so nearly all of every path's insertion delay is uncommon and takes the
   routed rounds end with named clock edits of the release 1.0 tree, so
   no regions layout was routed, extracted or signed off, and its workload
   power was not measured.
-- The baseline's routed figures (workload power and its clock share, the
-  final cell area, the worst capacitance and slew pins) were to come from
-  run M's final databases; section 6 says what was read.
+- The workload power of the regions tree is not measured. Its clock
+  network at the tree checkpoint reads about 9.9 mW less than release
+  1.0's at the same activity; if the routed tree saved the same, the
+  workload power would fall from 125.8 to about 116 mW (8%), which is an
+  estimate, not a figure of a run.
 - The next step is a tree whose regions share more of the path: a common
   trunk to each region's head with the hub further down, or one region
   tree whose upper levels pass the pair's west end, so that less of the
@@ -221,4 +223,36 @@ so nearly all of every path's insertion delay is uncommon and takes the
 6. Run M's final databases
 ==========================
 
-Not reached when this record was written.
+Run M's builds ended at 01:12 (B0) and 01:22 (A0). Their views equal the
+committed ``views/`` of release 1.0 (``satl.lef``, ``satl_pins.csv`` and the
+three timing models compared with ``cmp``). In the same clone, ``signoff
+run signoff/satl_REV.toml --only power,electrical -j 7 --out DIR`` gave
+SIGNOFF PARTIAL with both checks passed (279 s and 258 s); the floorplan
+check (``scripts/check_floorplan.py`` on ``11_final.def``) and
+``scripts/cell_area.tcl`` on ``11_final.odb`` gave the area. The power is
+sign-off's, on the workload at typical, by ``report_power``'s groups: the
+clock network is the ``Clock`` group (tree buffers, trims, gates and the
+nets they drive, register and SRAM clock pin capacitance included), and
+the registers' own clock power is in ``Sequential``.
+
+=========================================  ==========================  ==========================
+Figure                                     A0                          B0
+=========================================  ==========================  ==========================
+workload power, typical                    125.80 mW                   125.66 mW
+clock network (``Clock``)                  37.12 mW (29.5%)            37.12 mW (29.5%)
+registers (``Sequential``)                 64.05 mW                    63.96 mW
+logic (``Combinational``)                  8.94 mW                     8.90 mW
+SRAMs (``Macro``)                          15.70 mW                    15.69 mW
+leakage (in the above)                     0.023 mW                    0.023 mW
+standard cells, floorplan check            1,667,904 um2 (45.4%)       1,672,567 um2 (54.015%)
+worst capacitance, slow corner             ``wire53490/X`` 299.3 fF    ``wire39680/X`` 299.9 fF
+                                           of 300 (0.2% margin)        of 300 (0.03% margin)
+worst slew, slow corner                    0.5091 ns of 0.5952 (14%    0.5229 ns of 0.5952 (12%
+                                           margin)                     margin)
+=========================================  ==========================  ==========================
+
+The worst slew is at ``u_port0.u_segbuf.u_bank3.u_sram/A_DIN[26]`` on both
+revisions. The workload power and the worst pins equal run L's (125.8 / 125.7 mW,
+299.3 / 299.9 fF). The clock network's share at sign-off (37.1 mW) is
+close to the tree checkpoint's figure at the timer's default activity
+(37.9 / 37.8 mW), as the clock's activity does not depend on the data.

@@ -103,6 +103,7 @@ placement estimates; A0 / B0.
 | delay trims | 491 / 517 | 264 / 307 | half, missed |
 | tree buffers (without trims and gates) | 2,426 / 2,433 | 2,462 / 2,459 | no more, missed |
 | clock network power, typical, default activity | 37.9 / 37.8 mW | 28.0 / 27.9 mW | (workload power not measured) |
+| workload power at sign-off, typical (clock network) | 125.80 / 125.66 mW (37.12 / 37.12 mW) | not built | 5% lower |
 | standard cells at global route (`scripts/cell_area.tcl`) | 1,610,966 / 1,617,971 um2 | 1,578,622 / 1,578,976 um2 | B0 at most 53.8% at sign-off, not built |
 | B0 utilization at global route | 52.252% | 50.992% | |
 | setup WNS / TNS at global route | -0.26 / -3.68, -0.08 / -0.16 ns | -0.27 / -10.93, -0.52 / -9.26 ns | no worse at sign-off, not built |
@@ -185,8 +186,9 @@ signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`, the A0
 flow through placement with the early sign-off and the floorplan check
 (`make flow-ci`), and then B0 through placement from that A0 placement with
 the same two checks. The CI rehearsal on a clean clone with an empty HOME
-passed in 757 s on commit c9a312c; the commit after it changes only this
-line. Other targets:
+passed in 1,170 s on commit 9bb475d, with two layout builds running on the
+same machine; the commits after it change only documentation. Other
+targets:
 
 | Target | What it does |
 |---|---|
