@@ -370,13 +370,21 @@ proc buffer_far_loads {pin_names cell} {
     [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {[path_length $path] / $dbu}]]
 }
 
-# The revision's list of edits, then the registers that are still across
-# a macro from their leaf's driver.
-set edit_list flow/eco_clock_$rev.tcl
-if {![file exists $edit_list]} {
-  error "no clock edit list $edit_list"
+# The revision's list of edits, which names nets and cells of release
+# 1.0's tree (CLOCK_TREE=levels), then the registers that are still across
+# a macro from their leaf's driver. The regions tree keeps every leaf and
+# branch net on one side of the middle SRAM pair by construction and has
+# no list: only the geometric rule runs.
+set clock_tree_style [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "levels"}]
+if {$clock_tree_style eq "levels"} {
+  set edit_list flow/eco_clock_$rev.tcl
+  if {![file exists $edit_list]} {
+    error "no clock edit list $edit_list"
+  }
+  source $edit_list
+} elseif {$clock_tree_style ne "regions"} {
+  error "CLOCK_TREE $clock_tree_style: levels or regions"
 }
-source $edit_list
 rehome_far_sinks
 
 # The new and moved cells are legalized and the global routes made again

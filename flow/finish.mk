@@ -13,12 +13,12 @@ $(FINISH_STAMPS): $(SRAM_VIEWS)
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The routed rounds end with the revision's named clock edits, which name
-# nets and cells of the release 1.0 tree; the regions tree has no routed
-# stages yet.
+# The checks of make signoff read build/REV, so the regions tree, which
+# builds in build/REV-regions, is routed and finished here but signed off
+# from a folder where it is the revision's build.
 ifneq ($(CLOCK_TREE),levels)
-ifneq ($(filter detail_route eco fill final gds views finish final-image signoff%,$(MAKECMDGOALS)),)
-$(error CLOCK_TREE=$(CLOCK_TREE) is judged up to global_route; its routed stages are not written)
+ifneq ($(filter signoff%,$(MAKECMDGOALS)),)
+$(error CLOCK_TREE=$(CLOCK_TREE) builds in $(BUILD_DIR), which make signoff does not read)
 endif
 endif
 
@@ -77,12 +77,14 @@ endef
 $(eval $(call eco_round,eco2,eco,$(BUILD_DIR),../,flow/eco.tcl))
 $(eval $(call eco_round,eco3,eco2,$(BUILD_DIR)/eco2,../eco2/,flow/eco.tcl))
 
-# Then the revision's named clock edits (eco_clock.tcl), routed and
-# extracted without repair, and a last round that resizes cells for setup
+# Then the clock edits (eco_clock.tcl): with release 1.0's tree the
+# revision's named list and the geometric rule, with the regions tree the
+# geometric rule alone; routed and extracted without repair, and a last round that resizes cells for setup
 # and repairs hold on that extraction (eco_final.tcl): run J5 after the
 # third round had clock nets around the middle SRAM pair over the clock
 # slew and capacitance limits on both revisions, and A0 setup -0.049 ns.
-$(eval $(call eco_round,eco_clock,eco3,$(BUILD_DIR)/eco3,../eco3/,flow/eco_clock.tcl flow/eco_clock_$(REV).tcl))
+CLOCK_EDITS = $(if $(filter levels,$(CLOCK_TREE)),flow/eco_clock_$(REV).tcl)
+$(eval $(call eco_round,eco_clock,eco3,$(BUILD_DIR)/eco3,../eco3/,flow/eco_clock.tcl $(CLOCK_EDITS)))
 $(eval $(call eco_round,eco_final,eco_clock,$(BUILD_DIR)/eco_clock,../eco_clock/,flow/eco_final.tcl))
 
 LAST_ECO = eco_final

@@ -7,7 +7,7 @@ THREADS   ?= 7
 
 # The clock tree: levels (release 1.0) or regions (flow/clock_regions.tcl,
 # with the recovery of flow/recover.tcl at global route), which builds in a
-# folder of its own and is judged up to global routing.
+# folder of its own.
 CLOCK_TREE ?= levels
 ifeq ($(CLOCK_TREE),levels)
 TREE_SUFFIX =
