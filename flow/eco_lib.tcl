@@ -4,6 +4,8 @@
 
 # Sourced by eco.tcl and eco_final.tcl after load.tcl and extract.tcl.
 
+set eco_capacitance_limit 0.27
+
 # Opens the round's routed checkpoint at both corners with the functional
 # constraints (test controls free) and the routing layers, reads the macro
 # geometry, and keeps each net's pins and each cell's master before the
@@ -13,6 +15,12 @@ proc eco_open {} {
   load_checkpoint 9_detail_route.odb {slow fast}
   set ::clock_tree_built 1
   read_constraints func free
+  # The rounds repair to 90% of the constraints' 0.3 pF limit
+  # (constraints/satl_common.tcl), so that no pin ends within 10% of it
+  # once the last round's sizing and extraction have moved it: release
+  # 1.0's rounds repaired to the limit itself and ended at 299.3 and 299.9
+  # fF (run M). Sign-off reads the constraints' limit.
+  set_max_capacitance $::eco_capacitance_limit [current_design]
 
   set_routing_layers -signal $route_bottom_layer-$signal_top_layer
   foreach {layer reduction} $route_reductions {
