@@ -6,11 +6,11 @@
 # long wire that charges an SRAM input, or a gate on an SRAM output before
 # its driver joins. Each such pin gets a sg13g2_antennanp beside it. Only
 # the new diodes move in legalization, so the routes of every other net stay
-# valid for the incremental global route that follows.
+# valid for the incremental global route that follows. Sourced by
+# detail_route.tcl after route_lib.tcl.
 
 set block  [ord::get_db_block]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
-set dbu    [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
 # Pins to protect
@@ -82,15 +82,8 @@ foreach {group pins} [list driven $driven tied $tied] {
 
   detailed_placement -max_displacement $legalize_displacement
 
-  set worst 0.0
-  set far   0
-  foreach {inst pin_x pin_y} $places {
-    lassign [$inst getLocation] x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set worst [expr {max($worst, $distance)}]
-    if {$distance > 20.0} {
-      incr far
-    }
+  lassign [move_distances $places] worst far
+  foreach {inst x y} $places {
     $inst setPlacementStatus LOCKED
     lappend fixed $inst
   }

@@ -320,15 +320,9 @@ proc build_clock_tree {clock} {
 
 # A gate whose registers arrive late moves one level up where that net
 # has room. One that arrives early gets trim buffers in front of its clock
-# pin, each worth about one trim delay. Returns the number of changes.
-proc balance_clock_gates {clock round} {
+# pin, each worth about one trim delay. Returns the moves and the trims.
+proc move_and_trim_gates {gates target round} {
   global cts_trim_delay cts_cluster_size
-  lassign [gates_and_free $clock] gates free
-  if {![llength $gates]} {
-    return 0
-  }
-  set target [mean_arrival $free]
-
   set trims 0
   set moves 0
   set early {}
@@ -367,9 +361,7 @@ proc balance_clock_gates {clock round} {
   foreach {gate count} $early {
     incr trims [add_trims [$gate getName] CLK $count clock_trim_$round [string map {. _} [$gate getName]]]
   }
-  puts [format "clock gates of %s, round %d: %d moved up, %d trim buffers, ungated registers at %.3f ns" \
-    $clock $round $moves $trims $target]
-  return [expr {$moves + $trims}]
+  return [list $moves $trims]
 }
 
 # Below each clock gate as well, down to the leaf buffers, since a gate's

@@ -442,17 +442,25 @@ proc gates_and_free {clock} {
   return [list $gates $free]
 }
 
-# A gate whose registers arrive late moves one level up where that net
-# has room. One that arrives early gets trim buffers in front of its clock
-# pin, each worth about one trim delay. Returns the number of changes.
+# The clock gates of a clock are balanced against the mean arrival of its
+# ungated registers (move_and_trim_gates). Returns the number of changes.
 proc balance_clock_gates {clock round} {
-  global cts_trim_delay cts_cluster_size
   lassign [gates_and_free $clock] gates free
   if {![llength $gates]} {
     return 0
   }
   set target [mean_arrival $free]
+  lassign [move_and_trim_gates $gates $target $round] moves trims
+  puts [format "clock gates of %s, round %d: %d moved up, %d trim buffers, ungated registers at %.3f ns" \
+    $clock $round $moves $trims $target]
+  return [expr {$moves + $trims}]
+}
 
+# A gate whose registers arrive late moves one level up where that net
+# has room. One that arrives early gets trim buffers in front of its clock
+# pin, each worth about one trim delay. Returns the moves and the trims.
+proc move_and_trim_gates {gates target round} {
+  global cts_trim_delay cts_cluster_size
   set trims 0
   set moves 0
   foreach gate $gates {
@@ -478,9 +486,7 @@ proc balance_clock_gates {clock round} {
         clock_trim_$round [string map {. _} $name]]
     }
   }
-  puts [format "clock gates of %s, round %d: %d moved up, %d trim buffers, ungated registers at %.3f ns" \
-    $clock $round $moves $trims $target]
-  return [expr {$moves + $trims}]
+  return [list $moves $trims]
 }
 
 # ----------------------------------------------------------------------------

@@ -14,9 +14,10 @@ estimate_parasitics -placement
 
 # The tool's tree builder puts the clock gates on a tree of their own and
 # pads the register tree to match, which left 2.1 ns of skew. The trees are
-# built here instead: by level over the whole core (release 1.0), or by
-# region around the middle SRAM pair with CLOCK_TREE=regions.
-set clock_tree_style [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "levels"}]
+# built here instead: by region around the middle SRAM pair (the default,
+# CLOCK_TREE=regions), or by level over the whole core (release 1.0,
+# CLOCK_TREE=levels).
+set clock_tree_style [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "regions"}]
 switch $clock_tree_style {
   levels  { source flow/clock_tree.tcl;   set clock_gate_rounds 3 }
   regions { source flow/clock_regions.tcl; set clock_gate_rounds 5 }

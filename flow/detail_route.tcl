@@ -3,15 +3,13 @@
 # ============================================================================
 
 source flow/load.tcl
+source flow/route_lib.tcl
 
 load_checkpoint 8_global_route.odb {slow fast}
 set ::clock_tree_built 1
 read_constraints func free
 
-set_routing_layers -signal $route_bottom_layer-$signal_top_layer
-foreach {layer reduction} $route_reductions {
-  set_global_routing_layer_adjustment $layer $reduction
-}
+set_route_layers
 
 # ----------------------------------------------------------------------------
 # SRAM antenna diodes
@@ -38,45 +36,10 @@ repair_antennas sg13g2_antennanp -iterations 5
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The router takes its layers from set_routing_layers above, Metal2 to
+# The router takes its layers from set_route_layers above, Metal2 to
 # Metal5, as in global routing.
-set drc_report    $reports/9_route_drc.rpt
-set route_options [list -output_drc $drc_report -verbose 1]
-
-# The count is read from the router's own output after its last pass, and a
-# run without one fails.
-proc route_details {options} {
-  utl::teeStringBegin
-  detailed_route {*}$options
-  set messages [utl::teeStringEnd]
-  set counts [regexp -all -inline -line -nocase {Number of violations = (\d+)} $messages]
-  if {![llength $counts]} {
-    error "no violation count in the router's output"
-  }
-  set ::route_violations [lindex $counts end]
-}
-
-route_details $route_options
-
-# Each round reruns the router's first passes over the whole block, so the
-# rounds are few.
-set antenna_rounds 3
-for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
-  if {![repair_antennas sg13g2_antennanp]} {
-    break
-  }
-  route_details $route_options
-}
-
-# ----------------------------------------------------------------------------
-# Checks
-# ----------------------------------------------------------------------------
-
-set antenna_nets [check_antennas -report_file $reports/9_antennas.rpt]
-
-set violations $::route_violations
-puts "detail_route: $violations routing violations, $antenna_nets nets with antenna violations"
-report_design_area
+set drc_report $reports/9_route_drc.rpt
+lassign [route_with_antennas $drc_report $reports/9_antennas.rpt 3 detail_route] violations antenna_nets
 
 save_checkpoint 9_detail_route.odb
 

@@ -375,7 +375,7 @@ proc buffer_far_loads {pin_names cell} {
 # a macro from their leaf's driver. The regions tree keeps every leaf and
 # branch net on one side of the middle SRAM pair by construction and has
 # no list: only the geometric rule runs.
-set clock_tree_style [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "levels"}]
+set clock_tree_style [expr {[info exists ::env(CLOCK_TREE)] ? $::env(CLOCK_TREE) : "regions"}]
 if {$clock_tree_style eq "levels"} {
   set edit_list flow/eco_clock_$rev.tcl
   if {![file exists $edit_list]} {

@@ -2,7 +2,10 @@
 # eco_lib.tcl : procedures of the routed repair rounds
 # ============================================================================
 
-# Sourced by eco.tcl and eco_final.tcl after load.tcl and extract.tcl.
+# Sourced by eco.tcl, eco_clock.tcl and eco_final.tcl after load.tcl and
+# extract.tcl.
+
+source flow/route_lib.tcl
 
 set eco_capacitance_limit 0.27
 
@@ -11,7 +14,7 @@ set eco_capacitance_limit 0.27
 # geometry, and keeps each net's pins and each cell's master before the
 # round's changes.
 proc eco_open {} {
-  global block dbu route_bottom_layer signal_top_layer route_reductions
+  global block dbu
   load_checkpoint 9_detail_route.odb {slow fast}
   set ::clock_tree_built 1
   read_constraints func free
@@ -22,10 +25,7 @@ proc eco_open {} {
   # fF (run M). Sign-off reads the constraints' limit.
   set_max_capacitance $::eco_capacitance_limit [current_design]
 
-  set_routing_layers -signal $route_bottom_layer-$signal_top_layer
-  foreach {layer reduction} $route_reductions {
-    set_global_routing_layer_adjustment $layer $reduction
-  }
+  set_route_layers
 
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -305,32 +305,30 @@ proc macro_geometry {} {
   }
 }
 
-proc point_free {x y} {
-  global keep_out
-  foreach box $keep_out {
+# Whether the rectangle from (xl, yl) to (xh, yh) reaches into one of the
+# boxes {x0 y0 x1 y1}; a point or a segment is a rectangle of no width.
+proc box_overlap {boxes xl yl xh yh} {
+  foreach box $boxes {
     lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      return 0
+    if {$xh > $x0 && $xl < $x1 && $yh > $y0 && $yl < $y1} {
+      return 1
     }
   }
-  return 1
+  return 0
+}
+
+proc point_free {x y} {
+  return [expr {![box_overlap $::keep_out $x $y $x $y]}]
 }
 
 # Whether a path of horizontal and vertical segments, {x y x y ...},
 # passes through a macro.
 proc path_blocked {path} {
-  global macro_boxes
   foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
     if {$x1 eq ""} break
-    set xl [expr {min($x0, $x1)}]
-    set xh [expr {max($x0, $x1)}]
-    set yl [expr {min($y0, $y1)}]
-    set yh [expr {max($y0, $y1)}]
-    foreach box $macro_boxes {
-      lassign $box bx0 by0 bx1 by1
-      if {$xh > $bx0 && $xl < $bx1 && $yh > $by0 && $yl < $by1} {
-        return 1
-      }
+    if {[box_overlap $::macro_boxes [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+           [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]} {
+      return 1
     }
   }
   return 0
@@ -433,7 +431,7 @@ proc master_names {} {
 }
 
 proc legalize {before} {
-  global eco_movable legalize_displacement dbu
+  global eco_movable legalize_displacement
   set block   [ord::get_db_block]
   set locked  {}
   set movable {}
@@ -455,19 +453,9 @@ proc legalize {before} {
   }
   check_placement -verbose
 
-  # A cell that legalization pushed far from where repair put it drives a
-  # longer wire than repair saw, so the distances are reported, and the
-  # nets of moved cells are estimated again.
-  set worst_move 0.0
-  set far_moves  0
-  foreach {inst x y} $movable {
-    lassign [$inst getLocation] new_x new_y
-    set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
-    set worst_move [expr {max($worst_move, $distance)}]
-    if {$distance > 20.0} {
-      incr far_moves
-    }
-  }
+  # The distances are reported, and the nets of moved cells are estimated
+  # again.
+  lassign [move_distances $movable] worst_move far_moves
   puts [format "eco: %d cells legalized, worst move %.1f um, %d beyond 20 um" \
     [expr {[llength $movable] / 3}] $worst_move $far_moves]
   reload_parasitics $::build/9_detail_route "after legalization"
@@ -642,17 +630,6 @@ proc split_over_capacitance {cell} {
 # Routing of the touched nets, antenna rounds and the saved checkpoint
 # ----------------------------------------------------------------------------
 
-proc route_details {options} {
-  utl::teeStringBegin
-  detailed_route {*}$options
-  set messages [utl::teeStringEnd]
-  set counts [regexp -all -inline -line -nocase {Number of violations = (\d+)} $messages]
-  if {![llength $counts]} {
-    error "no violation count in the router's output"
-  }
-  set ::route_violations [lindex $counts end]
-}
-
 # The nets whose pins changed or whose cells moved lose their detailed
 # wires and are routed again; the round's checkpoint is saved, extracted
 # and timed.
@@ -673,28 +650,7 @@ proc eco_finish {} {
   global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
 
   # Detailed routing of the touched nets
-  set drc_report    $reports/9_eco_drc.rpt
-  set route_options [list -output_drc $drc_report -verbose 1]
-
-  route_details $route_options
-
-  # Antenna rounds: rerouted long nets can break the antenna rule again. Each round reruns
-  # the router's first passes over the whole block, so the rounds are few.
-  set antenna_rounds 4
-  for {set round 1} {$round <= $antenna_rounds} {incr round} {
-    set antenna_nets [check_antennas]
-    puts "eco: antenna round $round, $antenna_nets nets"
-    if {$antenna_nets == 0 || ![repair_antennas sg13g2_antennanp]} {
-      break
-    }
-    route_details $route_options
-  }
-
-  # Checks
-  set antenna_nets [check_antennas -report_file $reports/9_eco_antennas.rpt]
-  set violations   $::route_violations
-  puts "eco: $violations routing violations, $antenna_nets nets with antenna violations"
-  report_design_area
+  route_with_antennas $reports/9_eco_drc.rpt $reports/9_eco_antennas.rpt 4 eco
   save_checkpoint 9_eco.odb
 
   # The slack after repair is read from a fresh extraction once the

@@ -13,17 +13,17 @@ $(FINISH_STAMPS): $(SRAM_VIEWS)
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-# The checks of make signoff read build/REV, so the regions tree, which
-# builds in build/REV-regions, is routed and finished here but signed off
-# from a folder where it is the revision's build.
-ifneq ($(CLOCK_TREE),levels)
+# The checks of make signoff read build/REV, so release 1.0's tree, which
+# builds in build/REV-levels, is routed and finished here but signed off
+# from its release's commit.
+ifneq ($(TREE_SUFFIX),)
 ifneq ($(filter signoff%,$(MAKECMDGOALS)),)
 $(error CLOCK_TREE=$(CLOCK_TREE) builds in $(BUILD_DIR), which make signoff does not read)
 endif
 endif
 
 $(STAMPS)/detail_route.hash: FORCE $(STAMPS)/global_route.done
-	$(call hash_inputs,$(BUILD_DIR)/8_global_route.odb flow/detail_route.tcl flow/antenna.tcl $(COMMON_TCL) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD_DIR)/8_global_route.odb flow/detail_route.tcl flow/antenna.tcl flow/route_lib.tcl $(COMMON_TCL) $(SDC_FILES))
 
 $(STAMPS)/detail_route.done: $(STAMPS)/detail_route.hash
 	$(call run_stage,detail_route,$(call TIMED,detail_route) $(OPENROAD) flow/detail_route.tcl,$(BUILD_DIR)/9_detail_route.odb)
@@ -43,7 +43,7 @@ $(STAMPS)/extract_route.done: $(STAMPS)/extract_route.hash
 	$(call run_stage,extract_route,CHECKPOINT=9_detail_route.odb $(OPENROAD) flow/extract.tcl,$(BUILD_DIR)/9_detail_route.spef)
 
 $(STAMPS)/eco.hash: FORCE $(STAMPS)/extract_route.done
-	$(call hash_inputs,$(BUILD_DIR)/9_detail_route.odb $(BUILD_DIR)/9_detail_route.spef flow/eco.tcl flow/eco_lib.tcl \
+	$(call hash_inputs,$(BUILD_DIR)/9_detail_route.odb $(BUILD_DIR)/9_detail_route.spef flow/eco.tcl flow/eco_lib.tcl flow/route_lib.tcl \
 	  flow/extract.tcl $(COMMON_TCL) $(SDC_FILES))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
@@ -60,7 +60,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 define eco_round
 $$(STAMPS)/$(1).hash: FORCE $$(STAMPS)/$(2).done
 	$$(call hash_inputs,$(3)/9_eco.odb $(3)/9_eco_slow.spef $(3)/9_eco_fast.spef \
-	  $(5) flow/eco_lib.tcl flow/extract.tcl $$(COMMON_TCL) $$(SDC_FILES))
+	  $(5) flow/eco_lib.tcl flow/route_lib.tcl flow/extract.tcl $$(COMMON_TCL) $$(SDC_FILES))
 
 $$(STAMPS)/$(1).done: $$(STAMPS)/$(1).hash
 	@mkdir -p $$(BUILD_DIR)/$(1)

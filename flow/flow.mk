@@ -5,14 +5,15 @@
 REV       ?= a0
 THREADS   ?= 7
 
-# The clock tree: levels (release 1.0) or regions (flow/clock_regions.tcl,
-# with the recovery of flow/recover.tcl at global route), which builds in a
-# folder of its own.
-CLOCK_TREE ?= levels
-ifeq ($(CLOCK_TREE),levels)
+# The clock tree: regions (flow/clock_regions.tcl, with the recovery of
+# flow/recover.tcl after the route repair), or levels, release 1.0's tree
+# with the named clock edits of its routed rounds, which builds in a folder
+# of its own.
+CLOCK_TREE ?= regions
+ifeq ($(CLOCK_TREE),regions)
 TREE_SUFFIX =
-else ifeq ($(CLOCK_TREE),regions)
-TREE_SUFFIX = -regions
+else ifeq ($(CLOCK_TREE),levels)
+TREE_SUFFIX = -levels
 else
 $(error CLOCK_TREE=$(CLOCK_TREE): levels or regions)
 endif
@@ -214,13 +215,13 @@ $(STAMPS)/clock_report_%.done: $(STAMPS)/clock_report.hash
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/route_repair.hash: FORCE $(STAMPS)/cts.done
-	$(call hash_inputs,$(BUILD_DIR)/7_cts.odb flow/route_repair.tcl flow/recover.tcl $(COMMON_TCL) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD_DIR)/7_cts.odb flow/route_repair.tcl flow/recover.tcl flow/route_lib.tcl $(COMMON_TCL) $(SDC_FILES))
 
 $(STAMPS)/route_repair.done: $(STAMPS)/route_repair.hash
 	$(call run_stage,route_repair,$(OPENROAD) flow/route_repair.tcl,$(BUILD_DIR)/8_repair.odb)
 
 $(STAMPS)/global_route.hash: FORCE $(STAMPS)/route_repair.done
-	$(call hash_inputs,$(BUILD_DIR)/8_repair.odb flow/global_route.tcl $(COMMON_TCL) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD_DIR)/8_repair.odb flow/global_route.tcl flow/route_lib.tcl $(COMMON_TCL) $(SDC_FILES))
 
 $(STAMPS)/global_route.done: $(STAMPS)/global_route.hash
 	$(call run_stage,global_route,$(OPENROAD) flow/global_route.tcl,$(BUILD_DIR)/8_global_route.odb)

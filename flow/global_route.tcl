@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/load.tcl
+source flow/route_lib.tcl
 
 load_checkpoint 8_repair.odb {slow fast}
 set ::clock_tree_built 1
@@ -12,13 +13,7 @@ read_constraints func free
 # Layers
 # ----------------------------------------------------------------------------
 
-# Metal1 holds the cells' own pins and rails, so signals route from Metal2.
-# The reductions hold back part of each layer's tracks, most on the crowded
-# lower layers, which keeps detailed routing short.
-set_routing_layers -signal $route_bottom_layer-$signal_top_layer
-foreach {layer reduction} $route_reductions {
-  set_global_routing_layer_adjustment $layer $reduction
-}
+set_route_layers
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/load.tcl
+source flow/route_lib.tcl
 
 load_checkpoint 7_cts.odb {slow fast}
 set ::clock_tree_built 1
@@ -15,10 +16,7 @@ read_constraints func free
 # afresh, since an incremental route after repair takes no rip-up rounds
 # and lays wires over the macros, where no track is free.
 
-set_routing_layers -signal $route_bottom_layer-$signal_top_layer
-foreach {layer reduction} $route_reductions {
-  set_global_routing_layer_adjustment $layer $reduction
-}
+set_route_layers
 global_route -allow_congestion -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $reports/8_congestion_before_repair.rpt -verbose
 
@@ -55,7 +53,8 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_max_buff
 legalize_and_route_again
 check_placement -verbose
 
-if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE) eq "regions"} {
+# Release 1.0's tree (CLOCK_TREE=levels) is built without the recovery.
+if {![info exists ::env(CLOCK_TREE)] || $::env(CLOCK_TREE) eq "regions"} {
   source flow/recover.tcl
 }
 
