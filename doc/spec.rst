@@ -1002,40 +1002,65 @@ B0 outline.
 8. Clock tree
 =============
 
-Each clock has a tree of the project's own (``flow/clock_tree.tcl``),
-built level by level from the sinks up. Sinks are grouped at most eight to
-a ``sg13g2_buf_8``, the Liberty fanout limit, with at most 0.19 pF of
-planned load and 800 um of reach, and the buffers of one level are grouped
-the same way into the next, up to a trunk from the pin. A clock gate and
-an SRAM clock pin join the tree at the level that their lead asks for.
-Once the buffers are legalized, every branch and every gate is timed at
-the slow corner and trimmed with ``sg13g2_buf_2`` from the top down, and a
-gate that is late moves up a level. The SRAM clock pins are then moved up
-the tree, one buffer at a time and within the fanout limit, until they
-lead their registers by the window of section 3.4 less 50 ps.
+Each clock has a tree of the project's own, built from the sinks up by
+region (``flow/clock_regions.tcl``, the default from release 1.1). Release
+1.0's tree, built by level over the whole core (``flow/clock_tree.tcl``),
+stays selectable as ``CLOCK_TREE=levels`` and builds in ``build/REV-levels``;
+the regions tree takes the procedures of that script that it does not
+change.
+
+- Regions. The middle SRAM pair with its keep-out bounds three regions:
+  the rows north of its centre line, the rows south of it, and the open
+  part west of the pair. Leaf and branch nets keep to one region, so no
+  clock net has loads across the pair from its driver, and no routed stage
+  edits a named clock net or cell.
+- Leaves. ``sg13g2_buf_4`` drives at most eight register pins (the
+  Liberty fanout limit), planned to 0.10 pF and within 200 um of the
+  leaf's centroid; a leaf with one register stays beside it.
+- Upper levels. ``sg13g2_buf_8`` buffers take eight loads at the second
+  level and seven from the third up, so that a late clock gate finds room
+  one level up, with at most 0.19 pF of planned load and 800 um of reach.
+- Top level. The region heads join at a hub 40 um west of the pair's
+  keep-out, halfway up it, by chains of ``sg13g2_buf_8`` of equal buffer
+  count that run up or down the hub's column to a lane outside the pair's
+  band; the branches from the root are matched in buffer count, not in
+  wire length. A trunk of ``sg13g2_buf_8`` runs from the pin to the hub.
+- Clock gates join two levels above their own tree's top buffer. Five
+  rounds time every gate at the slow corner on placement estimates: a late
+  gate moves up to the net above its driver's trims, and an early one gets
+  ``sg13g2_buf_2`` trims ahead of its clock pin, planned at 0.15 ns each
+  (the median that the trims measured). Below each gate, the branches of
+  one height are then trimmed toward the 90th percentile of their arrivals.
+- SRAM clock pins are moved up the tree, one buffer at a time and within
+  the fanout limit, until they lead their registers by the window of
+  section 3.4 less 50 ps.
+- Clock nets are routed like signals, on Metal2 to Metal5 with the layer
+  reductions of ``flow/settings.tcl``, at the kit's default width and
+  spacing, with no non-default rule and no shielding. Their estimates use
+  the platform's clock wire figures fitted to extraction.
 
 The routed repair splits a leaf net whose clock pins read more than
 0.20 ns of slew at the slow corner (sign-off's 150 ps at the typical
 corner), with a buffer for each half of its sinks
-(``runs/a0_closure.rst``).
+(``runs/a0_closure.rst``), and the clock round moves a register whose
+leaf reaches it only around a macro to a leaf on its own side, by geometry
+alone. Release 1.0's tree also needs the named edits of
+``flow/eco_clock_a0.tcl`` and ``flow/eco_clock_b0.tcl`` in that round,
+since it grouped registers across the pair.
 
 The tool's tree builder was tried first. It put the 120 clock gates and the
 SRAMs on a tree of their own and delayed the register tree to match, which
 left a spread of 0.95 ns at the registers on the edge floorplan (a build of
 commit d3124a4 that was not kept). The first version of the own tree read 0.47 ns on the same placement, but it
 hung gates below other gates' trees, which changed the logic (SATL bridge
-design review, P3). The fixed tree spreads by 1.03 ns at the slow corner in
-the outline of RTL freeze (``runs/a0_gate_on_gate.rst``). The tree above
-spreads by 0.319 ns on the same placement (``runs/a0_clock_rebuild.rst``),
-so the skew target of 150 ps is not met.
-
-A second tree (``flow/clock_regions.tcl``, ``CLOCK_TREE=regions``) groups
-the sinks within the regions that the middle SRAM pair bounds (north of
-it, south of it and the open part west of it), joins the region heads at
-a hub west of the pair by chains of equal buffer count that pass its west
-end, drives the leaves with ``sg13g2_buf_4`` and trims below the gates as
-well. It is judged up to global routing and is not part of a release
-(``runs/run_n.rst``).
+design review, P3). Release 1.0's tree spreads by 0.328 ns (A0) and 0.308
+ns (B0) at the slow corner (run M, ``runs/run_n.rst``), and the regions
+tree by 0.278 and 0.301 ns (run O, ``runs/run_o.rst``), so the skew
+target of 150 ps is not met. On B0's regions tree the ungated registers
+alone span 0.194 ns, the gates' mean arrivals lie within about 0.1 ns of
+theirs (a trim is worth 0.15 ns, and a gate within 0.6 of a trim of the
+target is left), and the largest gated trees span 0.14 to 0.20 ns below
+their gates.
 
 With a minimum input delay of 0 ns, each input path needs delay at the fast corner
 to meet hold, and the hold repair places it near the pins (SATL bridge

@@ -390,7 +390,11 @@ split_over_capacitance $cap_split_cell
 # legalized placement keeps half of each margin or the passes end.
 set eco_passes 3
 
-repair_passes $eco_passes {} 1
+# Setup repair keeps every buffer. Removing one joins its two nets' global
+# routes, and in run O that join stopped the first repair of both
+# revisions (GRT-0703: no segment of the joined route at a pin's position)
+# at its first move; the last round (eco_final.tcl) removes none either.
+repair_passes $eco_passes {-skip_buffer_removal} 1
 unset_dont_touch [get_nets $tie_nets]
 
 # Routing of the touched nets, antenna rounds, checkpoint and extraction
