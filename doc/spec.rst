@@ -1221,8 +1221,10 @@ The following points are open.
   revisions from one ``make signoff``, but B0's final cell area is 54.015%
   of its core less macros, over the 54% target by 464 um2 (hold buffers
   and clock copies of the last rounds).
-- The ``clk`` tree misses the skew target of 150 ps. Its spread at the
-  registers is 0.259 ns at the slow corner, 0.194 ns between the 1st and
-  99th percentiles (``runs/a0_clock_rebuild.rst``). The tree by region
-  spreads by 0.278 ns on A0 and 0.301 ns on B0 and reads worse setup at
-  global route (``runs/run_n.rst``).
+- The flow with the tree by region (the default since commit 43edcf4) has
+  no sign-off verdict yet (``runs/run_o.rst``).
+- The ``clk`` tree misses the skew target of 150 ps: the tree by region
+  spreads by 0.278 ns on A0 and 0.301 ns on B0 at the slow corner, 0.177
+  and 0.201 ns between the 1st and 99th percentiles (``runs/run_n.rst``),
+  with the causes given in section 8; release 1.0's tree spreads by 0.328
+  and 0.308 ns.

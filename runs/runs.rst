@@ -77,6 +77,8 @@ run_n N6 A0                     global route          -0.39     -13.61     +0.03
 run_n N6 B0                     global route          -0.51     -14.32     -0.01      0         n/a  1.575
 run_n N7 A0                     global route          -0.27     -10.93     +0.03      0         n/a  1.579
 run_n N7 B0                     global route          -0.52     -9.26      -0.00      0         n/a  1.579
+run_o O1 A0 (43edcf4)           repair, stopped       -1.52     -123.97    -0.03      0         0    n/a
+run_o O1 B0 (43edcf4)           repair, stopped       -1.05     -100.29    -0.00      0         0    n/a
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -129,6 +131,11 @@ tree of commit 25be1da, and N7 is ``CLOCK_TREE=regions`` of the commit
 that adds its figures. The area of the
 M and N rows is the standard-cell area of the global-route checkpoint by
 ``scripts/cell_area.tcl``.
+Run O (``run_o``) is ``make signoff`` with the tree by region as the
+default, from an empty build folder; its tree checkpoints and global
+routes equal N7's. O1 stopped in the first routed repair round on both
+revisions; its rows give that round's figures on the extracted routes
+before repair, and the DRC column the detailed router's count.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture
