@@ -24,9 +24,28 @@ proc recover_report {label} {
   report_design_area
 }
 
+# Buffers and delay cells keep their size, and no cell becomes a delay
+# cell: only logic is sized down. In run O the pass sized wire buffers of
+# long nets down from sg13g2_buf_8 to sg13g2_dlygate4sd3_1 and placement
+# buffers from sg13g2_buf_4 to sg13g2_buf_1 on global-route parasitics,
+# and their routed nets then read 0.17 to 0.27 pF at 1.1 to 1.7 ns of
+# slew (B0: usb_din_data[35] at -0.69 ns after the second routed round).
+set recover_kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    lappend recover_kept [$inst getName]
+  }
+}
+set recover_delay_cells [get_lib_cells */sg13g2_dlygate*]
+
 estimate_parasitics -global_routing
 recover_report "before"
+set_dont_touch [get_cells $recover_kept]
+set_dont_use $recover_delay_cells
 repair_timing -recover_power $recover_percent -slack_margin $recover_slack_margin
+unset_dont_use $recover_delay_cells
+unset_dont_touch [get_cells $recover_kept]
+puts "recovery: [llength $recover_kept] buffers and delay cells kept"
 legalize_and_route_again
 estimate_parasitics -global_routing
 recover_report "after sizing down"
