@@ -1222,7 +1222,9 @@ The following points are open.
   of its core less macros, over the 54% target by 464 um2 (hold buffers
   and clock copies of the last rounds).
 - The flow with the tree by region (the default since commit 43edcf4) has
-  no sign-off verdict yet (``runs/run_o.rst``).
+  no full sign-off verdict: in run O2 A0 passed the slack, clock,
+  electrical and power checks, and B0 failed setup at one output port and
+  capacitance at two pins (``runs/run_o.rst``).
 - The ``clk`` tree misses the skew target of 150 ps: the tree by region
   spreads by 0.278 ns on A0 and 0.301 ns on B0 at the slow corner, 0.177
   and 0.201 ns between the 1st and 99th percentiles (``runs/run_n.rst``),

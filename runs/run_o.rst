@@ -22,7 +22,11 @@ clone of the repository at seven threads a stage.
   from an empty folder at this commit, since every stage repeats exactly
   at a fixed thread count (section 2).
 
-Section 4 gives what O2 had reached when this record was written.
+Section 4 gives what O2 had reached when this record was written
+(07:05); the pictures ``runs/run_o_a0_route.png`` and
+``runs/run_o_b0_route.png`` are drawn from O2's final GDS files by
+``scripts/layout_image.py`` (KLayout, as ``make final-image`` runs it, to
+other file names, since O2 is not a release).
 
 2. Up to global route
 =====================
@@ -105,22 +109,118 @@ read from them before.
 4. O2
 =====
 
-O2's progress and figures at the time of this record are given in the
-README (section "Release 1.1"), and this record is extended with them once
-O2 ends.
+O2's rounds read the figures of the following table after each round's
+routing and extraction (``after repair, extracted`` in the round's log,
+setup at the slow corner and hold at the worse corner, in ns), with run
+M's rounds (release 1.0's tree) beside them. The electrical counts are
+the pins over the slew limit and over 0.27 pF in O2, over 0.3 pF in run M.
+
+==============  ==========================  ==========================  ==========================  ==========================
+Round           O2 A0: setup WNS / TNS,     run M A0                    O2 B0                       run M B0
+                hold; slew / cap pins
+==============  ==========================  ==========================  ==========================  ==========================
+one             -0.981 / -65.992, +0.040;   -0.881 / -13.387, -0.004;   -1.075 / -31.921, -0.040;   -0.376 / -0.895, +0.022;
+                9 / 99                      4 / 44                      3 / 58                      13 / 26
+two             -0.310 / -0.837, +0.050;    -0.018 / -0.030, +0.035;    -0.688 / -5.114, +0.028;    -0.096 / -0.133, +0.050;
+                0 / 15                      0 / 2                       0 / 8                       0 / 6
+three           +0.004 / 0.000, +0.050;     -0.049 / -0.104, +0.050;    +0.056 / 0.000, +0.051;     +0.029 / 0.000, +0.050;
+                0 / 2                       0 / 1                       0 / 4                       0 / 3
+==============  ==========================  ==========================  ==========================  ==========================
+
+The rounds took 2,621, 1,778 and 1,813 s on A0 and 2,764, 1,848 and
+1,814 s on B0. The clock round's geometric rule found no register across
+a macro from its leaf's driver on either revision (``eco: clock pins
+across a macro from their drivers: 0 moved``), as the regions are meant to
+give, so the round made no clock edit.
+
+B0's worst path after round two ran from
+``u_egress.u_din_buffer.out_data[35]`` to the port ``usb_din_data[35]``
+(-0.688 ns) through ``place33409``, a ``sg13g2_buf_1`` at 0.263 pF and
+1.65 ns of slew, and ``wire7634``, a ``sg13g2_dlygate4sd3_1`` at 0.171 pF
+and 1.43 ns of delay. In run M's global route, and in the placement of
+both runs, ``place33409`` is a ``sg13g2_buf_4`` and ``wire7634`` a
+``sg13g2_buf_8``; in O's global route they are what the recovery after the
+route repair made of them (``flow/recover.tcl``), as are ``place31322``
+(``sg13g2_buf_8`` to ``sg13g2_dlygate4sd3_1``) on the reset tree. The
+recovery sized buffers down, delay cells among the buffer sizes, on
+global-route parasitics, and their routed nets then extracted far above
+that estimate, which is where the first rounds' extra violations came from.
+Commit 95e33d1 therefore keeps every buffer and delay cell out of the
+recovery and every cell out of the delay cells. On O's A0 tree checkpoint
+the route repair stage of that commit (two threads, by hand in a folder of
+its own, not a run of ``make``) kept 16,659 buffers and delay cells and
+sized logic down by 428 um2, where the pass of O had sized down 10,427
+um2: almost all of the recovery's saving was buffers. That commit has not
+been built further.
+
+After the clock round, the last round (``flow/eco_final.tcl``) read setup
++0.074 / +0.055 ns and hold +0.050 / +0.051 ns (A0 / B0) on its
+extraction, with 1 and 2 pins over 0.27 pF. Both revisions then reached
+their views.
+
+Sign-off of O2's final databases, in two ways:
+
+- ``signoff run signoff/satl_REV.toml --only slack,clocks,electrical,power
+  -j 3`` in an ``--out`` folder of its own, started by hand once each final
+  database existed (A0 at 06:43, B0 at 06:52), beside ``make signoff``.
+- The full ``signoff run --record`` within ``make signoff``, which had not
+  ended when this record was written; what it had printed is given.
+
+==========================================  ==========================  ==========================
+Figure                                      A0                          B0
+==========================================  ==========================  ==========================
+setup, slow corner (``slack``)              +0.038 ns, pass             -0.026 ns, fail: 5 of 505
+                                                                        output endpoints, worst
+                                                                        ``usb_din_data[35]``
+hold, every corner                          +0.053 ns at fast           +0.051 ns at fast
+clock slew at typical, routed (``clocks``)  116.1 ps, pass              110.5 ps, pass
+port register skew                          0.164 ns                    0.196 ns
+capacitance (``electrical``)                pass: 0 pins over 300 fF;   fail: 2 pins over 300 fF,
+                                            1 over 270 fF in the last   ``load_slew38148/X`` 380.9
+                                            round's extraction          fF and ``place30772/X``
+                                                                        332.8 fF at slow
+workload power, typical (``power``)         115.25 mW, pass             114.76 mW, pass
+clock network (``Clock`` group)             27.19 mW                    27.08 mW
+registers (``Sequential``)                  63.59 mW                    63.52 mW
+cell area, floorplan check                  1,637,950 um2 (44.6%)       1,636,273 um2 (52.8%)
+==========================================  ==========================  ==========================
+
+A0's workload power is 8.4% below release 1.0's 125.80 mW and B0's 8.7%
+below its 125.66 mW; the clock network gives 9.93 and 10.04 mW of that
+(37.12 to 27.19 and 27.08 mW). The power figures are the ``power_mw`` and
+``clock_power_mw`` of each run's ``report.json``. B0's cells take 52.8% of
+its core less macros, against 54.015% in release 1.0 and the target of
+53.8%. B0's output path to ``usb_din_data[35]`` runs through ``wire7634``,
+still the ``sg13g2_dlygate4sd3_1`` that the recovery made of it (1.43 ns at
+0.171 pF), and ``place33409``, which the rounds sized from
+``sg13g2_buf_1`` to ``sg13g2_buf_2`` (0.261 pF); the last round sizes
+cells but may not buffer. The flow's last round read B0's setup at
++0.055 ns on its own extraction of the same database, 81 ps from
+sign-off's -0.026 ns on this path; that difference was not examined. The
+two capacitance pins are those that the last round left over 0.27 pF,
+which sign-off's extraction reads over 0.3 pF. In the capacitance report
+of A0's run the pin with the least slack is an SRAM output,
+``u_port0.u_segbuf.u_bank2.u_sram/A_DOUT[13]``, at 61.49 fF of its own
+64 fF (4% margin), so the standard cells' worst capacitance is not given
+by that report.
 
 5. Left
 =======
 
-- O1 reached no final database, and O2 had not ended when this record was
-  written, so the regions tree has no sign-off verdict, no workload power,
-  no final area and no capacitance margin yet.
+- B0 fails sign-off in O2 (setup at ``usb_din_data[35]`` and two pins over
+  0.3 pF), both at cells that the recovery of commit 3cfb903 had sized
+  down or whose nets the last round could not part; commit 95e33d1 keeps
+  buffers out of the recovery and was built only to the route repair of
+  A0. A0's full sign-off within ``make signoff`` had not ended when this
+  record was written.
 - Release 1.1 is not made: the release needs one ``make signoff`` of its
   commit that passes, then ``signoff run --release`` on each revision.
 - The tree targets are missed as in run N7 (``runs/run_n.rst``), and the
   causes of the ``clk`` spread are given in the specification (clock tree
   section).
-- The recovery after the route repair sizes cells down on global-route
-  parasitics, and the routed rounds then start with about 190 slew
-  violators on each revision; whether they repair them within release
-  1.0's margins is what O2 shows.
+- The recovery after the route repair saved area almost only by sizing
+  buffers down, which the routes could not afford; sized to logic alone
+  it saves 428 um2 on A0. No recovery stage runs on the routed database.
+- The capacitance margin of 0.27 pF is not met: the last round leaves 1
+  (A0) and 2 (B0) pins over it, and SRAM outputs stand within 4% of their
+  own 64 fF.

@@ -79,6 +79,8 @@ run_n N7 A0                     global route          -0.27     -10.93     +0.03
 run_n N7 B0                     global route          -0.52     -9.26      -0.00      0         n/a  1.579
 run_o O1 A0 (43edcf4)           repair, stopped       -1.52     -123.97    -0.03      0         0    n/a
 run_o O1 B0 (43edcf4)           repair, stopped       -1.05     -100.29    -0.00      0         0    n/a
+run_o O2 A0 (3cfb903)           make signoff          +0.04     0.00       +0.05      0         0    1.638
+run_o O2 B0 (3cfb903)           make signoff, failed  -0.03     -0.06      +0.05      0         0    1.636
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -135,7 +137,12 @@ Run O (``run_o``) is ``make signoff`` with the tree by region as the
 default, from an empty build folder; its tree checkpoints and global
 routes equal N7's. O1 stopped in the first routed repair round on both
 revisions; its rows give that round's figures on the extracted routes
-before repair, and the DRC column the detailed router's count.
+before repair, and the DRC column the detailed router's count. O2 ran
+``make signoff`` again in the same clone on commit 3cfb903 from the first
+repair round; its rows give sign-off's slack check of a run of its own
+(``--only``), B0's TNS as the sum of its five output misses, the DRC column
+the router's count of the last round, and the area that of the floorplan
+check on the final DEF.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture
@@ -147,6 +154,10 @@ is generated from the placed DEF by ``scripts/layout_image.py`` through
 ``make place-image``. Cells are green, SRAMs purple and the placement
 blockages (channels of the middle pair, A0 strip above row N) hatched in
 orange.
+
+``run_o_a0_route.png`` and ``run_o_b0_route.png`` show the routed A0 and B0
+of run O2 (tree by region, not a release), drawn from its final GDS files
+by ``scripts/layout_image.py`` with the colours below.
 
 ``a0_route.png`` and ``b0_route.png`` show the routed A0 (K3) and B0 (K2)
 of run K, whose final GDS run L rebuilt unchanged, drawn from that GDS, through ``make final-image``: Metal2 red, Metal3 green, Metal4 yellow and Metal5

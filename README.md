@@ -13,12 +13,13 @@ checkpoint of A0 reads 157 ps of clock slew at typical before routing
 ends with exit status 2 (make's status for a failed recipe) although both
 sign-off verdicts pass.
 
-The default flow on this branch is release 1.0's. A second clock tree,
-built by region around the middle SRAM pair (`CLOCK_TREE=regions`), is
-judged up to global routing and not yet released: at the tree checkpoint
-it cuts the clock network's power by about 26% and B0's standard cells by
-39,000 um2 at global route, but it misses the tree targets and reads worse
-setup at global route than release 1.0 (below, and `runs/run_n.rst`).
+The default flow on this branch is no longer release 1.0's: since commit
+43edcf4 it builds the clock tree by region around the middle SRAM pair
+(`flow/clock_regions.tcl`), and release 1.0's tree is `CLOCK_TREE=levels`.
+That flow is the candidate for release 1.1 and is not signed off yet: its
+first `make signoff` (run O1) stopped in the first routed repair round on
+both revisions, and in its second (run O2, commit 3cfb903) B0 failed
+sign-off; see "Release 1.1 (not made)" below. Release 1.0 stays buildable from its commit.
 
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
 controller, built as one flat block (`satl`) in IHP SG13G2 at 140 MHz with
@@ -77,42 +78,75 @@ copies of the last two rounds, and no area recovery was run. The margins
 are thin: B0 meets setup by 12 ps, and the worst capacitance pins stand
 within 1 fF of 0.3 pF on both revisions.
 
-## Toward release 1.1: clock tree by region
+## Release 1.1 (not made)
 
-`make CLOCK_TREE=regions REV=REV cts clock-report global_route` builds in
-`build/REV-regions` with `flow/clock_regions.tcl`: sinks are grouped within
-the regions that the middle SRAM pair bounds, so that no leaf or branch
-net has loads on both sides of it, the region heads are joined at a hub
-west of the pair by chains that pass its west end, leaves are
-`sg13g2_buf_4`, trims are planned at their measured 0.15 ns and also go
-below the clock gates, and `flow/recover.tcl` sizes cells down after the
-route repair. Its routed stages are not written, since the routed rounds
-end with the release 1.0 tree's named clock edits, so it stops at
-`global_route`. With `CLOCK_TREE=levels`, the default, the cts stage of
-this commit rebuilt run M's (release 1.0's) A0 tree checkpoint bit for
-bit. The figures are from runs M (release 1.0 rebuilt) and N7 (the
-regions tree), with the clock report at the slow corner unless named, on
-placement estimates; A0 / B0.
+Release 1.1 is to recover power and area at the clock tree without
+changing the logic. The flow of commit 3cfb903 differs from release 1.0's
+as follows.
 
-| Figure | Release 1.0 (run M) | Regions (run N7) | Target |
+- The clock tree is built by region (`flow/clock_regions.tcl`;
+  specification, clock tree section): leaf and branch nets keep to one of
+  the three regions that the middle SRAM pair bounds, the region heads
+  join at a hub west of the pair by chains of equal buffer count, leaves
+  are `sg13g2_buf_4`, trims are planned at their measured 0.15 ns and also
+  go below the clock gates. No routed stage names a clock net or cell: the
+  clock round runs only its geometric rule.
+- After the route repair, `flow/recover.tcl` sizes cells down on paths
+  with more than 0.15 ns of slack, legalizes, routes again and repairs
+  setup and hold again; since commit 95e33d1 it sizes logic only, and
+  buffers and delay cells keep their size.
+- The routed rounds repair capacitance to 0.27 pF, 90% of the 0.3 pF
+  limit (`flow/eco_lib.tcl`), and keep every buffer in setup repair
+  (`flow/eco.tcl`, run O).
+- The route stages and the routed rounds share their routing layers,
+  detailed routing, antenna rounds and the distances after legalization
+  (`flow/route_lib.tcl`); `point_free` and `path_blocked` share one box
+  test, and the two trees share the frame of their gate balance.
+
+The figures are A0 / B0. Release 1.0's come from run M (release 1.0
+rebuilt from its commit, `runs/run_n.rst`), whose final databases equal
+run L's. The tree checkpoint and the global route of the new flow equal
+run N7's by SHA-256 (`runs/run_o.rst`), so its figures there are N7's.
+Clock figures are those of the clock report at the slow corner on
+placement estimates unless named.
+
+| Figure | Release 1.0 (run M) | Tree by region (runs N7, O) | Target |
 |---|---|---|---|
 | `clk` spread (1st to 99th percentile) | 0.328 (0.211) / 0.308 (0.174) ns | 0.278 (0.177) / 0.301 (0.201) ns | 150 ps, missed |
-| `clk` largest insertion delay | 3.086 / 3.009 ns | 2.835 / 2.912 ns | 0.3 ns lower, missed |
+| `clk` earliest / mean / latest arrival | 2.757 / 2.885 / 3.086, 2.701 / 2.834 / 3.009 ns | 2.557 / 2.711 / 2.835, 2.611 / 2.760 / 2.912 ns | latest 0.3 ns lower, missed |
 | `clk` clock slew at typical | 157 / 96 ps | 113 / 110 ps | 150 ps, met |
-| `mcu_clk` spread; clock slew at typical | 0.089 / 0.158 ns; 44 / 70 ps | 0.146 / 0.204 ns; 84 / 73 ps | spread worse |
+| `mcu_clk` spread | 0.089 / 0.158 ns | 0.146 / 0.204 ns | 150 ps, B0 missed |
 | delay trims | 491 / 517 | 264 / 307 | half, missed |
 | tree buffers (without trims and gates) | 2,426 / 2,433 | 2,462 / 2,459 | no more, missed |
-| clock network power, typical, default activity | 37.9 / 37.8 mW | 28.0 / 27.9 mW | (workload power not measured) |
-| workload power at sign-off, typical (clock network) | 125.80 / 125.66 mW (37.12 / 37.12 mW) | not built | 5% lower |
-| standard cells at global route (`scripts/cell_area.tcl`) | 1,610,966 / 1,617,971 um2 | 1,578,622 / 1,578,976 um2 | B0 at most 53.8% at sign-off, not built |
-| B0 utilization at global route | 52.252% | 50.992% | |
-| setup WNS / TNS at global route | -0.26 / -3.68, -0.08 / -0.16 ns | -0.27 / -10.93, -0.52 / -9.26 ns | no worse at sign-off, not built |
-| hold WNS at global route | -0.14 / -0.02 ns | +0.03 / -0.00 ns | |
+| clock network power, typical, default activity | 37.9 / 37.8 mW | 28.0 / 27.9 mW | |
+| standard cells at global route | 1,610,966 / 1,617,971 um2 | 1,578,622 / 1,578,976 um2 | |
+| B0 utilization at global route | 52.252% | 50.992% | 53.8% at sign-off |
+| setup WNS / TNS at global route | -0.26 / -3.68, -0.08 / -0.16 ns | -0.27 / -10.93, -0.52 / -9.26 ns | |
+| setup WNS / TNS before the first routed repair | -0.247 / -0.418, -0.377 / -8.945 ns | -1.523 / -123.966, -1.052 / -100.293 ns (O1) | |
+| workload power at sign-off, typical (clock network) | 125.80 / 125.66 mW (37.12 / 37.12 mW) | 115.25 / 114.76 mW (27.19 / 27.08 mW) (run O2) | 5% lower, met: -8.4% / -8.7% |
+| setup / hold at sign-off | +0.034 / +0.048, +0.012 / +0.050 ns (run L) | +0.038 / +0.053, -0.026 / +0.051 ns (run O2) | A0 met, B0 setup missed |
+| worst capacitance at sign-off | 299.3 / 299.9 fF | A0 0 pins over 300 fF, 1 over 270 fF; B0 2 pins over 300 fF (380.9 fF) (run O2) | 270 fF, missed |
+| cell area by the floorplan check | 45.4% / 54.015% | 44.6% / 52.8% (run O2) | B0 53.8%, met |
 
-Seven attempts (N1 to N7) and their causes are in `runs/run_n.rst`. The
-regions split one or two cells below the port, so almost all of a path's
-insertion delay is uncommon and takes the 5% derate on both sides; that
-is the next cause to work on.
+Run O2 (`runs/run_o.rst`) built both revisions to their views with the
+flow of commit 3cfb903. A0 passed sign-off's slack, clocks, electrical
+and power checks in a run of its own (`--only`): setup +0.038 ns, hold
++0.053 ns, clock slew 116.1 ps at typical, workload power 115.25 mW, 8.4%
+below release 1.0's. B0 passed the clocks and power checks (114.76 mW,
+8.7% below release 1.0's, hold +0.051 ns) and failed the slack check, with setup -0.026
+ns at the port `usb_din_data[35]` through a wire buffer that the recovery
+had made a delay cell, and its electrical check, with two pins over
+0.3 pF that the last round left over 0.27 pF. The full `make signoff` of
+O2 had not ended when this was written, so neither revision has a full
+verdict from it. Commit 95e33d1 keeps buffers and delay cells out of the
+recovery (tried on A0 up to the route repair only), which leaves the
+recovery little to size down (428 um2 on A0). Release 1.1 is therefore not
+made, and release 1.0 (ac99a4f) stays the release.
+
+What stays open is listed in `signoff/pending`: the `clk` spread, the
+largest insertion delay, the trims and the tree buffers miss their
+targets after seven attempts (N1 to N7, `runs/run_n.rst`), with their
+causes there and in the specification's clock tree section.
 
 ## Targets and measured results
 
@@ -198,9 +232,9 @@ targets:
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make model` | the Murphi models (needs the Debian package `rumur`), outside CI |
 | `make synth`, `floorplan`, `place` | flow stages of `REV=a0` or `REV=b0` |
-| `make cts`, `clock-report` | clock trees and the own skew, insertion and SRAM lead report; `CLOCK_TREE=regions` for the tree by region (up to `global_route`, in `build/REV-regions`) |
-| `make route_repair`, `global_route` | repair with global-route parasitics, then a fresh global route |
-| `make finish` | detailed route, three rounds of repair on the routed database at sign-off's corners, the clock edits and the last round (sizing, pin swaps, hold), fill, final database, GDS and views |
+| `make cts`, `clock-report` | clock trees (by region; `CLOCK_TREE=levels` for release 1.0's tree, in `build/REV-levels`, which `make signoff` does not judge) and the own skew, insertion and SRAM lead report |
+| `make route_repair`, `global_route` | repair with global-route parasitics and the recovery that sizes cells down, then a fresh global route |
+| `make finish` | detailed route, three rounds of repair on the routed database at sign-off's corners, the clock round (its geometric rule; with `CLOCK_TREE=levels` also release 1.0's named edits) and the last round (sizing, pin swaps, hold), fill, final database, GDS and views |
 | `make views` | hand-off views in `build/REV/views` (integration datasheet, section 8) |
 | `make check-views` | abstract, pin file and timing models against the final DEF and flat timing at each corner |
 | `make place-image`, `final-image` | placed and routed pictures in `runs/` |
@@ -209,7 +243,7 @@ targets:
 
 Runs repeat exactly only at a fixed thread count. The Makefile's default
 is `THREADS=7`, so that A0 and B0 can run side by side on 15 cores, and
-every figure of runs H, J, K and L comes from it. Earlier records name their own count
+every figure of runs H, J, K, L, M and O comes from it. Earlier records name their own count
 (eight for A0 and six for B0 up to run G). B0 (`REV=b0`) starts from A0's
 global placement checkpoint and builds it first where it is missing.
 
