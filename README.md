@@ -220,8 +220,9 @@ signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`, the A0
 flow through placement with the early sign-off and the floorplan check
 (`make flow-ci`), and then B0 through placement from that A0 placement with
 the same two checks. The CI rehearsal on a clean clone with an empty HOME
-passed in 1,170 s on commit 9bb475d, with two layout builds running on the
-same machine; the commits after it change only documentation. Other
+passed in 1,067 s on commit 3cfb903, at the lowest priority beside two
+layout builds; the commits after it change only `flow/recover.tcl`, which
+CI does not run, and documentation. Other
 targets:
 
 | Target | What it does |
