@@ -17,6 +17,16 @@ proc eco_open {} {
   global block dbu
   load_checkpoint 9_detail_route.odb {slow fast}
   set ::clock_tree_built 1
+  # The port budgets count from the register nearest the mean clock
+  # arrival, which the constraints choose when they are read
+  # (constraints/satl_interface.tcl), and sign-off chooses it on the routed
+  # parasitics. So the routed input's parasitics are read first; the round
+  # reads them again after the constraints, which set port loads. Run O2's
+  # rounds read the constraints first, on no parasitics, and gave B0's USB
+  # outputs a register whose clock arrived 81 ps later at the slow corner
+  # than sign-off's (usb_din_data[35]: +0.055 ns in the last round,
+  # -0.026 ns at sign-off, on the same parasitics).
+  read_corner_parasitics $::build/9_detail_route
   read_constraints func free
   # The rounds repair to 90% of the constraints' 0.3 pF limit
   # (constraints/satl_common.tcl), so that no pin ends within 10% of it
@@ -550,12 +560,15 @@ proc clock_slow_nets {limit} {
 # it, up to 491 fF). Such a net's loads are parted in two groups, and the
 # group farther from the driver gets a buffer at its centre; a net of one
 # load gets a buffer halfway. Where the way to the far group crosses a
-# macro, the buffer goes halfway around it instead. Clock nets are parted
+# macro, the buffer goes halfway around it instead. Where the way to the
+# near group crosses a macro as well, that group gets a buffer halfway
+# around too: run O2's last round left B0's load_slew38148/X at 381 fF and
+# place30772/X at 333 fF, each driving a split buffer 420 to 480 um along
+# one side of a macro and a gate straight across it. Clock nets are parted
 # above, and tie nets keep the loads that were set for them.
 proc capacitance_split {pin_name cell index} {
   global tie_nets
   set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
   set db_net [violator_net $pin_name]
   set name   [$db_net getName]
   set net    [get_nets $name]
@@ -591,12 +604,30 @@ proc capacitance_split {pin_name cell index} {
       lassign [group_centre $group] x y
       lappend distances [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     }
-    set far  [lindex $groups [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]]
+    set far_side [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+    set far  [lindex $groups $far_side]
     lassign [group_centre $far] x y
     set spot [site_beside_macros $driver_x $driver_y $x $y "capacitance buffer on $name"]
+    set near [lindex $groups [expr {1 - $far_side}]]
+    lassign [group_centre $near] x y
+    if {[detour_path $driver_x $driver_y $x $y] ne {}} {
+      set near_spot [site_beside_macros $driver_x $driver_y $x $y \
+        "capacitance buffer on $name, near loads"]
+      split_buffer $net $near $near_spot $cell $index
+    }
   }
+  split_buffer $net $far $spot $cell $index
+  return 1
+}
+
+# Moves the loads {x y iterm} of net behind a new buffer of type cell at
+# spot (database units), named capacitance_split_ and the first free
+# number from index.
+proc split_buffer {net loads spot cell index} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
   set pins {}
-  foreach load $far {
+  foreach load $loads {
     set iterm [lindex $load 2]
     lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
@@ -606,7 +637,6 @@ proc capacitance_split {pin_name cell index} {
   insert_buffer -buffer_cell $cell -net $net -load_pins $pins \
     -location [list [expr {[lindex $spot 0] / $dbu}] [expr {[lindex $spot 1] / $dbu}]] \
     -buffer_name capacitance_split_$index
-  return 1
 }
 
 # Parts every net over the capacitance limit. The cells that drive the
