@@ -339,6 +339,9 @@ if {$cloned} {
 # since on global routes setup repair stopped with a segmentation fault
 # (EST-0026) and repair_design on a route that misses a pin (RSZ-0074).
 # Every other net keeps its extracted parasitics.
+# Chains of setup buffers that the round before left (eco_lib.tcl) go
+# before the global routes are made.
+remove_buffer_chains $eco_chain_length $eco_chain_step
 global_route -allow_congestion -congestion_iterations $route_congestion_iterations
 reload_parasitics $build/9_detail_route "with the clock steps"
 report_slack "after the clock steps"

@@ -22,6 +22,9 @@ report_check_types -max_slew -max_capacitance -violators \
 
 # The global routes are made again for the incremental route (eco.tcl
 # says why).
+# Chains of setup buffers that the round before left (eco_lib.tcl) go
+# before the global routes are made.
+remove_buffer_chains $eco_chain_length $eco_chain_step
 global_route -allow_congestion -congestion_iterations $route_congestion_iterations
 reload_parasitics $build/9_detail_route "with new global routes"
 set_dont_touch [get_nets $tie_nets]

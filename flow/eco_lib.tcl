@@ -42,6 +42,7 @@ proc eco_open {} {
   macro_geometry
   eco_snapshot
   set ::eco_movable {}
+  set ::eco_removed_nets {}
 }
 
 # ----------------------------------------------------------------------------
@@ -120,8 +121,11 @@ proc report_slack {label} {
 # each net whose pins and cells are still as they were routed, from copies
 # of the corner files without the changed nets.
 proc changed_nets {} {
-  global signatures
+  global signatures eco_removed_nets
   set names [dict create]
+  foreach name $eco_removed_nets {
+    dict set names [string map {\\ {}} $name] 1
+  }
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
@@ -496,6 +500,104 @@ proc repair_passes {passes setup_options design_rules} {
     legalize $before
     report_slack "pass $pass, legalized"
     if {[sta::worst_slack_cmd max] >= $eco_setup_margin / 2 && [sta::worst_slack_cmd min] >= $eco_hold_margin / 2} break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Buffer chains
+# ----------------------------------------------------------------------------
+
+# Setup repair can buffer the same net again in pass after pass, each
+# buffer driving only the next. Run P's first round left on A0 33
+# sg13g2_buf_1 in series (rebuffer54528 to rebuffer54560, each driving 3
+# to 9 fF) between _124729_ and _163919_ on the path to
+# u_port1.u_sata.ended_no_drive: 3.9 ns of a path that missed by 0.419 ns,
+# and by 0.300 ns after the second round. The rounds' setup repair keeps
+# every buffer (-skip_buffer_removal, eco.tcl says why), so no later pass
+# takes them out. Every chain of at least min_length such buffers
+# (rebuffer* cells of type sg13g2_buf_*, each but the last driving only the
+# next, which stands within max_step um) is removed before the round makes
+# its global routes, so that the joined nets are routed like any other;
+# their old nets read estimates. On run P's A0 after the second round that
+# removed the 33 cells alone and, on estimates for the 34 changed nets,
+# took the worst setup slack from -0.300 to +0.086 ns (the path +3.659 ns,
+# hold on it +0.431 ns). That chain's cells stand 2 to 49 um apart and
+# span about 600 um, where one sg13g2_buf_1 drives some 200 um.
+set eco_chain_length 4
+set eco_chain_step   50
+
+proc remove_buffer_chains {min_length max_step} {
+  global eco_removed_nets
+  set block [ord::get_db_block]
+  set reach [expr {$max_step * [$block getDbUnitsPerMicron]}]
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      dict set members [$inst getName] $inst
+    }
+  }
+  # The next member that each member drives alone, and the members so driven.
+  set next   [dict create]
+  set driven [dict create]
+  dict for {name inst} $members {
+    set loads {}
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $loads] != 1 || ![dict exists $members [lindex $loads 0]]} continue
+    lassign [$inst getLocation] x0 y0
+    lassign [[dict get $members [lindex $loads 0]] getLocation] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $reach} continue
+    dict set next $name [lindex $loads 0]
+    dict set driven [lindex $loads 0] 1
+  }
+  set names {}
+  set chains 0
+  dict for {name inst} $members {
+    if {[dict exists $driven $name] || ![dict exists $next $name]} continue
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] < $min_length} continue
+    incr chains
+    foreach member $chain {
+      lappend names $member
+      foreach iterm [[dict get $members $member] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend eco_removed_nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  puts "eco: $chains buffer chains of $min_length or more, [llength $names] buffers removed"
+  if {![llength $names]} {
+    return
+  }
+  # remove_buffers removes every buffer, the clock tree's too, when it is
+  # given no cell or a list that it does not match: given the list of
+  # cells as one argument, it removed 18,012 cells on run P's A0. So it
+  # takes the names as arguments, after each is found, and the count of
+  # cells is checked after it.
+  set count [llength [$block getInsts]]
+  foreach name $names {
+    if {[$block findInst $name] eq "NULL"} {
+      error "remove_buffer_chains: no cell $name"
+    }
+  }
+  remove_buffers {*}$names
+  set removed [expr {$count - [llength [$block getInsts]]}]
+  if {$removed != [llength $names]} {
+    error "remove_buffer_chains: $removed cells removed for [llength $names] buffers"
   }
 }
 
