@@ -1224,7 +1224,11 @@ The following points are open.
 - The flow with the tree by region (the default since commit 43edcf4) has
   no full sign-off verdict: in run O2 A0 passed the slack, clock,
   electrical and power checks, and B0 failed setup at one output port and
-  capacitance at two pins (``runs/run_o.rst``).
+  capacitance at two pins (``runs/run_o.rst``); in run P A0 failed setup
+  by 0.292 ns behind a chain of 33 repair buffers and passed the clock,
+  electrical and power checks, and B0's checks had not run
+  (``runs/run_p.rst``). The removal of such chains (commit abbdf9e) has
+  not been built in a full run.
 - The ``clk`` tree misses the skew target of 150 ps: the tree by region
   spreads by 0.278 ns on A0 and 0.301 ns on B0 at the slow corner, 0.177
   and 0.201 ns between the 1st and 99th percentiles (``runs/run_n.rst``),

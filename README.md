@@ -18,8 +18,11 @@ The default flow on this branch is no longer release 1.0's: since commit
 (`flow/clock_regions.tcl`), and release 1.0's tree is `CLOCK_TREE=levels`.
 That flow is the candidate for release 1.1 and is not signed off yet: its
 first `make signoff` (run O1) stopped in the first routed repair round on
-both revisions, and in its second (run O2, commit 3cfb903) B0 failed
-sign-off; see "Release 1.1 (not made)" below. Release 1.0 stays buildable from its commit.
+both revisions, in its second (run O2, commit 3cfb903) B0 failed
+sign-off, and in its third (run P, commit 55828fa, from an empty folder)
+A0 missed setup by 0.29 ns on a chain of 33 repair buffers that commit
+abbdf9e now removes; see "Release 1.1 (not made)" below. Release 1.0
+stays buildable from its commit.
 
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
 controller, built as one flat block (`satl`) in IHP SG13G2 at 140 MHz with
@@ -81,7 +84,7 @@ within 1 fF of 0.3 pF on both revisions.
 ## Release 1.1 (not made)
 
 Release 1.1 is to recover power and area at the clock tree without
-changing the logic. The flow of commit 3cfb903 differs from release 1.0's
+changing the logic. The flow of commit abbdf9e differs from release 1.0's
 as follows.
 
 - The clock tree is built by region (`flow/clock_regions.tcl`;
@@ -98,6 +101,14 @@ as follows.
 - The routed rounds repair capacitance to 0.27 pF, 90% of the 0.3 pF
   limit (`flow/eco_lib.tcl`), and keep every buffer in setup repair
   (`flow/eco.tcl`, run O).
+- The routed rounds read the routed parasitics before the constraints, so
+  that the port budgets count from the register that sign-off chooses
+  (commit 55828fa; in run O2 the rounds chose one 81 ps later on B0), and
+  a net over the capacitance limit whose near loads also lie across a
+  macro gets a buffer halfway around it too.
+- The routed rounds remove chains of four or more setup buffers, each
+  driving only the next within 50 um, before they make their global
+  routes (commit abbdf9e; run P's second round left 33 on A0).
 - The route stages and the routed rounds share their routing layers,
   detailed routing, antenna rounds and the distances after legalization
   (`flow/route_lib.tcl`); `point_free` and `path_blocked` share one box
@@ -122,11 +133,11 @@ placement estimates unless named.
 | standard cells at global route | 1,610,966 / 1,617,971 um2 | 1,578,622 / 1,578,976 um2 | |
 | B0 utilization at global route | 52.252% | 50.992% | 53.8% at sign-off |
 | setup WNS / TNS at global route | -0.26 / -3.68, -0.08 / -0.16 ns | -0.27 / -10.93, -0.52 / -9.26 ns | |
-| setup WNS / TNS before the first routed repair | -0.247 / -0.418, -0.377 / -8.945 ns | -1.523 / -123.966, -1.052 / -100.293 ns (O1) | |
-| workload power at sign-off, typical (clock network) | 125.80 / 125.66 mW (37.12 / 37.12 mW) | 115.25 / 114.76 mW (27.19 / 27.08 mW) (run O2) | 5% lower, met: -8.4% / -8.7% |
-| setup / hold at sign-off | +0.034 / +0.048, +0.012 / +0.050 ns (run L) | +0.038 / +0.053, -0.026 / +0.051 ns (run O2) | A0 met, B0 setup missed |
-| worst capacitance at sign-off | 299.3 / 299.9 fF | A0 0 pins over 300 fF, 1 over 270 fF; B0 2 pins over 300 fF (380.9 fF) (run O2) | 270 fF, missed |
-| cell area by the floorplan check | 45.4% / 54.015% | 44.6% / 52.8% (run O2) | B0 53.8%, met |
+| setup WNS / TNS before the first routed repair | -0.247 / -0.418, -0.377 / -8.945 ns | -1.523 / -123.966, -1.052 / -100.293 ns (O1); -0.394 / -3.183, -0.177 / -0.846 ns (run P) | |
+| workload power at sign-off, typical (clock network) | 125.80 / 125.66 mW (37.12 / 37.12 mW) | 115.25 / 114.76 mW (27.19 / 27.08 mW) (run O2); A0 115.35 mW (27.17 mW) (run P) | 5% lower, met: -8.4% / -8.7% (O2), A0 -8.3% (P) |
+| setup / hold at sign-off | +0.034 / +0.048, +0.012 / +0.050 ns (run L) | +0.038 / +0.053, -0.026 / +0.051 ns (run O2); A0 -0.292 / +0.050 ns (run P) | missed: B0 in O2, A0 in P |
+| worst capacitance at sign-off | 299.3 / 299.9 fF | A0 0 pins over 300 fF, 1 over 270 fF; B0 2 pins over 300 fF (380.9 fF) (run O2); A0 electrical passed, worst an SRAM output at 62.36 of 64 fF, 1 pin at 0.27 pF in the flow (run P) | 270 fF, missed |
+| cell area by the floorplan check | 45.4% / 54.015% | 44.6% / 52.8% (run O2); A0 44.7% (run P) | B0 53.8%, met (O2) |
 
 Run O2 (`runs/run_o.rst`) built both revisions to their views with the
 flow of commit 3cfb903. A0 passed sign-off's slack, clocks, electrical
@@ -140,8 +151,23 @@ had made a delay cell, and its electrical check, with two pins over
 O2 had not ended when this was written, so neither revision has a full
 verdict from it. Commit 95e33d1 keeps buffers and delay cells out of the
 recovery (tried on A0 up to the route repair only), which leaves the
-recovery little to size down (428 um2 on A0). Release 1.1 is therefore not
-made, and release 1.0 (ac99a4f) stays the release.
+recovery little to size down (428 um2 on A0).
+
+Run P (`runs/run_p.rst`) is `make signoff THREADS=7` of commit 55828fa
+from an empty folder in a fresh clone. Its tree checkpoints equal run O's
+by SHA-256. With buffers kept out of the recovery, the first routed round
+started at -0.394 / -0.177 ns, close to release 1.0's, and with the port
+registers chosen as sign-off chooses them the flow and sign-off read A0's
+worst path alike (-0.292 ns). A0 passed sign-off's clocks, electrical and
+power checks in a run of its own (115.35 mW, 8.3% below release 1.0) and
+failed setup at one endpoint by 0.292 ns, behind a chain of 33 repair
+buffers that the second round made and no later round could remove. B0's
+third round read +0.110 ns. Commit abbdf9e removes such chains at the
+start of each round (on A0's second-round output by hand: +0.086 ns after
+the last round's route and extraction); it has not been built in a full
+run. The full checks of run P had not ended when this was written.
+Release 1.1 is therefore not made, and release 1.0 (ac99a4f) stays the
+release.
 
 What stays open is listed in `signoff/pending`: the `clk` spread, the
 largest insertion delay, the trims and the tree buffers miss their
