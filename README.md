@@ -247,8 +247,14 @@ flow through placement with the early sign-off and the floorplan check
 (`make flow-ci`), and then B0 through placement from that A0 placement with
 the same two checks. The CI rehearsal on a clean clone with an empty HOME
 passed in 1,067 s on commit 3cfb903, at the lowest priority beside two
-layout builds; the commits after it change only `flow/recover.tcl`, which
-CI does not run, and documentation. Other
+layout builds; the commits after it change only `flow/recover.tcl` and the
+routed repair rounds (`flow/eco.tcl`, `flow/eco_final.tcl`,
+`flow/eco_lib.tcl`), which CI does not run, `signoff/pending`, which the
+floorplan check reads (its pytest tests and the check on run P's A0
+placement passed with it), and documentation. One pytest case is skipped
+in `make test`: `tests/test_scan_shift.py`'s full-netlist shift run, which
+needs a built netlist and runs with `SCAN_SHIFT_TEST=1`; `make signoff`
+runs the scan shift on each final netlist (`make scan-shift`). Other
 targets:
 
 | Target | What it does |
