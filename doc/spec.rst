@@ -1226,7 +1226,7 @@ The following points are open.
   electrical and power checks, and B0 failed setup at one output port and
   capacitance at two pins (``runs/run_o.rst``); in run P A0 failed setup
   by 0.292 ns behind a chain of 33 repair buffers and passed the clock,
-  electrical and power checks, and B0's checks had not run
+  electrical and power checks, and B0 passed all four
   (``runs/run_p.rst``). The removal of such chains (commit abbdf9e) has
   not been built in a full run.
 - The ``clk`` tree misses the skew target of 150 ps: the tree by region

@@ -93,8 +93,8 @@ one                 -0.419 / -0.423, +0.032; 1 / 69   -0.494 / -22.615, +0.040; 
 two                 -0.300 / -0.300, +0.049; 0 / 8    +0.043 / 0.000, +0.049; 0 / 6
 three               -0.291 / -0.291, +0.050; 0 / 3    +0.110 / 0.000, +0.051; 0 / 1
 clock round         -0.291 / -0.291, +0.050; 0 / 3    +0.110 / 0.000, +0.051; 0 / 1
-last                -0.292 / -0.292, +0.050; 0 / 1    see section 5
-round times (s)     3,155, 2,273, 1,510, 900, 1,689   4,697, 2,319, 1,321, 757
+last                -0.292 / -0.292, +0.050; 0 / 1    +0.109 / 0.000, +0.050; 0 / 0
+round times (s)     3,155, 2,273, 1,510, 900, 1,689   4,697, 2,319, 1,321, 757, 1,706
 ==================  ================================  ================================
 
 Before the first repair both revisions start close to run M's (release
@@ -148,14 +148,41 @@ gave SIGNOFF FAIL with three passed:
   mW and sequential cells 63.59 mW (release 1.0, run M: 125.80 mW and
   37.12 mW), 8.3% lower.
 
-``runs/run_p_a0_route.png`` is drawn from A0's final GDS file by
-``scripts/layout_image.py`` (KLayout, as ``make final-image`` runs it, to
-another file name, since run P is not a release).
+``runs/run_p_a0_route.png`` and ``runs/run_p_b0_route.png`` are drawn
+from the final GDS files by ``scripts/layout_image.py`` (KLayout, as
+``make final-image`` runs it, to other file names, since run P is not a
+release).
 
-The floorplan check on A0's final DEF read 1,643,569 um2 of cells, 44.7%
-of A0's core less macros.
+The floorplan check on the final DEFs read 1,643,569 um2 of cells on A0,
+44.7% of A0's core less macros, and 1,638,044 um2 on B0, 52.9% of B0's
+(target 53.8%; release 1.0 54.015%).
 
-``make signoff``'s own run of A0 (all checks) began at 12:45 and B0's
-build was in its last round at 13:15; neither had ended when this record
-was written, and both were stopped for it. The build folder is kept
-outside the repository.
+B0's build ended at 13:14. The same command on B0 (``satl_b0.toml``,
+``-j 3``) from 13:15 gave SIGNOFF PARTIAL with all four passed:
+
+- slack passed, 36 of 36: setup +0.109 ns (release 1.0: +0.012 ns), hold
+  +0.050 ns;
+- clock slew 108.3 ps at typical, port skew 0.178 ns;
+- electrical passed, 19 of 19; the worst capacitance is the SRAM output
+  ``u_port0.u_segbuf.u_bank3.u_sram/A_DOUT[62]`` at 59.04 fF of its own
+  64 fF;
+- workload power at typical 114.99 mW, of which the clock network 27.13
+  mW and sequential cells 63.51 mW (release 1.0, run M: 125.66 mW and
+  37.12 mW), 8.5% lower.
+
+``make signoff``'s own runs of all checks began at 12:45 (A0) and 13:14
+(B0); neither had ended when this record was written (13:33), and both
+were stopped for it, so run P has no full verdict. By then they had
+printed:
+
+- A0: 26 checks passed, among them electrical, clocks, power, gatesim
+  (24 of 24), lvs (11 of 11), ir, routing, antenna, mutants and coverage;
+  slack failed as above; ``rebuilt`` failed, 2 of 5, since the committed
+  ``views/`` are release 1.0's and differ from the build's (a release
+  commits the build's views); drc and the later checks had not ended.
+- B0: 25 checks passed, among them slack (36 of 36), electrical, clocks,
+  power, frozen, routing and antenna; ``rebuilt`` failed, 2 of 5, for the
+  same reason; gatesim, lvs, mutants, drc and the later checks had not
+  ended.
+
+The build folder is kept outside the repository.

@@ -82,7 +82,7 @@ run_o O1 B0 (43edcf4)           repair, stopped       -1.05     -100.29    -0.00
 run_o O2 A0 (3cfb903)           make signoff          +0.04     0.00       +0.05      0         0    1.638
 run_o O2 B0 (3cfb903)           make signoff, failed  -0.03     -0.06      +0.05      0         0    1.636
 run_p A0 (55828fa)              make signoff, failed  -0.29     -0.29      +0.05      0         0    1.644
-run_p B0 (55828fa)              last round, stopped   +0.11     0.00       +0.05      0         0    n/a
+run_p B0 (55828fa)              last round            +0.11     0.00       +0.05      0         0    1.638
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -148,8 +148,9 @@ check on the final DEF.
 Run P (``run_p``) is ``make signoff`` of commit 55828fa from an empty
 folder; its A0 row gives sign-off's slack check of a run of its own and the
 floorplan check's area on the final DEF, its B0 row the figures of the
-third round's log (the last round had not ended), and the DRC column the
-router's count of the round.
+last round's log after its route and extraction (B0's checks follow in the
+record), the DRC column the router's count of the round, and the area
+that of the floorplan check on the final DEF.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture
@@ -165,8 +166,8 @@ orange.
 ``run_o_a0_route.png`` and ``run_o_b0_route.png`` show the routed A0 and B0
 of run O2 (tree by region, not a release), drawn from its final GDS files
 by ``scripts/layout_image.py`` with the colours below.
-``run_p_a0_route.png`` shows the routed A0 of run P, drawn from its final
-GDS file in the same way; run P's B0 has no final GDS file.
+``run_p_a0_route.png`` and ``run_p_b0_route.png`` show the routed A0 and
+B0 of run P, drawn from its final GDS files in the same way.
 
 ``a0_route.png`` and ``b0_route.png`` show the routed A0 (K3) and B0 (K2)
 of run K, whose final GDS run L rebuilt unchanged, drawn from that GDS, through ``make final-image``: Metal2 red, Metal3 green, Metal4 yellow and Metal5

@@ -20,7 +20,8 @@ That flow is the candidate for release 1.1 and is not signed off yet: its
 first `make signoff` (run O1) stopped in the first routed repair round on
 both revisions, in its second (run O2, commit 3cfb903) B0 failed
 sign-off, and in its third (run P, commit 55828fa, from an empty folder)
-A0 missed setup by 0.29 ns on a chain of 33 repair buffers that commit
+B0 passed sign-off's slack, clocks, electrical and power checks while A0
+missed setup by 0.29 ns on a chain of 33 repair buffers that commit
 abbdf9e now removes; see "Release 1.1 (not made)" below. Release 1.0
 stays buildable from its commit.
 
@@ -134,10 +135,10 @@ placement estimates unless named.
 | B0 utilization at global route | 52.252% | 50.992% | 53.8% at sign-off |
 | setup WNS / TNS at global route | -0.26 / -3.68, -0.08 / -0.16 ns | -0.27 / -10.93, -0.52 / -9.26 ns | |
 | setup WNS / TNS before the first routed repair | -0.247 / -0.418, -0.377 / -8.945 ns | -1.523 / -123.966, -1.052 / -100.293 ns (O1); -0.394 / -3.183, -0.177 / -0.846 ns (run P) | |
-| workload power at sign-off, typical (clock network) | 125.80 / 125.66 mW (37.12 / 37.12 mW) | 115.25 / 114.76 mW (27.19 / 27.08 mW) (run O2); A0 115.35 mW (27.17 mW) (run P) | 5% lower, met: -8.4% / -8.7% (O2), A0 -8.3% (P) |
-| setup / hold at sign-off | +0.034 / +0.048, +0.012 / +0.050 ns (run L) | +0.038 / +0.053, -0.026 / +0.051 ns (run O2); A0 -0.292 / +0.050 ns (run P) | missed: B0 in O2, A0 in P |
-| worst capacitance at sign-off | 299.3 / 299.9 fF | A0 0 pins over 300 fF, 1 over 270 fF; B0 2 pins over 300 fF (380.9 fF) (run O2); A0 electrical passed, worst an SRAM output at 62.36 of 64 fF, 1 pin at 0.27 pF in the flow (run P) | 270 fF, missed |
-| cell area by the floorplan check | 45.4% / 54.015% | 44.6% / 52.8% (run O2); A0 44.7% (run P) | B0 53.8%, met (O2) |
+| workload power at sign-off, typical (clock network) | 125.80 / 125.66 mW (37.12 / 37.12 mW) | 115.25 / 114.76 mW (27.19 / 27.08 mW) (run O2); 115.35 / 114.99 mW (27.17 / 27.13 mW) (run P) | 5% lower, met: -8.3% / -8.5% (P) |
+| setup / hold at sign-off | +0.034 / +0.048, +0.012 / +0.050 ns (run L) | +0.038 / +0.053, -0.026 / +0.051 ns (run O2); -0.292 / +0.050, +0.109 / +0.050 ns (run P) | missed: B0 in O2, A0 in P |
+| worst capacitance at sign-off | 299.3 / 299.9 fF | A0 0 pins over 300 fF, 1 over 270 fF; B0 2 pins over 300 fF (380.9 fF) (run O2); electrical passed on both, worst SRAM outputs at 62.36 and 59.04 of 64 fF, A0 1 pin at 0.27 pF and B0 none over it in the flow (run P) | 270 fF and 10% margin, missed |
+| cell area by the floorplan check | 45.4% / 54.015% | 44.6% / 52.8% (run O2); 44.7% / 52.9% (run P) | B0 53.8%, met |
 
 Run O2 (`runs/run_o.rst`) built both revisions to their views with the
 flow of commit 3cfb903. A0 passed sign-off's slack, clocks, electrical
@@ -158,11 +159,12 @@ from an empty folder in a fresh clone. Its tree checkpoints equal run O's
 by SHA-256. With buffers kept out of the recovery, the first routed round
 started at -0.394 / -0.177 ns, close to release 1.0's, and with the port
 registers chosen as sign-off chooses them the flow and sign-off read A0's
-worst path alike (-0.292 ns). A0 passed sign-off's clocks, electrical and
-power checks in a run of its own (115.35 mW, 8.3% below release 1.0) and
-failed setup at one endpoint by 0.292 ns, behind a chain of 33 repair
-buffers that the second round made and no later round could remove. B0's
-third round read +0.110 ns. Commit abbdf9e removes such chains at the
+worst path alike (-0.292 ns). In runs of their own
+(`--only slack,clocks,electrical,power`), B0 passed all four checks (setup
++0.109 ns, hold +0.050 ns, 114.99 mW, 8.5% below release 1.0, 52.9% of its
+core), and A0 passed clocks, electrical and power (115.35 mW, 8.3% lower)
+and failed setup at one endpoint by 0.292 ns, behind a chain of 33 repair
+buffers that the second round made and no later round could remove. Commit abbdf9e removes such chains at the
 start of each round (on A0's second-round output by hand: +0.086 ns after
 the last round's route and extraction); it has not been built in a full
 run. The full checks of run P had not ended when this was written.
