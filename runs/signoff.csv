@@ -2,32 +2,32 @@ name,figure,value
 satl_a0,bench_cut_through_cycles,8
 satl_a0,bench_iu_interval_cycles,2
 satl_a0,bench_sata_min_mbps,600
-satl_a0,cell_area_um2,1.6679e+06
+satl_a0,cell_area_um2,1.64332e+06
 satl_a0,core_area_um2,4.56418e+06
 satl_a0,die_area_um2,4.66648e+06
 satl_a0,excepted_endpoints,356
 satl_a0,exceptions,12
-satl_a0,hold_slack_ns,0.047772
+satl_a0,hold_slack_ns,0.050471
 satl_a0,max_delays_ns,7.142
 satl_a0,period_ns,7.142
-satl_a0,power_mw,125.796
-satl_a0,setup_slack_ns,0.033674
+satl_a0,power_mw,115.346
+satl_a0,setup_slack_ns,0.08585
 satl_a0,synth_cells,137999
 satl_a0,timed_endpoints,66621
-satl_a0,wire_length_um,7.72916e+06
+satl_a0,wire_length_um,7.69481e+06
 satl_b0,bench_cut_through_cycles,8
 satl_b0,bench_iu_interval_cycles,2
 satl_b0,bench_sata_min_mbps,600
-satl_b0,cell_area_um2,1.67257e+06
+satl_b0,cell_area_um2,1.63804e+06
 satl_b0,core_area_um2,3.98562e+06
 satl_b0,die_area_um2,4.08317e+06
 satl_b0,excepted_endpoints,356
 satl_b0,exceptions,12
-satl_b0,hold_slack_ns,0.050224
+satl_b0,hold_slack_ns,0.050498
 satl_b0,max_delays_ns,7.142
 satl_b0,period_ns,7.142
-satl_b0,power_mw,125.664
-satl_b0,setup_slack_ns,0.011963
+satl_b0,power_mw,114.994
+satl_b0,setup_slack_ns,0.109382
 satl_b0,synth_cells,137999
 satl_b0,timed_endpoints,66621
-satl_b0,wire_length_um,7.46991e+06
+satl_b0,wire_length_um,7.42047e+06
