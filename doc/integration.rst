@@ -18,8 +18,9 @@ The block is delivered in two layouts. B0 is A0 less a full-width strip of
 the microcontroller subsystem takes. Both hold the same netlist, the macros
 at the same places and the same west, east and south pins. The ports and
 their protocols are given in the SATL bridge interface specification. Pin
-places below come from the final DEFs of run H of A0 and B0, and runs J5
-and K left every pin where it was.
+places below come from the final DEFs of run H of A0 and B0, and every
+later run, release 1.1's run Q included, left every pin where it was
+(``make compare-pins`` and the committed pin files).
 
 1.1 Outline
 -----------
@@ -37,8 +38,8 @@ core                    2,834.64 x 1,610.28 um    2,834.64 x 1,406.16 um
 core inset (x, y)       11.52, 11.34 um           11.52, 11.34 um
 core less macros        3.675 mm2                 3.097 mm2
 SRAM macros, 0.889 mm2  9 x 256x64, 1 x 64x64     the same, at A0's places
-standard cells          1.668 mm2 (run L)         1.673 mm2 (run L)
-utilization             45.4%                     54.015% (run L)
+standard cells          1.643 mm2 (run Q)         1.638 mm2 (run Q)
+utilization             44.7%                     52.9% (run Q)  
 signal pins             991                       991
 supply pins             VDD, VSS on TopMetal1     VDD, VSS on TopMetal1
 ======================  ========================  ========================
@@ -158,25 +159,27 @@ are bounded by one core period with no hold check.
 Each clock has a tree of the block's own from its pin. The SRAM clock pins
 hang on an early branch, so that they see the clock 0.5 to 0.8 ns at the
 slow corner before the registers that launch into and capture from them
-(SATL bridge design specification, section 3.4). The insertion delays and
-SRAM leads of the tree of run H of A0 are listed in the following table.
-They come from ``make clock-report`` on the tree checkpoint with placement
-estimates, before routing, and the routed figures are in the timing models.
-B0's tree reads within 0.06 ns of these. Runs J5, K and L made the same
-trees (the same stage inputs at the same thread count; the same clock
-report). The routed clock edits of runs K and L then moved 9 A0 and 7 B0
-registers to other leaves or to copies of their leaf drivers, which the
-clock report does not see. Sign-off's port register skew on run L is
-0.367 ns (A0) and 0.169 ns (B0) at the slow corner.
+(SATL bridge design specification, section 3.4). The tree is built by
+region: its leaf and branch nets keep to one of the three regions that the
+middle SRAM pair bounds. The insertion delays and SRAM leads of the tree
+are listed in the following table. They come from ``make clock-report`` on
+the tree checkpoint of run P with placement estimates, before routing
+(``runs/run_p.rst``), and the routed figures are in the timing models. The
+tree checkpoints of runs N7, O, P and Q are equal by SHA-256. Sign-off's
+port register skew on run Q is 0.131 ns (A0) and 0.178 ns (B0) at the
+slow corner.
 
 ==========================  ================  ================  ================
-Figure (ns)                 slow              typ               fast
+Figure (ns), A0 / B0        slow              typ               fast
 ==========================  ================  ================  ================
-``clk`` latency, mean       2.885             1.852             1.253
-``clk`` latency, range      2.757 to 3.086    1.744 to 2.033    1.162 to 1.426
-``mcu_clk`` latency, mean   1.636             1.082             0.759
-``mcu_clk`` latency, range  1.589 to 1.678    1.039 to 1.125    0.725 to 0.798
-SRAM clock lead             0.617 to 0.755    0.368 to 0.501    0.212 to 0.355
+``clk`` latency, mean       2.711 / 2.760     1.774 / 1.800     1.226 / 1.241
+``clk`` latency, range      2.557 to 2.835    1.660 to 1.848    1.135 to 1.296
+                            / 2.611 to 2.912  / 1.697 to 1.922  / 1.159 to 1.344
+``mcu_clk`` latency, mean   1.484 / 1.453     0.979 / 0.959     0.683 / 0.667
+``mcu_clk`` latency, range  1.402 to 1.548    0.900 to 1.011    0.613 to 0.714
+                            / 1.322 to 1.526  / 0.843 to 1.015  / 0.570 to 0.710
+SRAM clock lead             0.580 to 0.743    0.352 to 0.459    0.225 to 0.299
+                            / 0.670 to 0.759  / 0.402 to 0.471  / 0.246 to 0.307
 ==========================  ================  ================  ================
 
 4. Resets
@@ -278,7 +281,8 @@ and ``scan_en`` high. Each pattern must leave after exactly the traced
 number of cycles, with no unknown or wrong bit. It passed on run H of A0
 (64 s) and of B0 (56 s), on run J5 of A0 (51 s) and of B0 (48 s), and on
 run K of A0 (85 s) and of B0 (109 s), and within ``make signoff`` on
-run L of A0 (48 s) and of B0 (42 s).
+run L of A0 (48 s) and of B0 (42 s) and on run Q of A0 (61 s) and of
+B0 (60 s).
 
 6. Power grid
 =============
@@ -346,12 +350,12 @@ figures in the following table meet the block's 1.0%.
 ==========  =================  =================  ===============================
 Layout      Static drop, VDD   Static drop, VSS   Workload power at typical
 ==========  =================  =================  ===============================
-A0          0.103% (run L)     0.109% (run L)     125.8 mW (run L)
-B0          0.100% (run L)     0.103% (run L)     125.7 mW (run L)
+A0          0.086% (run Q)     0.127% (run Q)     115.3 mW (run Q)
+B0          0.099% (run Q)     0.178% (run Q)     115.0 mW (run Q)
 ==========  =================  =================  ===============================
 
-At 1.2 V, 125.8 mW is about 105 mA on each rail. The block uses about a
-tenth of its 1.0% share, so the chip's 2.0% is not reduced by the block.
+At 1.2 V, 115.3 mW is about 96 mA on each rail. The block uses under a
+fifth of its 1.0% share, so the chip's 2.0% is not reduced by the block.
 
 7. B0 differences
 =================
@@ -371,13 +375,13 @@ west, east and south pins  places of section 2             the same layer, shape
 macros                     places of the floorplan         A0's places and orientations
 TopMetal1 VDD straps       to y 1,621.84                   to y 1,417.72
 feed points                418 VDD, 370 VSS                380 VDD, 333 VSS
-utilization                45.4% (run L)                   54.015% (run L)
+utilization                44.7% (run Q)                   52.9% (run Q)   
 =========================  ==============================  ==============================
 
 Sign-off of B0 checks the logic, the ports and the pin order against A0's
-final database (frozen, 3 of 3 in runs H, J5, K and L). ``make compare-pins`` compares
+final database (frozen, 3 of 3 in runs H, J5, K, L and Q). ``make compare-pins`` compares
 the final DEFs of both layouts and fails on any west, east or south pin that
-moved. It passed on 991 pins in runs H, J5 and K.
+moved. It passed on 991 pins in runs H, J5, K, L and Q.
 
 8. Hand-off views
 =================
@@ -431,34 +435,40 @@ are also committed in ``views/a0/`` and ``views/b0/``, and sign-off's
 9. Status
 =========
 
-Release 1.0 (tag ``v1.0``) holds the views of run L (``runs/run_l.rst``),
-in which one ``make signoff`` from a clean checkout built both revisions
-and gave SIGNOFF PASS for A0 and B0, and ``signoff run --release`` then
-passed on both. The README's table of targets gives every target with its
-figure, and ``signoff/pending`` lists the open own target (clock skew).
+Release 1.1 (tag ``v1.1``) holds the views of run Q (``runs/run_q.rst``):
+a clean clone built both revisions from an empty folder at seven threads a
+stage, and ``make signoff`` on the commit that adds the views of that build
+gave SIGNOFF PASS for A0 and B0, and ``signoff run --release`` then
+passed on both. Release 1.1 keeps release 1.0's logic, outlines, macros and pin
+places; its clock tree is built by region, and its timing models, power
+and area are new. The README's table of targets gives every target with
+its figure, and ``signoff/pending`` lists the open own targets (the tree's
+spread, insertion delay, trims and buffers; the capacitance margin of the
+SRAM outputs; the routed recovery stage). Release 1.0 (tag ``v1.0``,
+commit ac99a4f) held the views of run L.
 
-The sign-off figures of both layouts in run L are listed in the following
+The sign-off figures of both layouts in run Q are listed in the following
 table.
 
 ==================  ==============================  ==============================
-Check               A0, run L                       B0, run L
+Check               A0, run Q                       B0, run Q
 ==================  ==============================  ==============================
-routed repair       three rounds, clock edits and   three rounds, clock edits and
-                    a last round                    a last round
-setup, slow         +0.034 ns, met                  +0.012 ns, met
-hold                +0.048 ns (fast), met           +0.050 ns (fast), met
-capacitance         met, worst 299.3 fF             met, worst 299.9 fF
-port register skew  0.367 ns, met                   0.169 ns, met
-clock slew, typ     84.5 ps, met                    104.1 ps, met
+routed repair       three rounds, the clock round   three rounds, the clock round
+                    and a last round                and a last round
+setup, slow         +0.086 ns, met                  +0.109 ns, met
+hold                +0.050 ns (fast), met           +0.050 ns (fast), met
+capacitance         met, worst an SRAM output at    met, worst an SRAM output at
+                    62.36 fF of its 64 fF           59.04 fF of its 64 fF
+port register skew  0.131 ns, met                   0.178 ns, met
+clock slew, typ     111.3 ps, met                   108.3 ps, met
 routing, LVS        pass, LVS 11 of 11              pass, LVS 11 of 11
 DRC                 pass, 862 rules                 pass, 862 rules
 views check         pass at every corner            pass at every corner
 ==================  ==============================  ==============================
 
-The views of section 8 for both revisions come from run L, whose final
-databases are identical to run K's. Its routed databases up to detailed
-routing are the same as run H's, and its clock edits and last round
-changed no pin, so the abstracts and pin files are unchanged since run H
-and the timing models follow the repair rounds. ``make
-check-views`` passed 39 of 39 items on each (models within 0.23 ps of
-flat timing on A0 and 0.30 ps on B0).
+The views of section 8 for both revisions come from run Q. Its routed
+databases up to detailed routing are the same as run P's, and its final B0
+database equals run P's. No pin moved since run H, so the abstracts and
+pin files are unchanged, and the timing models follow the new tree and
+repair rounds. ``make check-views`` passed 38 of 38 items on A0 and
+38 of 38 on B0.

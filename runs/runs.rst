@@ -83,6 +83,8 @@ run_o O2 A0 (3cfb903)           make signoff          +0.04     0.00       +0.05
 run_o O2 B0 (3cfb903)           make signoff, failed  -0.03     -0.06      +0.05      0         0    1.636
 run_p A0 (55828fa)              make signoff, failed  -0.29     -0.29      +0.05      0         0    1.644
 run_p B0 (55828fa)              last round            +0.11     0.00       +0.05      0         0    1.638
+run_q A0 (f8cbbc1)              make signoff          +0.09     0.00       +0.05      0         0    1.643
+run_q B0 (f8cbbc1)              make signoff          +0.11     0.00       +0.05      0         0    1.638
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -151,6 +153,11 @@ floorplan check's area on the final DEF, its B0 row the figures of the
 last round's log after its route and extraction (B0's checks follow in the
 record), the DRC column the router's count of the round, and the area
 that of the floorplan check on the final DEF.
+Run Q (``run_q``) built commit 0b66fea from an empty folder and ran ``make
+signoff`` on commit f8cbbc1, which adds the views of that build; its rows
+give sign-off's slack check within ``make signoff``, the router's count of
+the last round and the floorplan check's area on the final DEF. Its
+layouts are release 1.1's.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture
@@ -169,9 +176,11 @@ by ``scripts/layout_image.py`` with the colours below.
 ``run_p_a0_route.png`` and ``run_p_b0_route.png`` show the routed A0 and
 B0 of run P, drawn from its final GDS files in the same way.
 
-``a0_route.png`` and ``b0_route.png`` show the routed A0 (K3) and B0 (K2)
-of run K, whose final GDS run L rebuilt unchanged, drawn from that GDS, through ``make final-image``: Metal2 red, Metal3 green, Metal4 yellow and Metal5
-blue. Metal5 carries most of the long horizontal routes between the west
+``a0_route.png`` and ``b0_route.png`` show the routed A0 and B0 of run Q
+(release 1.1), drawn from its final GDS through ``make final-image``:
+Metal2 red, Metal3 green, Metal4 yellow and Metal5 blue. B0's GDS equals
+run P's, so ``b0_route.png`` equals ``run_p_b0_route.png``. Release 1.0's
+pictures, of run K's GDS that run L rebuilt unchanged, are in its commit. Metal5 carries most of the long horizontal routes between the west
 pins and the drive ports, over both halves of the logic.
 
 ``a0_congestion.png`` shows the overflow of ``a0_global_route`` per 20 um

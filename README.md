@@ -1,29 +1,23 @@
 # Ukulele-SATL
 
-**Status: release 1.0, both revisions signed off.** One `make signoff`
-from a clean checkout (run L, `runs/run_l.rst`) gave SIGNOFF PASS for A0
-and for B0, and `signoff run --release` then gave SIGNOFF PASS on both.
-A0 meets setup by +0.034 ns and B0 by +0.012 ns at the slow corner, and
-both meet hold by about +0.05 ns at the fast corner. Three of the
-project's own targets are still missed and listed below: the `clk` tree
-spreads 0.328 ns (A0) and 0.308 ns (B0) against 150 ps, the tree
-checkpoint of A0 reads 157 ps of clock slew at typical before routing
-(84.5 ps once routed, which sign-off judges), and B0's cell area is
-54.015% of its core less macros against 54%. `make signoff` therefore
-ends with exit status 2 (make's status for a failed recipe) although both
-sign-off verdicts pass.
-
-The default flow on this branch is no longer release 1.0's: since commit
-43edcf4 it builds the clock tree by region around the middle SRAM pair
-(`flow/clock_regions.tcl`), and release 1.0's tree is `CLOCK_TREE=levels`.
-That flow is the candidate for release 1.1 and is not signed off yet: its
-first `make signoff` (run O1) stopped in the first routed repair round on
-both revisions, in its second (run O2, commit 3cfb903) B0 failed
-sign-off, and in its third (run P, commit 55828fa, from an empty folder)
-B0 passed sign-off's slack, clocks, electrical and power checks while A0
-missed setup by 0.29 ns on a chain of 33 repair buffers that commit
-abbdf9e now removes; see "Release 1.1 (not made)" below. Release 1.0
-stays buildable from its commit.
+**Status: release 1.1, both revisions signed off.** One `make signoff`
+(run Q, `runs/run_q.rst`), whose build ran from an empty folder at seven
+threads a stage, gave SIGNOFF PASS for A0 and for B0, and `signoff run
+--release` then gave SIGNOFF PASS on both (31 and 32 checks passed). The
+commits it ran on differ from the release commit only in documents, the
+sign-off record and pending rows that no stage reads. Release 1.1 keeps release 1.0's logic and outlines,
+builds the clock tree by region around the middle SRAM pair, and draws
+8.3% (A0) and 8.5% (B0) less workload power at typical than release 1.0:
+115.35 and 114.99 mW, of which the clock network 27.17 and 27.13 mW
+against 37.12 mW. A0 meets setup by +0.086 ns and B0 by +0.109 ns at the
+slow corner, both meet hold by +0.050 ns at the fast corner, and B0's
+cells fill 52.9% of its core less macros against the target of 53.8%.
+The clock tree still misses four of its own targets (spread, largest
+insertion delay, trims, tree buffers), and SRAM pins stand within 10%
+of their capacitance and slew limits; these are listed below and in
+`signoff/pending`. `make signoff` therefore ends with exit status 2
+(make's status for a failed recipe: the own clock report fails on the
+spread) although both sign-off verdicts pass.
 
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
 controller, built as one flat block (`satl`) in IHP SG13G2 at 140 MHz with
@@ -32,11 +26,12 @@ dock's USB protocol layer into SATA NCQ traffic for two drives, and forwards
 every other command to the dock microcontroller. It is delivered in two
 layouts, A0 and B0, where B0 gives up a strip of the north edge.
 
-<img src="runs/b0_route.png" alt="B0, routed, run L" width="560">
+<img src="runs/b0_route.png" alt="B0, routed, run Q" width="560">
 
-B0 after routing, three rounds of repair, the clock edits and the last
-round (`runs/b0_route.png`, drawn from run K's final database, which run
-L rebuilt bit for bit; A0 is in `runs/a0_route.png`).
+B0 of release 1.1 after routing, three rounds of repair, the clock round
+and the last round (`runs/b0_route.png`, drawn from run Q's final GDS,
+which equals run P's; A0 is in `runs/a0_route.png`, also from run Q).
+Release 1.0's pictures are those of its commit.
 
 ## Release 1.0
 
@@ -82,11 +77,22 @@ copies of the last two rounds, and no area recovery was run. The margins
 are thin: B0 meets setup by 12 ps, and the worst capacitance pins stand
 within 1 fF of 0.3 pF on both revisions.
 
-## Release 1.1 (not made)
+## Release 1.1
 
-Release 1.1 is to recover power and area at the clock tree without
-changing the logic. The flow of commit abbdf9e differs from release 1.0's
-as follows.
+Release 1.1 is the commit tagged `v1.1`; the commit after it on the
+main branch names it by its hash as well. It
+recovers power and area at the clock tree without changing the logic: the
+RTL, the testbench, A0's netlist up to global placement, B0's frozen
+logic, ports and pin order, and every pin place are release 1.0's (run
+Q's synthesized netlist and both global placements equal run M's, release
+1.0 rebuilt, by SHA-256). Its
+figures come from run Q (`runs/run_q.rst`): a fresh clone built both
+revisions from an empty folder at seven threads a stage on commit 0b66fea,
+commit f8cbbc1 committed the views that this build wrote, and `make
+signoff THREADS=7` on f8cbbc1 found every stage current and ran the
+checks; `signoff run --release` then ran on each revision on commit 119e4a3,
+which adds the record of that `make signoff` and rows of the pending
+list, in folders of its own. The flow differs from release 1.0's as follows.
 
 - The clock tree is built by region (`flow/clock_regions.tcl`;
   specification, clock tree section): leaf and branch nets keep to one of
@@ -115,105 +121,114 @@ as follows.
   (`flow/route_lib.tcl`); `point_free` and `path_blocked` share one box
   test, and the two trees share the frame of their gate balance.
 
-The figures are A0 / B0. Release 1.0's come from run M (release 1.0
-rebuilt from its commit, `runs/run_n.rst`), whose final databases equal
-run L's. The tree checkpoint and the global route of the new flow equal
-run N7's by SHA-256 (`runs/run_o.rst`), so its figures there are N7's.
-Clock figures are those of the clock report at the slow corner on
-placement estimates unless named.
+The verdicts of both revisions are listed in the following table.
 
-| Figure | Release 1.0 (run M) | Tree by region (runs N7, O) | Target |
+| Revision | `make signoff` (`signoff run --record`) | `signoff run --release` |
+|---|---|---|
+| A0 | SIGNOFF PASS: 30 passed; N/A frozen, levels, faults, record | SIGNOFF PASS: 31 passed; N/A frozen, levels, faults |
+| B0 | SIGNOFF PASS: 31 passed; N/A levels, faults, record | SIGNOFF PASS: 32 passed; N/A levels, faults |
+
+Release 1.0's and release 1.1's figures are compared, A0 / B0, in the
+following table. Release 1.0's sign-off figures come from run L, its
+power, clock network power, area and tree figures from run M (release 1.0
+rebuilt from its commit, whose final databases equal run L's,
+`runs/run_n.rst`). Release 1.1's sign-off figures come from run Q. Its
+tree checkpoints equal runs N7's, O's and P's by SHA-256, so its tree
+figures are those of the clock report at the slow corner on placement
+estimates (runs N7 and P) unless named.
+
+| Figure | Release 1.0 | Release 1.1 (run Q) | Target |
 |---|---|---|---|
-| `clk` spread (1st to 99th percentile) | 0.328 (0.211) / 0.308 (0.174) ns | 0.278 (0.177) / 0.301 (0.201) ns | 150 ps, missed |
-| `clk` earliest / mean / latest arrival | 2.757 / 2.885 / 3.086, 2.701 / 2.834 / 3.009 ns | 2.557 / 2.711 / 2.835, 2.611 / 2.760 / 2.912 ns | latest 0.3 ns lower, missed |
-| `clk` clock slew at typical | 157 / 96 ps | 113 / 110 ps | 150 ps, met |
-| `mcu_clk` spread | 0.089 / 0.158 ns | 0.146 / 0.204 ns | 150 ps, B0 missed |
-| delay trims | 491 / 517 | 264 / 307 | half, missed |
+| workload power at sign-off, typical | 125.80 / 125.66 mW | 115.35 / 114.99 mW | 5% lower, met: -8.3% / -8.5% |
+| of which the clock network | 37.12 / 37.12 mW (29.5%) | 27.17 / 27.13 mW (23.6%) | |
+| standard cells, floorplan check | 1,667,904 / 1,672,567 um2 | 1,643,318 / 1,638,044 um2 | |
+| utilization (core less macros) | 45.4% / 54.015% | 44.7% / 52.9% | B0 53.8%, met |
 | tree buffers (without trims and gates) | 2,426 / 2,433 | 2,462 / 2,459 | no more, missed |
-| clock network power, typical, default activity | 37.9 / 37.8 mW | 28.0 / 27.9 mW | |
-| standard cells at global route | 1,610,966 / 1,617,971 um2 | 1,578,622 / 1,578,976 um2 | |
-| B0 utilization at global route | 52.252% | 50.992% | 53.8% at sign-off |
-| setup WNS / TNS at global route | -0.26 / -3.68, -0.08 / -0.16 ns | -0.27 / -10.93, -0.52 / -9.26 ns | |
-| setup WNS / TNS before the first routed repair | -0.247 / -0.418, -0.377 / -8.945 ns | -1.523 / -123.966, -1.052 / -100.293 ns (O1); -0.394 / -3.183, -0.177 / -0.846 ns (run P) | |
-| workload power at sign-off, typical (clock network) | 125.80 / 125.66 mW (37.12 / 37.12 mW) | 115.25 / 114.76 mW (27.19 / 27.08 mW) (run O2); 115.35 / 114.99 mW (27.17 / 27.13 mW) (run P) | 5% lower, met: -8.3% / -8.5% (P) |
-| setup / hold at sign-off | +0.034 / +0.048, +0.012 / +0.050 ns (run L) | +0.038 / +0.053, -0.026 / +0.051 ns (run O2); -0.292 / +0.050, +0.109 / +0.050 ns (run P) | missed: B0 in O2, A0 in P |
-| worst capacitance at sign-off | 299.3 / 299.9 fF | A0 0 pins over 300 fF, 1 over 270 fF; B0 2 pins over 300 fF (380.9 fF) (run O2); electrical passed on both, worst SRAM outputs at 62.36 and 59.04 of 64 fF, A0 1 pin at 0.27 pF and B0 none over it in the flow (run P) | 270 fF and 10% margin, missed |
-| cell area by the floorplan check | 45.4% / 54.015% | 44.6% / 52.8% (run O2); 44.7% / 52.9% (run P) | B0 53.8%, met |
+| delay trims | 491 / 517 | 264 / 307 | half (245 / 258), missed |
+| `clk` insertion delay, earliest / mean / latest | 2.757 / 2.885 / 3.086, 2.701 / 2.834 / 3.009 ns | 2.557 / 2.711 / 2.835, 2.611 / 2.760 / 2.912 ns | latest 0.3 ns lower, missed: 0.251 / 0.097 ns lower |
+| `clk` spread (1st to 99th percentile) | 0.328 (0.211) / 0.308 (0.174) ns | 0.278 (0.177) / 0.301 (0.201) ns | 150 ps, missed |
+| `mcu_clk` spread | 0.089 / 0.158 ns | 0.146 / 0.204 ns | 150 ps, B0 missed |
+| clock slew at typical, tree checkpoint | 157 / 96 ps | 113 / 110 ps | 150 ps, met |
+| clock slew at typical, sign-off | 84.5 / 104.1 ps | 111.3 / 108.3 ps | 150 ps, met |
+| setup / hold at sign-off | +0.034 / +0.048, +0.012 / +0.050 ns | +0.086 / +0.050, +0.109 / +0.050 ns | no worse than release 1.0, met |
+| port register skew at sign-off, slow | 0.367 / 0.169 ns | 0.131 / 0.178 ns | 0.5 ns, met |
+| worst capacitance | 299.3 / 299.9 fF of 300 fF | no standard-cell pin over 270 fF after the last round on either; worst at sign-off the SRAM outputs at 62.36 / 59.04 fF of their own 64 fF | 10% margin: met on standard cells, missed on SRAM outputs (and B0's worst slew, an SRAM address at 0.539 of 0.595 ns) |
 
-Run O2 (`runs/run_o.rst`) built both revisions to their views with the
-flow of commit 3cfb903. A0 passed sign-off's slack, clocks, electrical
-and power checks in a run of its own (`--only`): setup +0.038 ns, hold
-+0.053 ns, clock slew 116.1 ps at typical, workload power 115.25 mW, 8.4%
-below release 1.0's. B0 passed the clocks and power checks (114.76 mW,
-8.7% below release 1.0's, hold +0.051 ns) and failed the slack check, with setup -0.026
-ns at the port `usb_din_data[35]` through a wire buffer that the recovery
-had made a delay cell, and its electrical check, with two pins over
-0.3 pF that the last round left over 0.27 pF. The full `make signoff` of
-O2 had not ended when this was written, so neither revision has a full
-verdict from it. Commit 95e33d1 keeps buffers and delay cells out of the
-recovery (tried on A0 up to the route repair only), which leaves the
-recovery little to size down (428 um2 on A0).
+The power figures are sign-off's on the testbench workload at typical
+(`power` check; clock network by its groups), and the share is the clock
+network's of the total. The worst standard-cell capacitance is the last
+routed round's reading on its own extraction at the slow corner against
+0.27 pF; sign-off's electrical check (19 of 19 on both) reports only the
+worst pin, which on both revisions is an SRAM output.
 
-Run P (`runs/run_p.rst`) is `make signoff THREADS=7` of commit 55828fa
-from an empty folder in a fresh clone. Its tree checkpoints equal run O's
-by SHA-256. With buffers kept out of the recovery, the first routed round
-started at -0.394 / -0.177 ns, close to release 1.0's, and with the port
-registers chosen as sign-off chooses them the flow and sign-off read A0's
-worst path alike (-0.292 ns). In runs of their own
-(`--only slack,clocks,electrical,power`), B0 passed all four checks (setup
-+0.109 ns, hold +0.050 ns, 114.99 mW, 8.5% below release 1.0, 52.9% of its
-core), and A0 passed clocks, electrical and power (115.35 mW, 8.3% lower)
-and failed setup at one endpoint by 0.292 ns, behind a chain of 33 repair
-buffers that the second round made and no later round could remove. Commit abbdf9e removes such chains at the
-start of each round (on A0's second-round output by hand: +0.086 ns after
-the last round's route and extraction); it has not been built in a full
-run. The full checks of run P had not ended when this was written.
-Release 1.1 is therefore not made, and release 1.0 (ac99a4f) stays the
-release.
+What stays open in release 1.1 is listed in `signoff/pending`:
 
-What stays open is listed in `signoff/pending`: the `clk` spread, the
-largest insertion delay, the trims and the tree buffers miss their
-targets after seven attempts (N1 to N7, `runs/run_n.rst`), with their
-causes there and in the specification's clock tree section.
+- the `clk` spread, the largest insertion delay, the trims and the tree
+  buffers miss their targets after seven attempts at the tree (N1 to N7,
+  `runs/run_n.rst`), with their causes there and in the specification's
+  clock tree section; B0's `mcu_clk` spreads 0.204 ns;
+- SRAM pins end within 10% of their limits: the outputs at up to 62.36
+  fF of their own 64 fF, and on B0 an address input at 0.539 ns of slew
+  against 0.595 ns. The routed rounds repair capacitance to 90% of the
+  SDC's 0.3 pF and do not buffer an SRAM pin for a margin of its own;
+- the recovery on the routed database is not written. The recovery after
+  the route repair (`flow/recover.tcl`) sizes logic down and keeps buffers
+  and delay cells, and gives up 153 um2 (A0) and 235 um2 (B0) of design
+  area (run P; run Q's checkpoints are the same); the area and power that
+  release 1.1 recovers come from the tree.
+
+Earlier attempts at release 1.1 are recorded in `runs/run_o.rst` and
+`runs/run_p.rst` and in the run table. Run O1 (commit 43edcf4) stopped
+in the first routed repair round on both revisions. In run O2 (commit
+3cfb903) B0 failed setup by 0.026 ns, since the rounds chose a port
+register 81 ps later than sign-off, and capacitance at two pins (380.9
+and 332.8 fF); commit 55828fa reads the routed parasitics before the
+constraints and buffers near loads around a macro. In run P (commit
+55828fa) B0 passed slack, clocks, electrical and power in a run of its
+own, and A0 failed setup by 0.292 ns at one endpoint behind 33 chained
+repair buffers; commit abbdf9e removes such chains at the start of each
+round, and run Q's third round removed that chain.
 
 ## Targets and measured results
 
 The targets of the requirements and the locked limits are listed below
-with the figures of run L and the check that gave them. Sign-off figures
-come from the `signoff run signoff/satl_REV.toml --record` of `make
-signoff` (`runs/signoff.csv`), clock figures from `make clock-report` on
-the tree checkpoint with placement estimates (before the routed clock
-edits), and the project's scripts ran on the final databases within the
-same `make signoff`.
+with the figures of run Q (release 1.1) and the check that gave them.
+Sign-off figures come from the `signoff run signoff/satl_REV.toml
+--record` of `make signoff` (`runs/signoff.csv`), clock figures from `make
+clock-report` on the tree checkpoint with placement estimates, and the
+project's scripts ran on the final databases within the same `make
+signoff`. Release 1.0's figures are in its commit and in
+`runs/run_l.rst`.
 
-| Target | Limit | A0, run L | B0, run L | State |
+| Target | Limit | A0, run Q | B0, run Q | State |
 |---|---|---|---|---|
-| setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | +0.034 ns | +0.012 ns | met |
-| hold, every corner | >= 0 | +0.048 ns (fast) | +0.050 ns (fast) | met |
-| flow and sign-off timing on one database | within 25 ps | setup 0.3 ps apart, hold 2.2 ps (the flow reports to the ps) | setup 0.0 ps, hold 0.2 ps | met |
+| setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | +0.086 ns | +0.109 ns | met |
+| hold, every corner | >= 0 | +0.050 ns (fast) | +0.050 ns (fast) | met |
+| flow and sign-off timing on one database | within 25 ps | setup and hold within 0.5 ps (the flow reports to the ps) | the same | met |
 | port budgets: USB 3.2 ns, SATA 2.5 ns, channel 7.5 ns | SDC no easier | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | the same | met |
-| port register skew | 0.5 ns | 0.367 ns | 0.169 ns | met |
-| clock skew (own target) | 150 ps | `clk` 0.328 ns, `mcu_clk` 0.089 ns | `clk` 0.308 ns, `mcu_clk` 0.158 ns | open |
-| clock slew at typical, routed | 150 ps | 84.5 ps | 104.1 ps | met |
-| clock slew at typical, tree checkpoint (own report) | 150 ps | 157 ps | met | open |
-| slew, capacitance, fanout | Liberty and SDC | met; worst capacitance 299.3 fF of 300 | met; worst capacitance 299.9 fF of 300 | met, no margin |
-| SRAM clock lead | 0.5 to 0.8 ns | 0.617 to 0.755 ns (tree checkpoint) | 0.562 to 0.754 ns (tree checkpoint) | met |
+| port register skew | 0.5 ns | 0.131 ns | 0.178 ns | met |
+| clock skew (own target) | 150 ps | `clk` 0.278 ns, `mcu_clk` 0.146 ns | `clk` 0.301 ns, `mcu_clk` 0.204 ns | open |
+| clock slew at typical, routed | 150 ps | 111.3 ps | 108.3 ps | met |
+| clock slew at typical, tree checkpoint (own report) | 150 ps | 113 ps | 110 ps | met |
+| slew, capacitance, fanout | Liberty and SDC | met; no standard-cell pin over 270 fF, SRAM output at 62.36 of 64 fF, worst slew 0.477 of 0.595 ns | met; no standard-cell pin over 270 fF, SRAM output at 59.04 of 64 fF, worst slew (SRAM address) 0.539 of 0.595 ns | met; 10% margin open on SRAM pins |
+| SRAM clock lead | 0.5 to 0.8 ns | 0.580 to 0.743 ns (tree checkpoint) | 0.670 to 0.759 ns (tree checkpoint) | met |
 | global route overflow | 0 | 0 | 0 | met |
-| routing, antenna | clean | pass, pass | pass, pass | met |
-| DRC, LVS | clean | DRC pass (862 rules, density not checked), LVS 11 of 11 | the same | met |
+| routing, antenna | clean | routing 6 of 6 (no net open, 0 violations), antenna 0 nets | the same | met |
+| DRC, LVS | clean | DRC pass (862 rules, density not checked), LVS 11 of 11 (217,593 instances) | DRC pass (862 rules, density not checked), LVS 11 of 11 (208,421 instances) | met |
 | RTL to layout (`rtl`), equivalence, gate simulation | pass | rtl 6 of 6, equiv 6 of 6, gatesim 24 of 24 | the same | met |
-| locked limits (`lock`) | equal to the specification's | 2 of 2 | 2 of 2 | met |
+| locked limits (`lock`) | equal to the specification's | 3 of 3 | 3 of 3 | met |
 | B0 logic, ports and pin order against A0 | frozen | n/a | frozen 3 of 3, pin comparison 991 pins | met |
-| static IR drop per rail | 3% (block target 1%) | 0.103% VDD, 0.109% VSS | 0.100% VDD, 0.103% VSS | met |
-| power on the workload | none | 125.8 mW at typical | 125.7 mW at typical | recorded |
-| utilization in the B0 outline | 54% | 45.4% of A0's core less macros | 54.015% (1,672,567 um2) | open (own check, 464 um2 over) |
+| static IR drop per rail | 3% (block target 1%) | 0.086% VDD, 0.127% VSS | 0.099% VDD, 0.178% VSS | met |
+| power on the workload | 5% below release 1.0 | 115.35 mW at typical (-8.3%) | 114.99 mW at typical (-8.5%) | met |
+| utilization in the B0 outline | 53.8% | 44.7% of A0's core less macros | 52.9% (1,638,044 um2) | met |
 | write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | 8 | met, no margin |
 | command rate (`bench_iu_interval_cycles`) | <= 2 cycles | 2 | 2 | met |
 | sustained rate (`bench_min_sata_min_mbps`) | >= 600 MB/s | 600 at seeds 1 to 8 | 600 at seeds 1 to 8 | met |
-| mutation check | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | met |
+| mutation check | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | the same | met |
 | coverage | 90% of lines and branches | 98.50% lines, 98.29% branches | the same | met |
-| scan shift, every chain | pass | 16 chains, 15,229 flip-flops, 48 s | 16 chains, 42 s | met |
-| views against layout and flat timing | pass | 39 of 39 items, models within 0.23 ps | 39 of 39, within 0.30 ps | met |
+| scan shift, every chain | pass | 16 chains, 15,229 flip-flops, 61 s | 16 chains, 60 s | met |
+| views against layout and flat timing | pass | 38 of 38 items, models within 0.33 ps | 38 of 38, within 0.27 ps | met |
+| hand-off views equal the build (`rebuilt`) | 5 of 5 | 5 of 5 | 5 of 5 | met |
 | four-state reset run | no unknown control output | pass (RTL, in `make signoff` and CI) | the same RTL | met |
 
 The block is one flat level, so its timing is flat and no partition budget
@@ -248,12 +263,11 @@ signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`, the A0
 flow through placement with the early sign-off and the floorplan check
 (`make flow-ci`), and then B0 through placement from that A0 placement with
 the same two checks. The CI rehearsal on a clean clone with an empty HOME
-passed in 1,067 s on commit 3cfb903, at the lowest priority beside two
-layout builds; the commits after it change only `flow/recover.tcl` and the
-routed repair rounds (`flow/eco.tcl`, `flow/eco_final.tcl`,
-`flow/eco_lib.tcl`), which CI does not run, `signoff/pending`, which the
-floorplan check reads (its pytest tests and the check on run P's A0
-placement passed with it), and documentation. One pytest case is skipped
+passed in 1,862 s on commit ee29a74, at the lowest priority beside the
+checks of `make signoff`; the commits after it change `runs/signoff.csv`
+(which `make test`'s `--only` run does not compare), the wording of one
+row of `signoff/pending` that the floorplan check does not read (it
+reads only `floorplan_` rows), and documentation. One pytest case is skipped
 in `make test`: `tests/test_scan_shift.py`'s full-netlist shift run, which
 needs a built netlist and runs with `SCAN_SHIFT_TEST=1`; `make signoff`
 runs the scan shift on each final netlist (`make scan-shift`). Other
@@ -278,7 +292,7 @@ targets:
 
 Runs repeat exactly only at a fixed thread count. The Makefile's default
 is `THREADS=7`, so that A0 and B0 can run side by side on 15 cores, and
-every figure of runs H, J, K, L, M and O comes from it. Earlier records name their own count
+every figure of runs H, J, K, L, M, O, P and Q comes from it. Earlier records name their own count
 (eight for A0 and six for B0 up to run G). B0 (`REV=b0`) starts from A0's
 global placement checkpoint and builds it first where it is missing.
 
