@@ -435,7 +435,7 @@ are also committed in ``views/a0/`` and ``views/b0/``, and sign-off's
 9. Status
 =========
 
-Release 1.1 (tag ``v1.1``) holds the views of run Q (``runs/run_q.rst``):
+Release 1.1 (tag ``v1.1``, commit bd74806) holds the views of run Q (``runs/run_q.rst``):
 a clean clone built both revisions from an empty folder at seven threads a
 stage, and ``make signoff`` on the commit that adds the views of that build
 gave SIGNOFF PASS for A0 and B0, and ``signoff run --release`` then

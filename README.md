@@ -79,8 +79,9 @@ within 1 fF of 0.3 pF on both revisions.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`; the commit after it on the
-main branch names it by its hash as well. It
+Release 1.1 is commit bd74806 (`bd74806db5386e0d2b234f937747b14f259e0861`),
+tagged `v1.1` where the tag has travelled with the copy; `git checkout
+bd74806` builds it. It
 recovers power and area at the clock tree without changing the logic: the
 RTL, the testbench, A0's netlist up to global placement, B0's frozen
 logic, ports and pin order, and every pin place are release 1.0's (run
