@@ -369,7 +369,7 @@ by ``status_iu`` and ``response_iu``.
 
 ``tests/test_model.py`` runs the model on the cases of
 ``tests/cases/model_translation.json``, ``model_status.json`` and
-``model_unmap.json`` (50 cases, among them the UNMAP descriptor of 200,000
+``model_unmap.json`` (56 cases, among them the UNMAP descriptor of 200,000
 blocks). The expected bytes were worked out by hand from the field layouts
 and not taken from the model. ``tests/cases/model_negative.json`` holds three
 cases with one wrong expected byte each, and the test requires each to fail.
@@ -386,7 +386,7 @@ interface specification.
 1. Every ATA Status Return descriptor has EXTEND set to 1. ERROR, COUNT,
    LBA, DEVICE and STATUS are zero where no ATA command ran, which includes
    commands ended by NCQ error recovery or by a reset.
-2. READ (16) and WRITE (16) check the LBA first, then the transfer length,
+2. READ (16) and WRITE (16) check the transfer length first, then the LBA,
    and a transfer length of 0 completes with GOOD only after both. Only the
    first LBA is checked against 2\ :sup:`48`.
 3. A disabled port, or one without a drive, answers READ, WRITE, UNMAP and
@@ -399,8 +399,8 @@ interface specification.
    and MULTIPLE_COUNT are ignored. With EXTEND 0, ATA PASS-THROUGH (16)
    sends FEATURES (15:8), COUNT (15:8) and LBA (47:24) as zero.
 5. UNMAP with ANCHOR set ends with INVALID FIELD IN CDB (24h/00h). A
-   PARAMETER LIST LENGTH below 24 holds no whole descriptor, and the command
-   completes at once with GOOD without fetching the list.
+   PARAMETER LIST LENGTH of 1 to 23 holds no whole descriptor. The list is
+   fetched and the command completes with GOOD.
 6. The UNMAP parameter list moves in whole 16-byte beats, and bytes past
    PARAMETER LIST LENGTH are ignored. This is an exception to the rule that
    every transfer length is a multiple of 16 bytes, since a list is 8 bytes

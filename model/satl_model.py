@@ -310,11 +310,11 @@ def _read_write(tag: int, port: int, cdb: bytes, ncq_tag: int) -> Outcome:
         lba = int.from_bytes(cdb[2:10], "big")
         blocks = int.from_bytes(cdb[10:14], "big")
 
-    # The start LBA is checked first, and only the start.
-    if lba >= LBA_LIMIT:
-        return _illegal(tag, SENSE_LBA_OUT_OF_RANGE)
+    # The length is checked before the LBA, and only the start LBA.
     if blocks > TRANSFER_MAX:
         return _illegal(tag, SENSE_INVALID_FIELD_CDB)
+    if lba >= LBA_LIMIT:
+        return _illegal(tag, SENSE_LBA_OUT_OF_RANGE)
     if blocks == 0:
         return _answer(tag, Ending("completed"))
 
@@ -379,7 +379,7 @@ def _unmap(tag: int, port: int, cdb: bytes) -> Outcome:
     list_length = int.from_bytes(cdb[7:9], "big")
     if anchor or list_length > UNMAP_LIST_MAX:
         return _illegal(tag, SENSE_INVALID_FIELD_CDB)
-    if list_length < 24:
+    if list_length == 0:
         return _answer(tag, Ending("completed"))
     return Outcome("unmap", tag, port=port, kind="dsm_trim", length=list_length)
 
@@ -397,10 +397,8 @@ def trim_list(parameter_list: bytes, list_length: int) -> TrimList:
     """
     data = parameter_list[:list_length]
     result = TrimList()
-    if len(data) < 8:
-        return result
 
-    descriptor_bytes = min(int.from_bytes(data[2:4], "big"), len(data) - 8)
+    descriptor_bytes = max(min(int.from_bytes(data[2:4], "big"), len(data) - 8), 0)
     for offset in range(8, 8 + descriptor_bytes - descriptor_bytes % 16, 16):
         lba = int.from_bytes(data[offset:offset + 8], "big")
         blocks = int.from_bytes(data[offset + 8:offset + 12], "big")
