@@ -231,16 +231,17 @@ its trace vary from run to run.
 --------------------------------
 
 The SATL bridge interface specification, section 3.2, also compares the tag of
-each IU with the IU accepted in the previous check cycle. The pipeline model
-found that this compare is never needed and in one case decides wrongly. The
-entry that an IU claims is registered in its own check cycle, and checks are
-at least two cycles apart, so the next check finds the tag in the table
-anyway. The register of the previous IU, however, keeps its tag until the next
-check. In the counterexample, a non-queued IU for LUN 0 with tag 0 is checked
-in cycle 3, runs, and has its status accepted in cycle 7. The host reuses tag
-0 from cycle 8, as it may, and that IU is checked in cycle 10 against the
-stale register and rejected with response code 0Ah. The compare is therefore
-removed.
+each IU with the most recent IU. The pipeline model found that a compare held
+until the next check is never needed after an IU that claims an entry, and in
+one case decides wrongly. The entry that an IU claims is registered in its
+own check cycle, and checks are at least two cycles apart, so the next check
+finds the tag in the table anyway. In the counterexample, a non-queued IU for
+LUN 0 with tag 0 is checked in cycle 3, runs, and has its status accepted in
+cycle 7. The host reuses tag 0 from cycle 8, as it may, and that IU is
+checked in cycle 10 against the stale register and rejected with response
+code 0Ah. The compare is therefore kept only until the status IU of the most
+recent IU has been taken, which still covers an IU answered at the check
+without claiming an entry. The pipeline model leaves this compare out.
 
 5.2 One non-queued command per port
 -----------------------------------
@@ -282,17 +283,16 @@ phrased as it should stand in the SATL bridge interface specification or
 the SATL bridge design specification.
 
 1. The tag check compares the tag of an IU with the valid entries of both
-   tag tables and the four entries of the forwarded command list, and with
-   nothing else.
+   tag tables, the four entries of the forwarded command list, and the most
+   recent IU until that IU's status IU has been taken.
 2. A non-queued command counts against the limit of one per port from its
    check cycle until the last beat of its status IU has been accepted.
 3. A tag-table entry or forwarded-list entry is released in the cycle in
    which the last beat of its status IU is accepted, and an IU checked in a
    later cycle may use its tag.
-4. An IU whose decoder has not retired, or whose answer finds the previous
-   immediate answer not yet sent, stays in the check stage and claims
-   nothing until it can move on, and ``usb_cmd_ready`` is low for the second
-   beat of the next IU meanwhile.
+4. An IU is held at its first beat, with ``usb_cmd_ready`` low, while the
+   queue of answers at once is nearly full, so every IU is checked in the
+   cycle after its second beat.
 5. When the write that holds a segment for its first data receives its DMA
    Setup, the oldest issued write of the port that has no segment takes a
    free segment for its first data.
