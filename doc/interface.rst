@@ -148,7 +148,8 @@ second, or whose IU ID is not 01h, is dropped up to its ``last`` and answered
 with a Response IU with response code 02h (INVALID INFORMATION UNIT), using
 the tag in bytes 2 to 3 of its first beat. An IU whose tag differs from
 ``usb_cmd_stream`` or whose additional CDB length is not 0 gets the same
-answer.
+answer. Such a frame is not compared with the tags in use, so it gets 02h
+even when its tag is in use.
 
 3.2 Tag check
 -------------
@@ -197,10 +198,10 @@ For READ and WRITE the FPDMA QUEUED Register FIS carries the transfer length
 in 512-byte blocks in FEATURES (0 meaning 65,536), the port's NCQ tag in COUNT
 bits 7:3, the LBA, and DEVICE = 40h with bit 7 set from the CDB's FUA bit. A
 transfer length of 0 completes at once with GOOD status and no FIS. A READ
-(16) or WRITE (16) whose LBA is 2\ :sup:`48` or above, or whose transfer
-length is above 65,536, ends with CHECK CONDITION, ILLEGAL REQUEST, LOGICAL
-BLOCK ADDRESS OUT OF RANGE (21h/00h) or INVALID FIELD IN CDB (24h/00h), and
-sends no FIS.
+(16) or WRITE (16) whose transfer length is above 65,536, or whose LBA is
+2\ :sup:`48` or above, ends with CHECK CONDITION, ILLEGAL REQUEST, INVALID
+FIELD IN CDB (24h/00h) or LOGICAL BLOCK ADDRESS OUT OF RANGE (21h/00h), and
+sends no FIS. The transfer length is checked first, then the LBA.
 
 ATA PASS-THROUGH supports the protocols non-data (3), PIO data-in (4), PIO
 data-out (5) and DMA (6), with T_LENGTH 0 (no data) or 2 (length in COUNT)
@@ -244,10 +245,13 @@ The other port is not affected.
 A port holds at most one non-queued command (in its pending slot or running).
 A second non-queued command for that port is answered at once with TASK SET
 FULL (28h). A command for a port whose tag table has no free entry, or
-beyond the port's queue depth register, is answered with TASK SET FULL. A
-forwarded command that finds the four-entry forwarded command list full is
-answered with TASK SET FULL. A TASK SET FULL answer is a Sense IU and claims
-nothing.
+beyond the port's queue depth register, is answered with TASK SET FULL.
+TASK SET FULL is decided in the check cycle, before the state of the port
+and any CDB field, so a command for a disabled or driveless port that finds
+its table full, or is beyond the queue depth, gets TASK SET FULL rather than
+NOT READY. A forwarded command that finds the four-entry forwarded command
+list full is answered with TASK SET FULL. A TASK SET FULL answer is a Sense
+IU and claims nothing.
 
 3.5 Data transfers and ERDY
 ---------------------------
@@ -277,8 +281,10 @@ several sources wait, the next request goes round robin to the first waiting
 source after the one served last, in the fixed order port 0 data-out, port 1
 data-out, port 0 data-in, port 1 data-in, microcontroller channel. A source
 that is served waits for a full turn before it is served again while others
-wait. Data-out requests also wait while four data-out requests are granted and
-not yet delivered.
+wait. A port's data-in source waits while a segment holds a whole packet, or
+a transfer's short last packet, that no ERDY has announced, and fewer than
+eight of its ERDYs still wait to be sent on ``usb_din_``. Data-out requests
+also wait while four data-out requests are granted and not yet delivered.
 
 For a write the bridge requests the first packets at issue, for at most one
 write per port at a time, and the rest as the drive takes data. A command's
@@ -293,13 +299,15 @@ padded with zeros to a whole beat.
 
 A Sense IU has IU ID 03h, the tag in bytes 2 to 3, status qualifier 0 in
 bytes 4 to 5, the SCSI status in byte 6 and the sense data length in bytes 14
-to 15, followed by the sense data. With GOOD (00h) or TASK SET FULL (28h) it
-is one beat with no sense data. With CHECK CONDITION (02h) the sense data is
-22 bytes of descriptor format: byte 0 = 72h, byte 1 sense key, bytes 2 to 3
-ASC and ASCQ, byte 7 = 0Eh, and an ATA Status Return descriptor (09h, length
-0Ch) holding EXTEND = 1, ERROR, COUNT, LBA, DEVICE and STATUS as SAT defines
-it, all zero where no ATA command ran. The IU is then three beats.
-EXTEND is 1 in every descriptor.
+to 15, followed by the sense data. With any status other than CHECK
+CONDITION (02h), such as GOOD (00h), TASK SET FULL (28h), or BUSY or
+RESERVATION CONFLICT from a forwarded command, it is one beat with no sense
+data. With CHECK CONDITION the sense data is 22 bytes of descriptor format:
+byte 0 = 72h, byte 1 sense key, bytes 2 to 3 ASC and ASCQ, byte 7 = 0Eh, and
+an ATA Status Return descriptor (09h, length 0Ch) holding EXTEND = 1,
+ERROR, COUNT, LBA, DEVICE and STATUS as SAT defines it, all zero where no
+ATA command ran. The IU is then three beats. EXTEND is 1 in every
+descriptor.
 
 A Response IU has IU ID 04h, the tag in bytes 2 to 3 and the response code in
 byte 7, in one beat.
@@ -396,7 +404,10 @@ with the E_Status of the last PIO Setup FIS. A PIO data-out command answers
 each PIO Setup FIS with one Data FIS of the PIO Setup's transfer count, and
 ends on the drive's Register FIS. A DMA command moves its data as in section
 4.3 without a DMA Setup (DMA Activate for data-out), and ends on the Register
-FIS. Status is taken from the last Register FIS or PIO Setup.
+FIS. Status is taken from the last Register FIS or PIO Setup. When a data-in
+pass-through command ends with ERR, the packets that an ERDY has already
+announced are sent, data not yet announced is dropped, and the status
+follows.
 
 5. Microcontroller channel
 ==========================
@@ -451,9 +462,11 @@ Address Access Reset value   Contents
 ======= ====== ============= ================================================
 
 Register 02h resets to TAG_ENTRIES in both fields (0000_1010h at the
-default of 16 entries). A disabled port answers its commands with NOT READY status. A write to a
-read-only or unknown address is ignored, and a read of an unknown address
-returns zero.
+default of 16 entries). A disabled port answers its commands with NOT READY
+status. Clearing a port's enable bit ends with NOT READY the commands that
+the port has not yet taken. Commands that it has taken, in its pending slot
+or at the drive, run to their end. A write to a read-only or unknown
+address is ignored, and a read of an unknown address returns zero.
 
 5.3 Forwarded commands
 ----------------------
@@ -461,7 +474,8 @@ returns zero.
 A forwarded command is sent as a 10h packet. When the response arrives its
 data, if any, is sent on ``usb_din_`` after an ERDY request, and then its
 status as a Sense IU. With CHECK CONDITION, the sense data carries the
-response's key, ASC and ASCQ and an ATA Status Return descriptor of zeros.
+response's key, ASC and ASCQ and an ATA Status Return descriptor whose
+registers are zero.
 
 6. Resets
 =========
@@ -479,14 +493,20 @@ its abort high. All commands in flight are lost. The configuration registers
 return to their reset values. The channel FIFOs are cleared (section 6.3).
 
 After the release each port starts as in section 4.2, and the parser drops
-any partial IU up to its ``last``. Beats on ``usb_dout_`` that belong to no
-outstanding ERDY request are accepted and dropped up to their ``last``. The
-first IU after the release is accepted as soon as ``usb_cmd_ready`` rises.
+any partial IU up to its ``last``. A first beat that carries ``last`` is
+taken as the end of an IU cut by the reset and dropped without an answer,
+so a one-beat frame sent first after a core reset gets no Response IU.
+Beats on ``usb_dout_`` that belong to no outstanding ERDY request are
+accepted and dropped up to their ``last``. The first IU after the release is
+accepted as soon as ``usb_cmd_ready`` rises.
 
 A core reset also clears the channel FIFOs. From the arrival of that clear
 in the channel domain until ``mcu_rx_ready`` rises again, ``mcu_tx_abort``
 is high and ``mcu_rx_ready`` and ``mcu_tx_valid`` are low, as section 6.3
-states. Words taken before the clear arrives are lost.
+states. Words taken before the clear arrives are lost. A 10h packet that
+the channel side sends whole before the clear arrives still reaches the
+microcontroller. The response to it is dropped, since the forwarded command
+list no longer holds its tag.
 
 6.2 Channel reset
 -----------------
@@ -551,5 +571,10 @@ Figure                   Bound   Definition
                                  with the drive's DMA Activate already
                                  received and the segment empty
 ``iu_interval_cycles``   2 max   cycles between accepted IUs in a burst of
-                                 back-to-back Command IUs
+                                 back-to-back Command IUs that claim a place
+                                 (section 3.2) and run
 ======================== ======= ===========================================
+
+IUs answered at once can wait for earlier answers to leave on ``usb_sts_``,
+and the IUs behind them wait too, so ``iu_interval_cycles`` does not bound a
+burst that holds such IUs.
