@@ -11,7 +11,9 @@ its west edge, drives two SATA transport layers with NCQ traffic on its east
 edge, and forwards every other command to the dock microcontroller over a
 32-bit channel on its north edge. It is one flat block of IHP SG13G2
 standard cells and ten SRAM macros, clocked at 140 MHz (core) and 70 MHz
-(channel).
+(channel). Each port's tag table holds 16 entries (``TAG_ENTRIES``), which is
+the NCQ queue depth of its drive and the reset value of both fields of
+register 02h.
 
 The block is delivered in two layouts. B0 is A0 less a full-width strip of
 204.12 um (54 rows, one eighth of A0's height) along the north edge, which

@@ -222,6 +222,8 @@ signoff`. Release 1.0's figures are in its commit and in
 | static IR drop per rail | 3% (block target 1%) | 0.086% VDD, 0.127% VSS | 0.099% VDD, 0.178% VSS | met |
 | power on the workload | 5% below release 1.0 | 115.35 mW at typical (-8.3%) | 114.99 mW at typical (-8.5%) | met |
 | utilization in the B0 outline | 53.8% | 44.7% of A0's core less macros | 52.9% (1,638,044 um2) | met |
+| size, logic cells (buffers and ties aside) | about 32,000 planned, the specification's ceiling 64,000 | not recorded in run Q (all cells, with ABC's buffers and ties: 137,999, `synth_cells`) | the same netlist | `size` check passed (its bar is 1.5 times 64,000) |
+| tag-table entries per port, each drive's NCQ queue depth and the reset value of register 02h | 16 to 32, planned 32 | 16 | 16 | met |
 | write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | 8 | met, no margin |
 | command rate (`bench_iu_interval_cycles`) | <= 2 cycles | 2 | 2 | met |
 | sustained rate (`bench_min_sata_min_mbps`) | >= 600 MB/s | 600 at seeds 1 to 8 | 600 at seeds 1 to 8 | met |
