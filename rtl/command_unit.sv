@@ -24,6 +24,16 @@ module command_unit
   output logic [127:0] sts_data,
   output logic [15:0]  sts_stream,
   output logic         sts_last,
+  output logic [1:0]   sts_release,
+  output logic         sts_forward,
+  output logic [4:0]   sts_slot,
+
+  // status IUs taken at the pins
+  input  logic         sent_valid,
+  input  logic [15:0]  sent_tag,
+  input  logic [1:0]   release_valid,
+  input  logic         release_forward,
+  input  logic [4:0]   release_slot,
 
   // data-in beats not yet handed to the USB layer
   input  logic         din_busy,
@@ -98,8 +108,6 @@ module command_unit
   logic         parse_answer_valid;
   logic [15:0]  parse_answer_tag;
   answer_e      parse_answer_code;
-  logic         sent_valid;
-  logic [15:0]  sent_tag;
 
   iu_parser u_parser (
     .clk             (clk),
@@ -142,8 +150,6 @@ module command_unit
   // Tag tables
   // --------------------------------------------------------------------------
 
-  logic [1:0]  release_valid;
-  logic [4:0]  release_slot;
   logic [4:0]  status_lookup_slot0;
   logic [15:0] status_lookup_tag0;
   logic [4:0]  status_lookup_slot1;
@@ -203,8 +209,6 @@ module command_unit
   logic [3:0]  forward_answer_key;
   logic [7:0]  forward_answer_asc;
   logic [7:0]  forward_answer_ascq;
-  logic        forward_release_valid;
-  logic [1:0]  forward_release_index;
 
   forward_list u_forward (
     .clk           (clk),
@@ -234,8 +238,8 @@ module command_unit
     .answer_key    (forward_answer_key),
     .answer_asc    (forward_answer_asc),
     .answer_ascq   (forward_answer_ascq),
-    .release_valid (forward_release_valid),
-    .release_index (forward_release_index)
+    .release_valid (release_forward),
+    .release_index (release_slot[1:0])
   );
 
   // --------------------------------------------------------------------------
@@ -453,12 +457,9 @@ module command_unit
     .sts_data              (sts_data),
     .sts_stream            (sts_stream),
     .sts_last              (sts_last),
-    .release_valid         (release_valid),
-    .release_slot          (release_slot),
-    .forward_release_valid (forward_release_valid),
-    .forward_release_index (forward_release_index),
-    .sent_valid            (sent_valid),
-    .sent_tag              (sent_tag),
+    .sts_release           (sts_release),
+    .sts_forward           (sts_forward),
+    .sts_slot              (sts_slot),
     .decode_write_valid    (retired_write),
     .decode_write_slot     ({retired.port, retired.slot}),
     .decode_write_context  ({retired.taskfile.lba, retired.taskfile.features}),

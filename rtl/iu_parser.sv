@@ -177,7 +177,9 @@ module iu_parser
     end
   end
 
-  // previous IU, held until its own status has left
+  // Previous IU, held until its own status has been taken at the pins. An
+  // invalid IU counts too, so its tag stays in use while its Response IU
+  // waits.
   logic        previous_valid;
   logic [15:0] previous_tag;
   logic        previous_sent;
@@ -188,7 +190,7 @@ module iu_parser
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_valid <= 1'b0;
-    end else if (check_ok) begin
+    end else if (check) begin
       previous_valid <= 1'b1;
     end else if (previous_sent) begin
       previous_valid <= 1'b0;
@@ -201,7 +203,7 @@ module iu_parser
   end
 
   always_ff @(posedge clk) begin
-    if (check_ok) begin
+    if (check) begin
       previous_tag <= header_tag;
     end
   end

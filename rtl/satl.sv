@@ -128,6 +128,14 @@ module satl
   logic [127:0]       sts_data;
   logic [15:0]        sts_stream;
   logic               sts_last;
+  logic [1:0]         sts_release;
+  logic               sts_forward;
+  logic [4:0]         sts_slot;
+  logic               sent_valid;
+  logic [15:0]        sent_tag;
+  logic [1:0]         release_valid;
+  logic               release_forward;
+  logic [4:0]         release_slot;
 
   // host data
   logic               dout_valid;
@@ -250,6 +258,14 @@ module satl
     .sts_data        (sts_data),
     .sts_stream      (sts_stream),
     .sts_last        (sts_last),
+    .sts_release     (sts_release),
+    .sts_forward     (sts_forward),
+    .sts_slot        (sts_slot),
+    .sent_valid      (sent_valid),
+    .sent_tag        (sent_tag),
+    .release_valid   (release_valid),
+    .release_forward (release_forward),
+    .release_slot    (release_slot),
     .erdy_valid      (erdy_valid),
     .erdy_ready      (erdy_ready),
     .erdy_pipe       (erdy_pipe),
@@ -351,6 +367,14 @@ module satl
     .sts_data        (sts_data),
     .sts_stream      (sts_stream),
     .sts_last        (sts_last),
+    .sts_release     (sts_release),
+    .sts_forward     (sts_forward),
+    .sts_slot        (sts_slot),
+    .sent_valid      (sent_valid),
+    .sent_tag        (sent_tag),
+    .release_valid   (release_valid),
+    .release_forward (release_forward),
+    .release_slot    (release_slot),
     .din_busy        (din_busy),
     .din_busy_stream (din_busy_stream),
     .issue0_valid    (issue_valid[0]),

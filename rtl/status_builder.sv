@@ -58,13 +58,10 @@ module status_builder
   output logic [15:0]  sts_stream,
   output logic         sts_last,
 
-  // releases after the last beat
-  output logic [1:0]   release_valid,
-  output logic [4:0]   release_slot,
-  output logic         forward_release_valid,
-  output logic [1:0]   forward_release_index,
-  output logic         sent_valid,
-  output logic [15:0]  sent_tag,
+  // entry that the IU releases once taken at the pins
+  output logic [1:0]   sts_release,
+  output logic         sts_forward,
+  output logic [4:0]   sts_slot,
 
   // context word and UASP tag of each decoded command
   input  logic         decode_write_valid,
@@ -640,7 +637,6 @@ module status_builder
   logic [7:0]  iu_device;
   logic [7:0]  iu_ata_status;
   release_e    iu_release;
-  logic [1:0]  iu_forward_index;
 
   assign sts_valid      = (send_state == SEND_BEATS);
   assign sts_last       = sts_valid && (!iu_sense || (beat == 2'd2));
@@ -719,14 +715,14 @@ module status_builder
           iu_sense  <= 1'b1;
         end
       end else if (picked[2]) begin
-        iu_tag           <= forward_answer_tag;
-        iu_status        <= forward_answer_status;
-        iu_sense         <= (forward_answer_status == 8'h02);
-        iu_key           <= forward_answer_key;
-        iu_asc           <= forward_answer_asc;
-        iu_ascq          <= forward_answer_ascq;
-        iu_release       <= RELEASE_FORWARD;
-        iu_forward_index <= forward_answer_index;
+        iu_tag      <= forward_answer_tag;
+        iu_status   <= forward_answer_status;
+        iu_sense    <= (forward_answer_status == 8'h02);
+        iu_key      <= forward_answer_key;
+        iu_asc      <= forward_answer_asc;
+        iu_ascq     <= forward_answer_ascq;
+        iu_release  <= RELEASE_FORWARD;
+        sender_slot <= {3'd0, forward_answer_index};
       end else begin
         iu_tag      <= answer_head.tag;
         sender_port <= answer_head.port;
@@ -832,25 +828,12 @@ module status_builder
   // Releases
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_valid         <= 2'd0;
-      forward_release_valid <= 1'b0;
-      sent_valid            <= 1'b0;
-    end else begin
-      release_valid[0]      <= last_taken && (iu_release == RELEASE_SLOT) && !sender_port;
-      release_valid[1]      <= last_taken && (iu_release == RELEASE_SLOT) && sender_port;
-      forward_release_valid <= last_taken && (iu_release == RELEASE_FORWARD);
-      sent_valid            <= last_taken;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (last_taken) begin
-      release_slot          <= sender_slot;
-      forward_release_index <= iu_forward_index;
-      sent_tag              <= iu_tag;
-    end
-  end
+  // The release rides with the IU through the egress buffer and takes
+  // effect when the last beat is accepted at the pins. A forwarded answer
+  // carries its list index in the slot field.
+  assign sts_release[0] = (iu_release == RELEASE_SLOT) && !sender_port;
+  assign sts_release[1] = (iu_release == RELEASE_SLOT) && sender_port;
+  assign sts_forward    = (iu_release == RELEASE_FORWARD);
+  assign sts_slot       = sender_slot;
 
 endmodule

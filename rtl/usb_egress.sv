@@ -20,6 +20,16 @@ module usb_egress (
   input  logic [127:0] sts_data,
   input  logic [15:0]  sts_stream,
   input  logic         sts_last,
+  input  logic [1:0]   sts_release,
+  input  logic         sts_forward,
+  input  logic [4:0]   sts_slot,
+
+  // status IUs taken at the pins
+  output logic         sent_valid,
+  output logic [15:0]  sent_tag,
+  output logic [1:0]   release_valid,
+  output logic         release_forward,
+  output logic [4:0]   release_slot,
 
   // ERDY requests from split_scheduler
   input  logic         erdy_valid,
@@ -80,8 +90,13 @@ module usb_egress (
   // Status pipe
   // ==========================================================================
 
+  logic [1:0] out_release;
+  logic       out_forward;
+  logic [4:0] out_slot;
+  logic       sts_taken;
+
   skid_buffer #(
-    .WIDTH      (145),
+    .WIDTH      (153),
     .INPUT_SIDE (1'b0)
   ) u_sts_buffer (
     .clk       (clk),
@@ -90,11 +105,34 @@ module usb_egress (
     .enable    (1'b1),
     .in_valid  (sts_valid),
     .in_ready  (sts_ready),
-    .in_data   ({sts_last, sts_stream, sts_data}),
+    .in_data   ({sts_release, sts_forward, sts_slot, sts_last, sts_stream, sts_data}),
     .out_valid (usb_sts_valid),
     .out_ready (usb_sts_ready),
-    .out_data  ({usb_sts_last, usb_sts_stream, usb_sts_data})
+    .out_data  ({out_release, out_forward, out_slot, usb_sts_last, usb_sts_stream, usb_sts_data})
   );
+
+  // Entries are released from the pin handshake of the last beat, never
+  // from the buffer input, because up to two IUs can wait in the buffer.
+  assign sts_taken = usb_sts_valid & usb_sts_ready & usb_sts_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_valid      <= 1'b0;
+      release_valid   <= 2'd0;
+      release_forward <= 1'b0;
+    end else begin
+      sent_valid      <= sts_taken;
+      release_valid   <= {2{sts_taken}} & out_release;
+      release_forward <= sts_taken & out_forward;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sts_taken) begin
+      sent_tag     <= usb_sts_stream;
+      release_slot <= out_slot;
+    end
+  end
 
   // ==========================================================================
   // ERDY requests
