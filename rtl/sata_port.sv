@@ -743,7 +743,7 @@ module sata_port
   assign log_failed_valid = log_tag_active && log_captured && !log_end_failed && !log_nq;
   assign recovery_start   = handled && !recovering && fis_status[0]
                             && (fis_device_bits || (fis_register && ncq_wait));
-  assign log_start        = recovering && !log_requested && (send_state == SEND_IDLE)
+  assign log_start        = recovering && !log_requested && !ncq_wait && (send_state == SEND_IDLE)
                             && (tx_in_flight == '0) && !command_request && !data_request
                             && !result_valid && !ended_result && !run_active;
 
@@ -1253,7 +1253,6 @@ module sata_port
       if (recovery_start) begin
         recovering    <= 1'b1;
         log_requested <= 1'b0;
-        ncq_wait      <= 1'b0;
         data_request  <= 1'b0;
         xfer_active   <= 1'b0;
         if ((send_state == SEND_PAYLOAD) && !send_trim) begin
