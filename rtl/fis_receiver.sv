@@ -11,9 +11,13 @@ module fis_receiver (
   output logic        rx_ready,
   input  logic [63:0] rx_data,
   input  logic        rx_last,
+  input  logic        rx_pause,
 
   // high once the stream is at a FIS boundary after reset
   output logic        aligned,
+
+  // an activation has been taken and has not left the decode stage
+  output logic        activation_held,
 
   // decoded FIS, held until taken
   output logic        fis_valid,
@@ -79,7 +83,7 @@ module fis_receiver (
         beat_valid <= spare_valid || rx_take;
       end
       spare_valid <= spare_valid_next;
-      rx_ready    <= !spare_valid_next;
+      rx_ready    <= !spare_valid_next && !rx_pause;
     end
   end
 
@@ -213,6 +217,44 @@ module fis_receiver (
           end
         endcase
       end
+    end
+  end
+
+  // ==========================================================================
+  // Activation watch
+  // ==========================================================================
+
+  // A DMA Activate, or a DMA Setup with the auto-activate bit for a transfer
+  // to the drive, is counted as its first beat is taken at the pins. It may
+  // wait in the input stage behind a held FIS, and the port must not start a
+  // command FIS meanwhile.
+  logic       rx_first;
+  logic       rx_first_now;
+  logic       idle_aligning;
+  logic       rx_activation;
+  logic       activation_leaves;
+  logic [1:0] activations;
+
+  assign idle_aligning     = !aligned && !beat_valid && (idle_cycles == '1);
+  assign rx_first_now      = rx_first || idle_aligning;
+  assign rx_activation     = rx_take && rx_first_now
+                             && ((rx_data[7:0] == TYPE_ACTIVATE)
+                                 || ((rx_data[7:0] == TYPE_DMA_SETUP) && rx_data[15] && !rx_data[13]));
+  assign activation_leaves = fis_valid && fis_ready && (activations != '0)
+                             && (fis_activate || (fis_dma_setup && fis_auto_activate && !fis_direction));
+  assign activation_held   = activations != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_first    <= 1'b0;
+      activations <= '0;
+    end else begin
+      if (rx_take) begin
+        rx_first <= rx_last;
+      end else if (idle_aligning) begin
+        rx_first <= 1'b1;
+      end
+      activations <= activations + {1'b0, rx_activation} - {1'b0, activation_leaves};
     end
   end
 

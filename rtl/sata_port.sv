@@ -99,6 +99,8 @@ module sata_port
   // ==========================================================================
 
   logic        aligned;
+  logic        activation_held;
+  logic        command_window_next;
   logic        fis_valid;
   logic        fis_ready;
   logic        fis_register;
@@ -126,7 +128,9 @@ module sata_port
     .rx_ready          (rx_ready),
     .rx_data           (rx_data),
     .rx_last           (rx_last),
+    .rx_pause          (command_window_next),
     .aligned           (aligned),
+    .activation_held   (activation_held),
     .fis_valid         (fis_valid),
     .fis_ready         (fis_ready),
     .fis_register      (fis_register),
@@ -202,6 +206,7 @@ module sata_port
   logic         send_zero;
   logic [2:0]   tx_credits;
   logic [1:0]   tx_in_flight;
+  logic         command_window;
 
   // queued commands
   logic [TAG_ENTRIES-1:0] sactive;
@@ -313,7 +318,7 @@ module sata_port
           direct_push  = 1'b1;
           direct_data  = {1'b0, 32'd0, 32'h0000_0046};
           header_start = 1'b1;
-        end else if (push_free && command_request) begin
+        end else if (push_free && command_request && command_window && !activation_held) begin
           direct_push   = 1'b1;
           direct_data   = {1'b0, register_beat0};
           command_start = 1'b1;
@@ -374,6 +379,12 @@ module sata_port
     .out_data  ({tx_last, tx_data})
   );
 
+  // A command FIS starts only in a window cycle, in which the receiver takes
+  // no beat, and with the transmit queue empty, so that an activation taken
+  // at the pins either holds it back or finds its first beat already offered.
+  assign command_window_next = command_request && !command_window && !data_request && !activation_held
+                               && (send_state == SEND_IDLE) && (tx_credits == '0);
+
   // credit_free is tx_credits below QUEUE_CREDITS, kept as a flop and set
   // from the present count and the late push and take. push_free is formed
   // ahead in the same way, because it enables every storage flop of the
@@ -401,11 +412,13 @@ module sata_port
       credit_free  <= 1'b1;
       push_free    <= 1'b1;
       tx_in_flight <= '0;
+      command_window <= 1'b0;
     end else begin
       tx_credits   <= tx_credits + {2'd0, direct_push || payload_grant} - {2'd0, tx_take};
       credit_free  <= credit_free_next;
       push_free    <= credit_free_next && (in_flight_next == '0);
       tx_in_flight <= in_flight_next;
+      command_window <= command_window_next;
 
       // The TRIM list is read through send_segment while no payload is sent,
       // so the read port needs no segment multiplexer.
