@@ -265,7 +265,7 @@ module forward_list
             end
           end
           ENTRY_SENT: begin
-            if (response_hit[i] || !mcu_link_up) begin
+            if (response_hit[i]) begin
               entry_state[i] <= ENTRY_ANSWERED;
             end
           end
@@ -284,8 +284,9 @@ module forward_list
     end
   end
 
-  // A response wins over a link loss in the same cycle. Commands cut by the
-  // link loss end with ABORTED COMMAND, 29h/00h. A command on offer to the
+  // Commands not yet sent when the link is down end with ABORTED COMMAND,
+  // 29h/00h. A sent command is answered by the channel alone, which gives the
+  // same status to those that the link loss cut. A command on offer to the
   // channel stays on offer until it is taken, as the handshake requires.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
@@ -294,7 +295,7 @@ module forward_list
         entry_key[i]    <= rsp.sense_key;
         entry_asc[i]    <= rsp.asc;
         entry_ascq[i]   <= rsp.ascq;
-      end else if (!mcu_link_up && ((entry_state[i] == ENTRY_HELD) || (entry_state[i] == ENTRY_SENT))) begin
+      end else if (!mcu_link_up && (entry_state[i] == ENTRY_HELD)) begin
         entry_status[i] <= 8'h02;
         entry_key[i]    <= 4'hB;
         entry_asc[i]    <= 8'h29;

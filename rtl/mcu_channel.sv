@@ -64,6 +64,9 @@ module mcu_channel
   localparam logic [31:0] IDENTIFICATION    = 32'h5341_544C;
   localparam logic [5:0]  DEPTH_RESET       = 6'(TAG_ENTRIES);
 
+  // CHECK CONDITION, ABORTED COMMAND, 29h/00h in the fields of response_status
+  localparam logic [27:0] LOST_STATUS       = {8'h00, 8'h29, 4'hB, 8'h02};
+
   // ==========================================================================
   // Reset handshake
   // ==========================================================================
@@ -149,44 +152,21 @@ module mcu_channel
   // Link state
   // ==========================================================================
 
-  typedef enum logic [1:0] {
-    LINK_DOWN,
-    LINK_UP,
-    LINK_PAD
-  } link_state_e;
+  logic link_seen;
 
-  link_state_e link_state;
-
-  // A link lost while response data is on its way to the host leaves that
-  // packet to be padded. The command unit sees the link go down only after
-  // the padding, so the status of the cut command follows its data, and the
-  // link comes back no earlier.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      link_state <= LINK_DOWN;
+      link_seen <= 1'b0;
     end else begin
-      case (link_state)
-        LINK_UP: begin
-          if (!link_ready) begin
-            link_state <= link_state_e'(emit_active ? LINK_PAD : LINK_DOWN);
-          end
-        end
-        LINK_PAD: begin
-          if (!emit_active) begin
-            link_state <= LINK_DOWN;
-          end
-        end
-        default: begin
-          if (link_ready) begin
-            link_state <= LINK_UP;
-          end
-        end
-      endcase
+      link_seen <= link_ready;
     end
   end
 
-  assign link_up     = link_ready & (link_state == LINK_UP);
-  assign mcu_link_up = (link_state == LINK_PAD) | ((link_state == LINK_UP) & (link_ready | emit_active));
+  // The command unit drops forwarded commands exactly while the channel drops
+  // them. A response cut by the link loss is padded behind this, and its
+  // command is answered after the padding (forwarded command list below).
+  assign link_up     = link_ready & link_seen;
+  assign mcu_link_up = link_up;
 
   // ==========================================================================
   // Channel pins and FIFOs
@@ -341,11 +321,14 @@ module mcu_channel
   // ==========================================================================
 
   logic [3:0]       entry_valid;
+  logic [3:0]       entry_lost;
   logic [3:0][15:0] entry_tag;
   logic [3:0]       entry_free;
   logic [3:0]       entry_hit;
   logic [3:0]       entry_insert;
   logic [3:0]       response_entry;
+  logic [3:0]       lost_pick;
+  logic [15:0]      lost_tag;
   logic             forward_taken;
   logic             response_taken;
 
@@ -369,15 +352,20 @@ module mcu_channel
   for (genvar entry = 0; entry < 4; entry++) begin : g_entry
     assign entry_hit[entry] = entry_valid[entry] & (entry_tag[entry] == rx_word[15:0]);
 
+    // An entry still waiting for its response when the link goes down is
+    // lost. The decoder answers it with 29h/00h once no response data is
+    // left to send, and only then frees it.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_valid[entry] <= 1'b0;
-      end else if (!link_up) begin
-        entry_valid[entry] <= 1'b0;
-      end else if (entry_insert[entry]) begin
-        entry_valid[entry] <= 1'b1;
+        entry_lost[entry]  <= 1'b0;
       end else if (response_taken & response_entry[entry]) begin
         entry_valid[entry] <= 1'b0;
+        entry_lost[entry]  <= 1'b0;
+      end else if (entry_insert[entry]) begin
+        entry_valid[entry] <= 1'b1;
+      end else if (!link_up & entry_valid[entry]) begin
+        entry_lost[entry]  <= 1'b1;
       end
     end
 
@@ -385,6 +373,16 @@ module mcu_channel
       if (entry_insert[entry]) begin
         entry_tag[entry] <= fwd_tag;
       end
+    end
+  end
+
+  // lowest lost entry
+  assign lost_pick = entry_lost & ~(entry_lost - 4'd1);
+
+  always_comb begin
+    lost_tag = '0;
+    for (int i = 0; i < 4; i++) begin
+      lost_tag = lost_tag | (entry_tag[i] & {16{lost_pick[i]}});
     end
   end
 
@@ -414,6 +412,7 @@ module mcu_channel
   logic          emit_start;
   logic          emit_short;
   logic          emit_word_ready;
+  logic          drain_start;
 
   assign rx_type = rx_word[31:24];
   assign rx_take = rx_valid & rx_ready;
@@ -426,7 +425,7 @@ module mcu_channel
 
   always_comb begin
     case (decode_state)
-      DECODE_HEADER:       rx_ready = link_up & ~config_read_pending & ~emit_active;
+      DECODE_HEADER:       rx_ready = link_up & ~config_read_pending & ~emit_active & ~|entry_lost;
       DECODE_CONFIG_VALUE: rx_ready = link_up;
       DECODE_STATUS:       rx_ready = link_up;
       DECODE_LENGTH:       rx_ready = link_up;
@@ -436,6 +435,7 @@ module mcu_channel
     endcase
   end
 
+  assign drain_start  = (decode_state == DECODE_HEADER) & ~emit_active & |entry_lost;
   assign config_write = rx_take & (decode_state == DECODE_CONFIG_VALUE) & rx_last;
   assign emit_start   = rx_take & (decode_state == DECODE_LENGTH) & ~rx_last & length_legal & ~length_zero;
   assign emit_short   = rx_take & (decode_state == DECODE_DATA) & rx_last & (words_left != 9'd1);
@@ -445,8 +445,12 @@ module mcu_channel
       decode_state        <= DECODE_HEADER;
       config_read_pending <= 1'b0;
     end else if (!link_up) begin
-      decode_state        <= DECODE_HEADER;
       config_read_pending <= 1'b0;
+      if (drain_start) begin
+        decode_state <= DECODE_RESPOND;
+      end else if ((decode_state != DECODE_RESPOND) | rsp_ready) begin
+        decode_state <= DECODE_HEADER;
+      end
     end else begin
       if (config_read_done) begin
         config_read_pending <= 1'b0;
@@ -454,6 +458,9 @@ module mcu_channel
 
       case (decode_state)
         DECODE_HEADER: begin
+          if (drain_start) begin
+            decode_state <= DECODE_RESPOND;
+          end
           if (rx_take & ~rx_last) begin
             decode_state <= DECODE_DROP;
             if (rx_type == TYPE_CONFIG_WRITE) begin
@@ -552,6 +559,11 @@ module mcu_channel
 
   // packet fields
   always_ff @(posedge clk) begin
+    if (drain_start) begin
+      response_tag    <= lost_tag;
+      response_entry  <= lost_pick;
+      response_status <= LOST_STATUS;
+    end
     if (rx_take & (decode_state == DECODE_HEADER)) begin
       config_address <= rx_word[7:0];
       response_tag   <= rx_word[15:0];
@@ -567,7 +579,7 @@ module mcu_channel
     end
   end
 
-  // response to the command unit, withdrawn with the link
+  // response to the command unit
   assign rsp_valid     = decode_state == DECODE_RESPOND;
   assign rsp.tag       = response_tag;
   assign rsp.status    = response_status[7:0];
