@@ -96,10 +96,12 @@ module cdb_decoder
   // --------------------------------------------------------------------------
 
   logic [15:0] unmap_length;
-  logic        unmap_length_error;
+  logic        unmap_anchor;
+  logic        unmap_error;
 
-  assign unmap_length       = {cdb_byte[7], cdb_byte[8]};
-  assign unmap_length_error = (unmap_length[15:13] != 3'd0) || (unmap_length[12] && (unmap_length[11:0] != 12'd0));
+  assign unmap_length = {cdb_byte[7], cdb_byte[8]};
+  assign unmap_anchor = cdb_byte[1][0];
+  assign unmap_error  = unmap_anchor || (unmap_length[15:13] != 3'd0) || (unmap_length[12] && (unmap_length[11:0] != 12'd0));
 
   // --------------------------------------------------------------------------
   // ATA PASS-THROUGH
@@ -131,11 +133,12 @@ module cdb_decoder
   assign byte_block      = cdb_byte[2][2];
   assign transfer_length = cdb_byte[2][1:0];
 
+  // The upper bytes of the 16-byte form are sent as zero unless EXTEND is set.
   always_comb begin
     if (ata_long) begin
-      ata_features = {cdb_byte[3], cdb_byte[4]};
-      ata_count    = {cdb_byte[5], cdb_byte[6]};
-      ata_lba      = {cdb_byte[11], cdb_byte[9], cdb_byte[7], cdb_byte[12], cdb_byte[10], cdb_byte[8]};
+      ata_features = {extend ? cdb_byte[3] : 8'd0, cdb_byte[4]};
+      ata_count    = {extend ? cdb_byte[5] : 8'd0, cdb_byte[6]};
+      ata_lba      = {extend ? {cdb_byte[11], cdb_byte[9], cdb_byte[7]} : 24'd0, cdb_byte[12], cdb_byte[10], cdb_byte[8]};
       ata_device   = cdb_byte[13];
       ata_command  = cdb_byte[14];
     end else begin
@@ -147,26 +150,23 @@ module cdb_decoder
     end
   end
 
-  // A zero COUNT means 65,536 blocks for a 48-bit command and 256 otherwise.
-  always_comb begin
-    if (transfer_length == 2'd0) begin
-      ata_blocks = 17'd0;
-    end else if (extend) begin
-      ata_blocks = {(ata_count == 16'd0), ata_count};
-    end else begin
-      ata_blocks = {8'd0, (ata_count[7:0] == 8'd0), ata_count[7:0]};
-    end
-  end
+  assign ata_blocks = (transfer_length == 2'd0) ? 17'd0 : {1'b0, ata_count};
 
+  // protocol and transfer fields
   always_comb begin
     ata_error = 1'b0;
-    if ((protocol < 4'd3) || (protocol > 4'd6)) begin
-      ata_error = 1'b1;
-    end
-    if ((transfer_length == 2'd1) || (transfer_length == 2'd3)) begin
-      ata_error = 1'b1;
-    end
-    if ((transfer_length == 2'd2) && (!byte_block || transfer_type)) begin
+    case (protocol)
+      4'd3: begin
+        ata_error = (transfer_length != 2'd0);
+      end
+      4'd4, 4'd5, 4'd6: begin
+        ata_error = (transfer_length != 2'd2) || !byte_block || transfer_type || (ata_count == 16'd0);
+      end
+      default: begin
+        ata_error = 1'b1;
+      end
+    endcase
+    if (((protocol == 4'd4) && !transfer_in) || ((protocol == 4'd5) && transfer_in)) begin
       ata_error = 1'b1;
     end
   end
@@ -198,7 +198,7 @@ module cdb_decoder
   assign is_unmap    = (held_opcode == OP_UNMAP);
   assign is_ata      = (held_opcode == OP_ATA16) || (held_opcode == OP_ATA12);
   assign no_drive    = !port_ready[held_port];
-  assign field_error = is_ata ? ata_error : (is_unmap ? unmap_length_error : rw_length_error);
+  assign field_error = is_ata ? ata_error : (is_unmap ? unmap_error : rw_length_error);
   assign range_error = !is_ata && !is_unmap && rw_lba_error;
   assign empty       = is_unmap ? (unmap_length == 16'd0) : (!is_ata && (rw_length == 32'd0));
 

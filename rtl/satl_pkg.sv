@@ -39,7 +39,8 @@ package satl_pkg;
     END_NCQ_ABORT    = 3'd3,
     END_RESET        = 3'd4,
     END_NO_DRIVE     = 3'd5,
-    END_INVALID_LIST = 3'd6
+    END_INVALID_LIST = 3'd6,
+    END_LBA_RANGE    = 3'd7
   } end_kind_e;
 
   // completion from a drive port

@@ -13,10 +13,12 @@ module trim_builder (
   input  logic         beat_valid,
   input  logic [4:0]   beat_slot,
   input  logic [31:0]  beat_data,
+  input  logic [63:0]  beat_lba,
   output logic         collected,
   output logic [16:0]  blocks,
   output logic         blocks_some,
   output logic         list_invalid,
+  output logic         list_range,
 
   // entry generation from the stored list
   input  logic         generate_start,
@@ -46,6 +48,7 @@ module trim_builder (
   logic        beat_held;
   logic [4:0]  beat_slot_held;
   logic [31:0] beat_word;
+  logic [63:0] beat_lba_word;
   logic        collected_held;
   logic        collecting;
 
@@ -68,6 +71,7 @@ module trim_builder (
     if (collecting || start_held) begin
       beat_slot_held <= beat_slot;
       beat_word      <= beat_data;
+      beat_lba_word  <= beat_lba;
     end
   end
 
@@ -104,8 +108,11 @@ module trim_builder (
   logic        share_valid;
   logic [16:0] share;
 
+  logic        range_over;
+
   assign blocks       = {1'b0, entries_high[9:0], entries_low[11:6]};
-  assign list_invalid = entries_over;
+  assign list_invalid = entries_over && !range_over;
+  assign list_range   = range_over;
 
   assign list_beat = collecting && beat_held && (beat_slot_held == list_slot);
 
@@ -182,7 +189,7 @@ module trim_builder (
 
       // The flags trail the count by one cycle, and collected rises one
       // cycle after the upper part, so all are final together.
-      blocks_some <= !((entries_high == '0) && (entries_low == ENTRY_BIAS)) && !over_now;
+      blocks_some <= !((entries_high == '0) && (entries_low == ENTRY_BIAS)) && !over_now && !range_over;
 
       if (collecting && (beats_left == '0) && !count_valid && !sum_valid && !share_valid && !upper_valid) begin
         collecting     <= 1'b0;
@@ -206,6 +213,66 @@ module trim_builder (
       share <= {1'b0, sum_high} + 17'd1;
     end else begin
       share <= {1'b0, sum_high};
+    end
+  end
+
+  // ==========================================================================
+  // Descriptor range check
+  // ==========================================================================
+
+  // A descriptor's LBA arrives in bytes 8 to 15 of the beat before its count,
+  // so it is held from one list beat to the next. LBA + count can pass 2^48
+  // only when LBA bits 47:32 are all ones, and then the 32-bit sum is checked
+  // in two 16-bit halves whose flags meet count_valid one cycle later.
+  logic [31:0] descriptor_lba_low;
+  logic        descriptor_lba_outside;
+  logic        descriptor_lba_top;
+  logic [31:0] beat_count;
+  logic [16:0] range_sum_low;
+  logic [16:0] range_sum_high;
+  logic        check_outside;
+  logic        check_top;
+  logic        check_carry;
+  logic        check_low_some;
+  logic        check_above;
+  logic        check_exact;
+  logic        check_below;
+  logic        range_past;
+
+  assign beat_count     = {beat_word[7:0], beat_word[15:8], beat_word[23:16], beat_word[31:24]};
+  assign range_sum_low  = {1'b0, descriptor_lba_low[15:0]} + {1'b0, beat_count[15:0]};
+  assign range_sum_high = {1'b0, descriptor_lba_low[31:16]} + {1'b0, beat_count[31:16]};
+
+  always_ff @(posedge clk) begin
+    if (list_beat) begin
+      descriptor_lba_outside <= beat_lba_word[15:0] != '0;
+      descriptor_lba_top     <= beat_lba_word[31:16] == 16'hFFFF;
+      descriptor_lba_low     <= {beat_lba_word[39:32], beat_lba_word[47:40], beat_lba_word[55:48], beat_lba_word[63:56]};
+    end
+    check_outside  <= descriptor_lba_outside && (beat_count != '0);
+    check_top      <= descriptor_lba_top;
+    check_carry    <= range_sum_low[16];
+    check_low_some <= range_sum_low[15:0] != '0;
+    check_above    <= range_sum_high[16] && (range_sum_high[15:0] != '0);
+    check_exact    <= range_sum_high[16] && (range_sum_high[15:0] == '0);
+    check_below    <= !range_sum_high[16] && (range_sum_high[15:0] == 16'hFFFF);
+  end
+
+  // LBA + count above 2^48
+  assign range_past = check_outside
+                      || (check_top && (check_above
+                                        || (check_exact && (check_carry || check_low_some))
+                                        || (check_below && check_carry && check_low_some)));
+
+  // The flag is final long before collected, which waits for the count
+  // pipeline, so blocks_some is cleared in time.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_over <= 1'b0;
+    end else if (start_held) begin
+      range_over <= 1'b0;
+    end else if (count_valid && range_past) begin
+      range_over <= 1'b1;
     end
   end
 
@@ -351,7 +418,8 @@ module trim_builder (
 
   // The next LBA is only used after a full chunk, so the step is always
   // 65535: the low part wraps down by one and the carry moves up through
-  // two 16-bit parts.
+  // two 16-bit parts. LBA bytes 0 and 1 are zero here, because a list with
+  // an LBA from 2^48 up ends before its entries are generated.
   always_ff @(posedge clk) begin
     if ((emit_state == EMIT_WAIT) && word_valid && word_is_lba) begin
       range_lba <= {word_data[23:16], word_data[31:24], word_data[39:32],
