@@ -104,6 +104,7 @@ module drive_port
   logic [16:0]     trim_blocks;
   logic            trim_blocks_some;
   logic            trim_list_invalid;
+  logic            trim_list_range;
   logic            trim_generate;
   logic            trim_read_valid;
   logic            trim_read_ready;
@@ -172,6 +173,7 @@ module drive_port
     .trim_blocks         (trim_blocks),
     .trim_blocks_some    (trim_blocks_some),
     .trim_list_invalid   (trim_list_invalid),
+    .trim_list_range     (trim_list_range),
     .trim_generate       (trim_generate),
     .trim_read_valid     (trim_read_valid),
     .trim_read_ready     (trim_read_ready),
@@ -249,10 +251,12 @@ module drive_port
     .beat_valid     (wr_valid && wr_ready),
     .beat_slot      (wr_slot),
     .beat_data      (wr_data[31:0]),
+    .beat_lba       (wr_data[127:64]),
     .collected      (trim_collected),
     .blocks         (trim_blocks),
     .blocks_some    (trim_blocks_some),
     .list_invalid   (trim_list_invalid),
+    .list_range     (trim_list_range),
     .generate_start (trim_generate),
     .read_valid     (trim_read_valid),
     .read_ready     (trim_read_ready),

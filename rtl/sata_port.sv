@@ -75,6 +75,7 @@ module sata_port
   input  logic [16:0]     trim_blocks,
   input  logic            trim_blocks_some,
   input  logic            trim_list_invalid,
+  input  logic            trim_list_range,
   output logic            trim_generate,
   input  logic            trim_read_valid,
   output logic            trim_read_ready,
@@ -264,6 +265,7 @@ module sata_port
   logic         ended_result;
   logic         ended_result_error;
   logic         ended_invalid;
+  logic         ended_range;
 
   // completions waiting for the done port
   logic [TAG_ENTRIES-1:0] done_pending;
@@ -804,12 +806,14 @@ module sata_port
       ended_abort    <= '0;
       ended_result   <= 1'b0;
       ended_invalid  <= 1'b0;
+      ended_range    <= 1'b0;
       ended_no_drive <= 1'b0;
     end else begin
       ended_good     <= ending_good;
       ended_abort    <= ending_abort;
       ended_result   <= result_now;
       ended_invalid  <= trim_empty && !run_log && trim_list_invalid;
+      ended_range    <= trim_empty && !run_log && trim_list_range;
       ended_no_drive <= accept_no_drive;
     end
   end
@@ -1322,6 +1326,8 @@ module sata_port
         result_valid <= 1'b1;
         if (ended_result_error) begin
           result_kind <= END_ATA_ERROR;
+        end else if (ended_range) begin
+          result_kind <= END_LBA_RANGE;
         end else if (ended_invalid) begin
           result_kind <= END_INVALID_LIST;
         end else if (run_ck_cond) begin

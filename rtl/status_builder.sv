@@ -183,6 +183,11 @@ module status_builder
         mapped_asc  = 8'h26;
         mapped_ascq = 8'h00;
       end
+      END_LBA_RANGE: begin
+        mapped_key  = 4'h5;
+        mapped_asc  = 8'h21;
+        mapped_ascq = 8'h00;
+      end
       default: begin
         mapped_key  = 4'hB;
         mapped_asc  = 8'h00;
