@@ -170,10 +170,10 @@ An accepted IU claims its place in the same cycle: a tag-table entry of its
 port for READ, WRITE, UNMAP and ATA PASS-THROUGH, or an entry of the forwarded
 command list for any other command.
 
-An entry is released in the cycle in which the last beat of its command's
-status IU is accepted, and an IU checked in a later cycle may use the tag
-again. A non-queued command counts against the limit of one per port
-(section 3.4) from its check cycle until that same cycle.
+An entry is released in the cycle after the one in which the last beat of
+its command's status IU is accepted, and an IU checked in a later cycle may
+use the tag again. A non-queued command counts against the limit of one per
+port (section 3.4) from its check cycle until that same cycle.
 
 3.3 Command translation
 -----------------------
@@ -204,10 +204,14 @@ FIELD IN CDB (24h/00h) or LOGICAL BLOCK ADDRESS OUT OF RANGE (21h/00h), and
 sends no FIS. The transfer length is checked first, then the LBA.
 
 ATA PASS-THROUGH supports the protocols non-data (3), PIO data-in (4), PIO
-data-out (5) and DMA (6), with T_LENGTH 0 (no data) or 2 (length in COUNT)
-and BYTE_BLOCK 1 with T_TYPE 0 (512-byte blocks). Other values end with CHECK
-CONDITION, ILLEGAL REQUEST, INVALID FIELD IN CDB (24h/00h). The Register FIS
-carries the CDB's FEATURES, COUNT, LBA, DEVICE and COMMAND unchanged.
+data-out (5) and DMA (6). Protocol 3 must have T_LENGTH 0. Protocols 4, 5
+and 6 must have T_LENGTH 2 (length in COUNT), BYTE_BLOCK 1, T_TYPE 0
+(512-byte blocks) and a COUNT other than 0, and protocols 4 and 5 must have
+T_DIR 1 and 0. Other values end with CHECK CONDITION, ILLEGAL REQUEST,
+INVALID FIELD IN CDB (24h/00h), and no FIS is sent. The Register FIS carries
+the CDB's FEATURES, COUNT, LBA, DEVICE and COMMAND unchanged, except that
+ATA PASS-THROUGH (16) with EXTEND 0 sends FEATURES (15:8), COUNT (15:8) and
+LBA (47:24) as zero.
 
 UNMAP takes its parameter list from the data-out pipe (PARAMETER LIST LENGTH
 in CDB bytes 7 to 8, at most 4,096 bytes). Each block descriptor (LBA 8 bytes,
@@ -217,7 +221,8 @@ a descriptor with a count of 0 gives none. Each entry is 8 bytes,
 little-endian, LBA in bits 47:0 and count in bits 63:48. The entries are sent
 in 512-byte blocks padded with zero entries, and the Register FIS carries
 COUNT = number of blocks, FEATURES = 0001h (TRIM). An UNMAP with no entries
-completes with GOOD status and sends no FIS.
+completes with GOOD status and sends no FIS. UNMAP with ANCHOR set ends with
+CHECK CONDITION, ILLEGAL REQUEST, INVALID FIELD IN CDB (24h/00h).
 
 The entries of one UNMAP must fit in 65,535 blocks (4,194,240 entries), the
 largest COUNT of DATA SET MANAGEMENT. The bridge takes the whole parameter
@@ -231,6 +236,12 @@ any non-queued command. For example, 64 descriptors of FFFF_FFFFh blocks
 (PARAMETER LIST LENGTH 1,032) give 64 x 65,537 = 4,194,368 entries in 65,537
 blocks and end this way, while a list of exactly 4,194,240 entries is sent
 as DATA SET MANAGEMENT with COUNT = FFFFh.
+
+A descriptor with a count other than 0 whose LBA plus count is above
+2\ :sup:`48` ends the command with CHECK CONDITION, ILLEGAL REQUEST, LOGICAL
+BLOCK ADDRESS OUT OF RANGE (21h/00h) after the last beat of its list has
+been taken. No FIS is sent, and this outcome takes precedence over INVALID
+FIELD IN PARAMETER LIST.
 
 3.4 Queue and pending rules
 ---------------------------
@@ -328,6 +339,7 @@ aborted by NCQ error recovery      END_NCQ_ABORT     CHECK CONDITION, ABORTED CO
 aborted by a core or channel reset none (section 6)  CHECK CONDITION, ABORTED COMMAND, 29h/00h
 port without a drive               END_NO_DRIVE      CHECK CONDITION, NOT READY, 04h/00h
 UNMAP list beyond 65,535 blocks    END_INVALID_LIST  CHECK CONDITION, ILLEGAL REQUEST, 26h/00h
+UNMAP descriptor past 2\ :sup:`48` END_LBA_RANGE     CHECK CONDITION, ILLEGAL REQUEST, 21h/00h
 ================================== ================= ==========================================
 
 With END_INVALID_LIST no ATA command ran, so the Sense IU of tag 0037h, for
@@ -394,6 +406,13 @@ as it arrives. The command whose tag the log names ends with the status of
 section 3.6 from the log's STATUS and ERROR, with the log's LBA and COUNT in
 its descriptor. Every other outstanding command of the port ends with
 ABORTED COMMAND, 47h/00h. Issue then resumes.
+
+A queued command that was already on its way to the drive when the Set
+Device Bits FIS with ERR arrived is outstanding. The log is read only after
+the drive has answered that command with a Register FIS, and the command
+ends with 47h/00h with the others. When the log read itself ends with ERR,
+every outstanding command of the port ends with ABORTED COMMAND, 47h/00h,
+the failed one included.
 
 4.5 Non-queued commands
 -----------------------

@@ -287,9 +287,9 @@ the SATL bridge design specification.
    recent IU until that IU's status IU has been taken.
 2. A non-queued command counts against the limit of one per port from its
    check cycle until the last beat of its status IU has been accepted.
-3. A tag-table entry or forwarded-list entry is released in the cycle in
-   which the last beat of its status IU is accepted, and an IU checked in a
-   later cycle may use its tag.
+3. A tag-table entry or forwarded-list entry is released in the cycle after
+   the one in which the last beat of its status IU is accepted, and an IU
+   checked in a later cycle may use its tag.
 4. An IU is held at its first beat, with ``usb_cmd_ready`` low, while the
    queue of answers at once is nearly full, so every IU is checked in the
    cycle after its second beat.
@@ -380,8 +380,7 @@ takes about 0.1 s.
 8.3 Decisions
 -------------
 
-The following rules were needed to give exact bytes and are not yet in the
-interface specification.
+The following rules were needed to give exact bytes.
 
 1. Every ATA Status Return descriptor has EXTEND set to 1. ERROR, COUNT,
    LBA, DEVICE and STATUS are zero where no ATA command ran, which includes
@@ -407,11 +406,11 @@ interface specification.
    plus 16 for each descriptor. Descriptors are taken from byte 8, whole
    ones only, up to the smaller of UNMAP BLOCK DESCRIPTOR DATA LENGTH and the
    list.
-7. A descriptor whose LBA plus count is above 2\ :sup:`48` ends the command
-   with LOGICAL BLOCK ADDRESS OUT OF RANGE (21h/00h), and no FIS is sent.
-   The RTL has no such check, and the interface specification states no such
-   rule. A list whose entries need more than 65,535 blocks ends with INVALID
-   FIELD IN PARAMETER LIST (26h/00h), and no FIS is sent.
+7. A descriptor with a count other than 0 whose LBA plus count is above
+   2\ :sup:`48` ends the command with LOGICAL BLOCK ADDRESS OUT OF RANGE
+   (21h/00h), and no FIS is sent. A descriptor with a count of 0 is skipped,
+   whatever its LBA. A list whose entries need more than 65,535 blocks ends
+   with INVALID FIELD IN PARAMETER LIST (26h/00h), and no FIS is sent.
 8. DATA SET MANAGEMENT is sent with LBA 0 and DEVICE 40h.
 9. When the error register has both UNC and IDNF set, UNC decides, and a
    drive error decides over CK_COND.

@@ -35,13 +35,13 @@ commit 8fcc1c1 and was kept.
 A Command IU enters on ``usb_cmd_`` as two beats and is registered in
 ``usb_ingress``. In the next cycle the parser compares its tag with the
 valid entries of both tag tables, with the four entries of the forwarded
-command list and with the most recent IU until its status has left. It then
-claims an entry and hands the CDB round robin to one of four decoders. The decoders
-retire in dispatch order into the issue queue of the port that the LUN
-selects (LUN 0 is port 0, LUN 1 is port 1). The drive port sends the
-Register FIS, follows the drive through the command and reports the
-completion. The status builder sends the Sense IU once the last data beat of
-the command has left the block.
+command list and with the most recent IU until its status IU has been taken
+on ``usb_sts_``. It then claims an entry and hands the CDB round robin to one
+of four decoders. The decoders retire in dispatch order into the issue queue
+of the port that the LUN selects (LUN 0 is port 0, LUN 1 is port 1). The
+drive port sends the Register FIS, follows the drive through the command
+and reports the completion. The status builder sends the Sense IU once the
+last data beat of the command has left the block.
 
 Write data is requested with an ERDY, enters on ``usb_dout_``, and is routed
 by the split scheduler into a segment of the port. It leaves on the port's
@@ -162,7 +162,8 @@ Field              Bits Content
 ================== ==== ========================================================
 ``slot``           5    tag-table entry of the command
 ``kind``           3    END_GOOD, END_CK_COND, END_ATA_ERROR, END_NCQ_ABORT,
-                        END_RESET, END_NO_DRIVE, END_INVALID_LIST
+                        END_RESET, END_NO_DRIVE, END_INVALID_LIST,
+                        END_LBA_RANGE
 ``taskfile_valid`` 1    the fields below hold the drive's taskfile
 ``status``         8    ATA status
 ``error``          8    ATA error
@@ -225,9 +226,21 @@ Signal                       Width Direction            Content
 ``sts_data``                 128   command to egress    status IU bytes
 ``sts_stream``               16    command to egress    tag of the IU
 ``sts_last``                 1     command to egress    last beat of the IU
+``sts_release``              2     command to egress    tag-table release of the IU, per port
+``sts_forward``              1     command to egress    forwarded-list release of the IU
+``sts_slot``                 5     command to egress    slot, or list index in bits 1:0
+``sent_valid``               1     egress to command    last beat of a status IU taken
+``sent_tag``                 16    egress to command    tag of that IU
+``release_valid``            2     egress to command    tag-table release, per port
+``release_forward``          1     egress to command    forwarded-list release
+``release_slot``             5     egress to command    slot or list index
 ``din_busy``                 1     scheduler to command data-in beat in flight
 ``din_busy_stream``          16    scheduler to command stream of that beat
 ============================ ===== ==================== =========================================
+
+The release of an IU travels with its beats through the status skid buffer
+of ``u_egress``, which raises ``release_valid``, ``release_forward`` and
+``sent_valid`` in the cycle after the last beat is accepted on ``usb_sts_``.
 
 ``din_busy`` is high while a data-in beat of ``din_busy_stream`` is in the
 scheduler or egress registers and has not been accepted by the USB layer.
@@ -258,13 +271,16 @@ Signal                         Width Direction            Content
 
 A forwarded command is sent as packet 10h. While ``mcu_link_up`` is low the
 channel takes forwarded commands and drops them, and the command unit
-completes all entries of its forwarded command list with CHECK CONDITION,
-ABORTED COMMAND, 29h/00h. The data of a command response goes to the
-scheduler as a third data-in source, with one ERDY of one packet followed by
-the bytes in 128-bit beats (valid may have gaps). The response status is
+completes the commands it has not yet sent with CHECK CONDITION, ABORTED
+COMMAND, 29h/00h. The channel answers each command that it had sent and that
+had no response when the link went down with the same status, after the
+padding of any response that the link loss cut. The data of a command
+response goes to the scheduler as a third data-in source, with one ERDY of
+one packet followed by the bytes in 128-bit beats (valid may have gaps). The response status is
 handed to the command unit after the last data beat. ``mcu_link_up`` is a
 core-domain signal that rises when both domains are out of reset and the
-FIFO clear of section 4.3 has completed.
+FIFO clear of section 4.3 has completed. It falls when the link is lost and
+does not wait for padding.
 
 The abort outputs are listed in the following table. Each is a register
 that the reset of the logic behind its stream sets asynchronously, and that is
@@ -363,6 +379,13 @@ at the input of ``u_trim``, since they come from the port control and from
 the scheduler across the block. The count is split at bit 12 with a
 registered carry, and ``collected`` rises in the seventh cycle after the one
 in which the last list beat is taken.
+
+The LBA of each descriptor is held from its beat to the beat of its count. A
+descriptor with a count other than 0 that runs past LBA 2\ :sup:`48` clears
+``blocks_some`` and raises ``list_range`` in place of ``list_invalid``, and
+the port ends the command without a FIS with END_LBA_RANGE, which the
+status builder maps to ILLEGAL REQUEST, LOGICAL BLOCK ADDRESS OUT OF RANGE
+(21h/00h).
 
 2.5 Split scheduler
 -------------------
@@ -535,10 +558,11 @@ those forwarded while the link is down, are completed with CHECK CONDITION,
 ABORTED COMMAND, 29h/00h.
 
 A response whose data is being sent on ``usb_din_`` when the link goes down
-cannot be finished by the microcontroller. The scheduler completes the
+cannot be finished by the microcontroller. The channel completes the
 packet with zero beats up to its announced length, with ``last`` on the
 final beat, and the command ends with CHECK CONDITION, ABORTED COMMAND,
-29h/00h (SATL bridge design review, T4).
+29h/00h (SATL bridge design review, T4). Forwarded commands accepted after
+the link is up again are sent while the padding goes on.
 
 4.3 Channel FIFO clear
 ----------------------
@@ -741,9 +765,9 @@ um2. The clock tree and timing repair add 15 to 20%, and the table uses 20%.
      - 48,600
      - west column
    * - usb_egress
-     - 630
+     - 671
      - 600
-     - 55,200
+     - 58,300
      - west column
    * - iu_parser
      - 230
@@ -776,9 +800,9 @@ um2. The clock tree and timing repair add 15 to 20%, and the table uses 20%.
      - 40,600
      - middle band
    * - status_builder
-     - 630
+     - 600
      - 1,500
-     - 66,000
+     - 63,700
      - middle band
    * - split_scheduler
      - 400
@@ -821,9 +845,9 @@ um2. The clock tree and timing repair add 15 to 20%, and the table uses 20%.
      - 2,100
      - south strip
    * - Total
-     - 11,630
+     - 11,641
      - 20,400
-     - 1,131,100
+     - 1,131,900
      -
 
 About 1,200 tie cells (8,800 um2) come on top, at a fanout of 8, for the
@@ -1194,8 +1218,8 @@ review table says so.
   check cycle until the last beat of its status IU has been taken. Counting
   at the pending slot is too late, since a second non-queued IU checked two
   cycles after the first would pass while the first is still in its decoder.
-- A tag-table or forwarded-list entry is released in the cycle in which the
-  last beat of its status IU is taken.
+- A tag-table or forwarded-list entry is released in the cycle after the
+  one in which the last beat of its status IU is taken.
 - At most one write per port holds a segment before its DMA Setup. With two,
   a read whose DMA Setup the drive sends first finds no segment and the port
   hangs (message model, planted fault).
@@ -1214,9 +1238,6 @@ review table says so.
 
 The following points are open.
 
-- The reference model ends an UNMAP whose descriptor runs past LBA
-  2\ :sup:`48` with 21h/00h. The RTL passes such a descriptor on to the
-  drive, and the interface specification states no rule for it.
 - Release 1.0 (run L, ``runs/run_l.rst``) passes sign-off on both
   revisions from one ``make signoff``, but B0's final cell area is 54.015%
   of its core less macros, over the 54% target by 464 um2 (hold buffers
