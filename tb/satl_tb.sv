@@ -1303,6 +1303,7 @@ module satl_tb;
   int          drive_auto_percent [2] = '{0, 0};
   int          queue_depth        [2] = '{32, 32};
   int          activate_cycle     [2] = '{-1, -1};
+  int          media_rate         [2] = '{15, 15};
 
   // media rate windows
   logic        window_open      [2] = '{1'b0, 1'b0};
@@ -1781,7 +1782,7 @@ module satl_tb;
       period_full[p] = 0;
       period_dry[p] = 0;
     end
-    media_credit[p] += 15;
+    media_credit[p] += media_rate[p];
     if (media_credit[p] < 28) return;
     media_credit[p] -= 28;
     used = 1'b0;
@@ -4715,6 +4716,332 @@ module satl_tb;
   endtask
 
   // ==========================================================================
+  // Commands that must not reach the drive
+  // ==========================================================================
+
+  // The command is still queued for the drive model, which ends it with ABRT should it arrive, so a
+  // bridge that sends it gives a wrong status rather than a hang. Returns 0 when no status came.
+  task automatic run_refused(int id, logic list_taken, string what, output logic finished);
+    int port;
+    int issued;
+    int index;
+    port = commands[id].port;
+    issued = drive_commands[port];
+    commands[id].to_drive = 1'b0;
+    commands[id].owns_tag = 1'b1;
+    commands[id].reply_no_data = 1'b1;
+    commands[id].reply_status = 8'h51;
+    commands[id].reply_error = 8'h04;
+    issue_queue[port].push_back(id);
+    submit(id);
+    wait_done(id, 8000, what);
+    finished = commands[id].done;
+
+    if (commands[id].received || drive_commands[port] != issued)
+      fail($sformatf("%s: stream %h reached drive %0d as command %h", what, commands[id].tag, port,
+                     commands[id].ata_command));
+    if (list_taken) begin
+      if (commands[id].taken_packets != packets_of(id))
+        fail($sformatf("%s: stream %h ended after %0d of its %0d list packets", what, commands[id].tag,
+                       commands[id].taken_packets, packets_of(id)));
+    end else if (commands[id].requested != 0 || commands[id].announced_total != 0 || commands[id].moved != 0) begin
+      fail($sformatf("%s: stream %h moved data (%0d packets asked, %0d announced, %0d bytes)", what,
+                     commands[id].tag, commands[id].requested, commands[id].announced_total, commands[id].moved));
+    end
+
+    index = -1;
+    foreach (issue_queue[port][i])
+      if (issue_queue[port][i] == id) index = i;
+    if (index >= 0) issue_queue[port].delete(index);
+  endtask
+
+  // UNMAP of exactly 8 + 16 bytes a descriptor, with LBAs of all 64 bits
+  function automatic int make_wide_unmap(int lun, logic [63:0] lbas [$], logic [31:0] counts [$]);
+    int id;
+    int list_bytes;
+    logic [7:0] list [256];
+    id = new_command(fresh_tag(), lun);
+    list_bytes = 8 + 16 * lbas.size();
+    command_cdb[id] = put_be(128'h42, 7, 2, 64'(list_bytes));
+    commands[id].kind = KIND_TRIM;
+    commands[id].protocol = PROTOCOL_DMA_OUT;
+    commands[id].dir = DIR_OUT;
+    commands[id].bytes = list_bytes;
+    commands[id].ata_command = 8'h06;
+    commands[id].ata_features = 16'h0001;
+    commands[id].ata_count = 16'h0001;
+    commands[id].blocks = 1;
+
+    // parameter list, padded to whole beats
+    for (int i = 0; i < 256; i++) list[i] = 8'h00;
+    list[0] = 8'((list_bytes - 2) >> 8);
+    list[1] = 8'(list_bytes - 2);
+    list[2] = 8'((16 * lbas.size()) >> 8);
+    list[3] = 8'(16 * lbas.size());
+    foreach (lbas[d]) begin
+      for (int i = 0; i < 8; i++) list[8 + 16 * d + i] = 8'(lbas[d] >> (8 * (7 - i)));
+      for (int i = 0; i < 4; i++) list[16 + 16 * d + i] = 8'(counts[d] >> (8 * (3 - i)));
+    end
+    for (int b = 0; b < (list_bytes + 15) / 16; b++) begin
+      logic [127:0] beat;
+      for (int i = 0; i < 16; i++) beat[8 * i +: 8] = list[16 * b + i];
+      parameter_store[id * 512 + b] = beat;
+    end
+    return id;
+  endfunction
+
+  // ATA PASS-THROUGH (16) with EXTEND 0, whose upper taskfile bytes go out as zero
+  function automatic void clear_extend(int id);
+    command_cdb[id][8] = 1'b0;
+    commands[id].ata_features[15:8] = 8'h00;
+    commands[id].ata_count[15:8] = 8'h00;
+    commands[id].ata_lba[47:24] = 24'h0;
+    commands[id].lba = commands[id].ata_lba;
+    commands[id].blocks = int'(commands[id].ata_count);
+    if (commands[id].dir != DIR_NONE) commands[id].bytes = 512 * commands[id].blocks;
+  endfunction
+
+  // ==========================================================================
+  // Run: UNMAP descriptors beyond 2^48
+  // ==========================================================================
+
+  task automatic test_unmap_range();
+    logic [63:0] lbas   [$];
+    logic [31:0] counts [$];
+    logic [47:0] edge_lbas   [8];
+    int          edge_counts [8];
+    logic        finished;
+    string       names [7];
+    random_traffic(10);
+    names = '{"LBA bit 48", "LBA bit 56", "past 2^48", "LBA bit 63", "entry past 2^48", "second descriptor",
+              "first descriptor"};
+
+    // each list ends with 21h/00h after its last beat, and its port sees no FIS
+    for (int form = 0; form < 7; form++) begin
+      int id;
+      lbas.delete();
+      counts.delete();
+      case (form)
+        0: begin lbas.push_back(64'h0001_0000_0000_1000); counts.push_back(32'd8); end
+        1: begin lbas.push_back(64'h0100_0000_0000_1000); counts.push_back(32'd8); end
+        2: begin lbas.push_back(64'h0000_ffff_ffff_fffc); counts.push_back(32'd8); end
+        3: begin lbas.push_back(64'h8000_0000_0000_0000); counts.push_back(32'd1); end
+        4: begin lbas.push_back(64'h0000_ffff_ffff_0000); counts.push_back(32'd70000); end
+        5: begin
+          lbas.push_back(64'h0000_0000_0000_1000); counts.push_back(32'd8);
+          lbas.push_back(64'h0001_0000_0000_2000); counts.push_back(32'd8);
+        end
+        default: begin
+          lbas.push_back(64'h0000_ffff_ffff_ffff); counts.push_back(32'd2);
+          lbas.push_back(64'h0000_0000_0000_3000); counts.push_back(32'd8);
+        end
+      endcase
+      id = make_wide_unmap(form % 2, lbas, counts);
+      expect_check(id, 4'h5, 8'h21, 8'h00, DESC_ZERO);
+      run_refused(id, 1'b1, $sformatf("unmap_range %s", names[form]), finished);
+      if (!finished) return;
+    end
+
+    // descriptors that end exactly at 2^48 are trimmed
+    for (int i = 0; i < 8; i++) begin
+      edge_lbas[i] = 48'h0;
+      edge_counts[i] = 0;
+    end
+    edge_lbas[0] = 48'hffff_ffff_fff8; edge_counts[0] = 8;
+    submit(make_unmap(1, fresh_tag(), 1, edge_lbas, edge_counts, 1'b0));
+    edge_lbas[0] = 48'h1000;           edge_counts[0] = 8;
+    edge_lbas[1] = 48'hffff_ffff_0000; edge_counts[1] = 65536;
+    submit(make_unmap(0, fresh_tag(), 2, edge_lbas, edge_counts, 1'b0));
+    wait_all(20000, "unmap_range up to 2^48");
+
+    // both ports issue again
+    submit(read_of(0, 64'h67_0000, 8));
+    submit(read_of(1, 64'h67_0000, 8));
+    wait_all(20000, "unmap_range reads");
+  endtask
+
+  // ==========================================================================
+  // Run: UNMAP with ANCHOR
+  // ==========================================================================
+
+  task automatic test_unmap_anchor();
+    logic [47:0] lbas   [8];
+    int          counts [8];
+    logic        finished;
+    random_traffic(10);
+    for (int i = 0; i < 8; i++) begin
+      lbas[i] = 48'h68_0000 + 48'(i * 4096);
+      counts[i] = 16 + i;
+    end
+
+    // INVALID FIELD IN CDB without fetching the list, whatever its length
+    for (int form = 0; form < 4; form++) begin
+      int id;
+      id = make_unmap(form % 2, fresh_tag(), form, lbas, counts, form == 0);
+      command_cdb[id][8] = 1'b1;
+      expect_check(id, 4'h5, 8'h24, 8'h00, DESC_ZERO);
+      run_refused(id, 1'b0, $sformatf("unmap_anchor with %0d descriptors", form), finished);
+      if (!finished) return;
+    end
+
+    // the same lists without ANCHOR
+    submit(make_unmap(0, fresh_tag(), 1, lbas, counts, 1'b0));
+    submit(make_unmap(1, fresh_tag(), 3, lbas, counts, 1'b0));
+    wait_all(20000, "unmap_anchor without ANCHOR");
+  endtask
+
+  // ==========================================================================
+  // Run: ATA PASS-THROUGH (16) with EXTEND 0
+  // ==========================================================================
+
+  task automatic test_pass_extend();
+    int a, b;
+    random_traffic(10);
+
+    // non-data, with every upper byte set
+    a = make_pass(0, 1'b1, 3, 8'h00, 8'hef, 16'ha5c3, 16'h3412, 48'h6655_4433_2211, 8'h40, fresh_tag());
+    b = make_pass(1, 1'b1, 3, 8'h00, 8'hef, 16'h5a3c, 16'h2143, 48'h1122_3344_5566, 8'he0, fresh_tag());
+    clear_extend(a);
+    clear_extend(b);
+    submit_pair(a, b);
+    wait_all(20000, "pass_extend non-data");
+
+    // The transfer follows COUNT (7:0) alone: one block written by DMA, and read back by PIO.
+    a = make_pass(0, 1'b1, 6, 8'h06, 8'hca, 16'h0100, 16'h0201, 48'h0077_0000_4000, 8'h40, fresh_tag());
+    clear_extend(a);
+    submit(a);
+    wait_all(20000, "pass_extend DMA data-out");
+    b = make_pass(0, 1'b1, 4, 8'h0e, 8'h20, 16'h0200, 16'h0301, 48'h0088_0000_4000, 8'h40, fresh_tag());
+    clear_extend(b);
+    submit(b);
+    wait_all(20000, "pass_extend PIO data-in");
+  endtask
+
+  // ==========================================================================
+  // Run: ATA PASS-THROUGH transfer fields
+  // ==========================================================================
+
+  task automatic test_pass_fields();
+    int          protocols [20];
+    logic [7:0]  flags     [20];
+    logic [15:0] counts    [20];
+    string       names     [20];
+    logic        finished;
+    random_traffic(10);
+
+    // protocol, T_TYPE T_DIR BYTE_BLOCK T_LENGTH, COUNT
+    protocols = '{3, 3, 3, 4, 4, 4, 4, 4, 6, 6, 6, 5, 5, 5, 5, 5, 6, 6, 6, 4};
+    flags = '{8'h05, 8'h06, 8'h07, 8'h0c, 8'h0d, 8'h0f, 8'h0e, 8'h06, 8'h0c, 8'h0e, 8'h0f,
+              8'h04, 8'h05, 8'h07, 8'h06, 8'h0e, 8'h04, 8'h06, 8'h05, 8'h0e};
+    counts = '{16'h0, 16'h0, 16'h0, 16'h1, 16'h1, 16'h1, 16'h0, 16'h1, 16'h1, 16'h0, 16'h1,
+               16'h1, 16'h1, 16'h1, 16'h0, 16'h1, 16'h1, 16'h0, 16'h1, 16'h0100};
+    names = '{"non-data T_LENGTH 1", "non-data T_LENGTH 2", "non-data T_LENGTH 3",
+              "PIO data-in T_LENGTH 0", "PIO data-in T_LENGTH 1", "PIO data-in T_LENGTH 3", "PIO data-in COUNT 0",
+              "PIO data-in T_DIR 0", "DMA data-in T_LENGTH 0", "DMA data-in COUNT 0", "DMA data-in T_LENGTH 3",
+              "PIO data-out T_LENGTH 0", "PIO data-out T_LENGTH 1", "PIO data-out T_LENGTH 3", "PIO data-out COUNT 0",
+              "PIO data-out T_DIR 1", "DMA data-out T_LENGTH 0", "DMA data-out COUNT 0", "DMA data-out T_LENGTH 1",
+              "PIO data-in COUNT 0100h without EXTEND"};
+
+    // each ends with 24h/00h, with no FIS and no data, in both CDB forms
+    for (int long_cdb = 0; long_cdb < 2; long_cdb++) begin
+      for (int form = 0; form < 20; form++) begin
+        int id;
+        int errors;
+        logic [7:0] command;
+        if (form == 19 && long_cdb == 0) continue;
+        case (protocols[form])
+          3: command = 8'he5;
+          4: command = 8'h20;
+          5: command = 8'h30;
+          default: command = flags[form][3] ? 8'hc8 : 8'hca;
+        endcase
+        id = make_pass(form % 2, long_cdb == 1, protocols[form], flags[form], command, 16'h0, counts[form],
+                       48'h69_0000 + 48'(form * 64), 8'h40, fresh_tag());
+        if (form == 19) clear_extend(id);
+        expect_check(id, 4'h5, 8'h24, 8'h00, DESC_ZERO);
+        errors = error_count;
+        run_refused(id, 1'b0, $sformatf("pass_fields %s %s", long_cdb ? "85h" : "A1h", names[form]), finished);
+        if (error_count != errors)
+          $display("pass_fields: %s %s, stream %h, was not refused", long_cdb ? "85h" : "A1h", names[form],
+                   commands[id].tag);
+        if (!finished) return;
+      end
+    end
+
+    // both ports run a pass-through again
+    submit(make_pass(0, 1'b0, 3, 8'h00, 8'he5, 16'h0, 16'h0, 48'h0, 8'h40, fresh_tag()));
+    submit(make_pass(1, 1'b1, 4, 8'h0e, 8'hec, 16'h0, 16'h1, 48'h0, 8'h00, fresh_tag()));
+    wait_all(20000, "pass_fields valid commands");
+  endtask
+
+  // ==========================================================================
+  // Run: both drives reading at link rate
+  // ==========================================================================
+
+  logic rate_window  = 1'b0;
+  int   rate_cycles  = 0;
+  int   rate_din     = 0;
+  int   rate_ready   [2] = '{0, 0};
+  int   rate_offered [2] = '{0, 0};
+
+  always @(posedge clk) begin : rate_monitor
+    if (rate_window) begin
+      rate_cycles++;
+      if (usb_din_valid) rate_din++;
+      for (int p = 0; p < 2; p++) begin
+        if (port_rx_ready[p]) rate_ready[p]++;
+        if (drive_rx_valid[p]) rate_offered[p]++;
+      end
+    end
+  end
+
+  // Two drives at one 64-bit beat a cycle fill one 128-bit host beat a cycle. A bar of 90% leaves room
+  // for FIS headers, packet ends and ERDY requests, and lies well above the one beat in two that a
+  // lock between drive writes and host reads on the segment banks gives.
+  task automatic test_read_rate();
+    int ids [2];
+    int start;
+    int percent [3];
+    random_traffic(0);
+    media_rate = '{28, 28};
+    ids[0] = make_rw(0, 1'b0, 1'b0, 64'h6a_0000, 32'd256, 1'b0, fresh_tag());
+    ids[1] = make_rw(1, 1'b0, 1'b0, 64'h6a_0000, 32'd256, 1'b0, fresh_tag());
+    submit_pair(ids[0], ids[1]);
+
+    // window of 8,192 cycles once both drives stream their first Data FIS
+    start = cycle;
+    while ((commands[ids[0]].link_beats < 1100 || commands[ids[1]].link_beats < 1100) && cycle - start < 20000)
+      @(posedge clk);
+    if (commands[ids[0]].link_beats < 1100 || commands[ids[1]].link_beats < 1100)
+      fail("read_rate: the reads never began on both ports");
+    rate_cycles = 0;
+    rate_din = 0;
+    rate_ready = '{0, 0};
+    rate_offered = '{0, 0};
+    rate_window = 1'b1;
+    wait_cycles(8192);
+    rate_window = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      if (commands[ids[p]].link_beats >= total_beats(ids[p]))
+        fail($sformatf("read_rate: port %0d finished its read inside the window", p));
+      if (100 * rate_offered[p] < 99 * rate_cycles)
+        fail($sformatf("read_rate: drive %0d offered a beat in only %0d of %0d cycles", p, rate_offered[p],
+                       rate_cycles));
+    end
+
+    percent[0] = 100 * rate_ready[0] / rate_cycles;
+    percent[1] = 100 * rate_ready[1] / rate_cycles;
+    percent[2] = 100 * rate_din / rate_cycles;
+    $display("read_rate: sata0_rx_ready %0d%%, sata1_rx_ready %0d%%, usb_din_valid %0d%% of %0d cycles", percent[0],
+             percent[1], percent[2], rate_cycles);
+    if (percent[0] < 90 || percent[1] < 90)
+      fail($sformatf("read_rate: drives take %0d%% and %0d%% of the cycles, below 90%%", percent[0], percent[1]));
+    if (percent[2] < 90) fail($sformatf("read_rate: usb_din_ moves a beat in %0d%% of the cycles, below 90%%", percent[2]));
+    wait_all(60000, "read_rate");
+    media_rate = '{15, 15};
+  endtask
+
+  // ==========================================================================
   // Final scoreboard
   // ==========================================================================
 
@@ -4814,6 +5141,11 @@ module satl_tb;
         "core_reset":     test_core_reset();
         "segments":       test_segments();
         "skid_turns":     test_skid_turns();
+        "unmap_range":    test_unmap_range();
+        "unmap_anchor":   test_unmap_anchor();
+        "pass_extend":    test_pass_extend();
+        "pass_fields":    test_pass_fields();
+        "read_rate":      test_read_rate();
         default:          fail($sformatf("unknown test %s", names[i]));
       endcase
       final_checks();
