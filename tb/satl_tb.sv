@@ -4720,7 +4720,7 @@ module satl_tb;
   // ==========================================================================
 
   // The command is still queued for the drive model, which ends it with ABRT should it arrive, so a
-  // bridge that sends it gives a wrong status rather than a hang. Returns 0 when no status came.
+  // bridge that sends it gives a wrong status rather than a hang. finished is low when no status came.
   task automatic run_refused(int id, logic list_taken, string what, output logic finished);
     int port;
     int issued;
