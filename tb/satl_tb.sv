@@ -4943,8 +4943,8 @@ module satl_tb;
               "PIO data-in COUNT 0100h without EXTEND"};
 
     // each ends with 24h/00h, with no FIS and no data, in both CDB forms
-    for (int long_cdb = 0; long_cdb < 2; long_cdb++) begin
-      for (int form = 0; form < 20; form++) begin
+    for (int form = 0; form < 20; form++) begin
+      for (int long_cdb = 0; long_cdb < 2; long_cdb++) begin
         int id;
         int errors;
         logic [7:0] command;
