@@ -131,22 +131,72 @@ module segment_buffer (
   // Bank requests
   // ==========================================================================
 
-  // drive write, always granted a bank when the ring has room
+  function automatic logic [3:0] pair_banks(input logic pair);
+    return pair ? 4'b1100 : 4'b0011;
+  endfunction
+
+  function automatic logic [1:0] pair_bit(input logic pair);
+    return pair ? 2'b10 : 2'b01;
+  endfunction
+
+  // Drive write. A word whose pair the host read claims is held for one
+  // cycle and then written ahead of every other access. A drive that fills
+  // the ring changes pair every two words and the host every beat, so
+  // without the hold the two lock into one host beat in two cycles.
   logic       drive_write_ready;
   logic       rx_grant;
+  logic       rx_hold;
+  logic       rx_direct;
   logic [1:0] rx_bank;
   logic [3:0] rx_banks;
   logic [7:0] rx_address;
+  logic       held_valid;
+  logic [1:0] held_bank;
+  logic [7:0] held_address;
+  logic [3:0] held_banks;
+  logic [3:0] direct_banks;
+  logic [1:0] read_claim;
+  logic       hr_request;
+  logic       hr_pair;
 
   // The room of both rings goes to the protocol engine, which selects it
   // with its own copy of the segment, so the selection does not run out to
-  // the segment buffer and back.
-  assign drive_write_room  = {!level[1][9], !level[0][9]};
+  // the segment buffer and back. A held word is the one that arrived last,
+  // so its bank differs from the next bank of its own ring, but the other
+  // ring could want the same bank and is given no room for that cycle.
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      drive_write_room[index] = !level[index][9] && !(held_valid && (held_address[7] != 1'(index)));
+    end
+  end
+
+  // The claim is taken from registered state alone. A read that the held
+  // word blocks anyway makes no claim, so the next word is not held onto
+  // the pair that the read tries again.
+  assign read_claim = (hr_request && !(held_valid && (held_bank[1] == hr_pair))) ? pair_bit(hr_pair) : 2'b00;
+
   assign drive_write_ready = drive_write_room[drive_write_segment];
   assign rx_grant          = drive_write_valid && drive_write_ready;
   assign rx_bank           = fill[drive_write_segment][1:0];
-  assign rx_banks          = rx_grant ? (4'b0001 << rx_bank) : 4'b0000;
   assign rx_address        = {drive_write_segment, fill[drive_write_segment][8:2]};
+  assign rx_hold           = rx_grant && read_claim[rx_bank[1]];
+  assign rx_direct         = rx_grant && !read_claim[rx_bank[1]];
+  assign held_banks        = held_valid ? (4'b0001 << held_bank) : 4'b0000;
+  assign direct_banks      = rx_direct ? (4'b0001 << rx_bank) : 4'b0000;
+  assign rx_banks          = direct_banks | held_banks;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= rx_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_bank    <= rx_bank;
+    held_address <= rx_address;
+  end
 
   // The head of the host write skid takes its pair ahead of a drive read on
   // every second contest. A drive read that chases the arrival point moves
@@ -177,9 +227,7 @@ module segment_buffer (
   logic       reader_segment;
   logic [9:0] reader_left;
   logic [2:0] rd_credits;
-  logic       hr_request;
   logic       hr_grant;
-  logic       hr_pair;
   logic       hr_last;
   logic [7:0] hr_address;
 
@@ -218,14 +266,6 @@ module segment_buffer (
   logic [3:0]   host_read_banks;
   logic [3:0]   host_write_banks;
 
-  function automatic logic [3:0] pair_banks(input logic pair);
-    return pair ? 4'b1100 : 4'b0011;
-  endfunction
-
-  function automatic logic [1:0] pair_bit(input logic pair);
-    return pair ? 2'b10 : 2'b01;
-  endfunction
-
   assign write_claim   = (head_valid && !head_drop && write_first) ? pair_bit(head_pair) : 2'b00;
   assign write_contest = drive_read_valid && level_ready[drive_read_segment] && head_valid && !head_drop
                          && (dr_bank[1] == head_pair);
@@ -252,7 +292,8 @@ module segment_buffer (
   // requests arrive late, so the host grants are formed from registered
   // state for each of the four patterns of pairs that the SATA side can
   // take, and the pattern only selects one of them.
-  assign sata_pairs = (rx_grant ? pair_bit(rx_bank[1]) : 2'b00) | (dr_claim ? pair_bit(dr_bank[1]) : 2'b00);
+  assign sata_pairs = (rx_direct ? pair_bit(rx_bank[1]) : 2'b00) | (held_valid ? pair_bit(held_bank[1]) : 2'b00)
+                      | (dr_claim ? pair_bit(dr_bank[1]) : 2'b00);
 
   always_comb begin
     for (int pattern = 0; pattern < 4; pattern++) begin
@@ -341,7 +382,7 @@ module segment_buffer (
     end else begin
       stage_enable <= rx_banks | dr_banks | host_read_banks | host_write_banks;
       stage_write  <= write_banks;
-      stage_drive  <= rx_banks;
+      stage_drive  <= direct_banks;
     end
   end
 
@@ -367,7 +408,9 @@ module segment_buffer (
     logic [63:0] capture;
 
     always_ff @(posedge clk) begin
-      if (rx_banks[bank]) begin
+      if (held_banks[bank]) begin
+        address <= held_address;
+      end else if (direct_banks[bank]) begin
         address <= rx_address;
       end else if (dr_banks[bank]) begin
         address <= dr_address;
@@ -382,14 +425,18 @@ module segment_buffer (
 
     clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (host_write_banks[bank]),
+      .enable      (host_write_banks[bank] || held_banks[bank]),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[bank])
     );
 
-    // the bank selects its skid entry directly, with no head multiplexer
+    // The bank selects its skid entry directly, with no head multiplexer.
+    // A held word is still in drive_word during its hold and is staged
+    // here, since the host cannot write a pair of which it takes a bank.
     always_ff @(posedge stage_clk[bank]) begin
-      if (write_entry[bank/2]) begin
+      if (held_banks[bank]) begin
+        write_word <= drive_word;
+      end else if (write_entry[bank/2]) begin
         write_word <= skid_data[1][64*(bank%2) +: 64];
       end else begin
         write_word <= skid_data[0][64*(bank%2) +: 64];
