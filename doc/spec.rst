@@ -349,9 +349,17 @@ dropped (SATL bridge design review, T9). The DOUT capture registers and the
 DIN staging registers sit in the channel of the port, and the host skid buffer
 and width conversion sit in the side columns at the height of the channel.
 
-Bank conflicts are settled in a fixed order. A SATA write is served first.
-A SATA read and the host write at the head of the skid buffer take turns on
-a bank pair. A drive that reads close behind arriving data changes pair every
+Bank conflicts are settled in a fixed order. A SATA write is served first,
+except that a word whose bank pair the host read requests is held for one
+cycle and is then written ahead of every other access. A drive that fills a
+ring changes pair every two words while the host read changes pair every
+beat, and without the hold the host read would settle at one beat in two
+cycles. The held word is staged through the host write register of its bank,
+and the host read never stops the drive. In a cycle with a held word the
+other segment's ring has no room. A held word reaches its bank one cycle
+late, which the host cannot observe, because a packet is announced at least
+three cycles after its last word arrives. A SATA read and the host write at
+the head of the skid buffer take turns on a bank pair. A drive that reads close behind arriving data changes pair every
 two words while the host changes pair every beat, and if the SATA read always
 won, the host would settle at one beat in two cycles. A host read and a host
 write that meet on one bank take turns, and a host
@@ -682,7 +690,9 @@ segment size does not depend on ``TAG_ENTRIES``.
 The four banks of a port give 4 x 8 bytes x 140 MHz = 4,480 MB/s of access. A
 host beat takes two banks (2,240 MB/s) and a SATA beat one bank (1,120 MB/s,
 the link rate of 8 bytes a cycle). A port that moves one host beat and one
-SATA beat in a cycle therefore uses three of its four banks. A drive at 600
+SATA beat in a cycle therefore uses three of its four banks, and with the
+hold of section 2.4 a host read at a beat a cycle and a drive write at a word
+a cycle both run at full rate. A drive at 600
 MB/s has each byte written once and read once, 1,200 MB/s or 27% of the port's
 access. It uses 600 / 1,120 = 54% of the SATA beat slots, and two drives use
 1,200 / 2,240 = 54% of one host pipe. When a host read, a host write and a
