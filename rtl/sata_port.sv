@@ -379,12 +379,6 @@ module sata_port
     .out_data  ({tx_last, tx_data})
   );
 
-  // A command FIS starts only in a window cycle, in which the receiver takes
-  // no beat, and with the transmit queue empty, so that an activation taken
-  // at the pins either holds it back or finds its first beat already offered.
-  assign command_window_next = command_request && !command_window && !data_request && !activation_held
-                               && (send_state == SEND_IDLE) && (tx_credits == '0);
-
   // credit_free is tx_credits below QUEUE_CREDITS, kept as a flop and set
   // from the present count and the late push and take. push_free is formed
   // ahead in the same way, because it enables every storage flop of the
@@ -588,6 +582,16 @@ module sata_port
   assign accept_pending  = accept && !accept_no_drive && !accept_queued;
   assign prefetch_bind   = accept_queued && (issue_cmd.kind == KIND_NCQ_WRITE) && !prefetch_valid
                            && any_free && !setup_bind;
+
+  // A command FIS starts only in a window cycle, in which the receiver takes
+  // no beat, and with the transmit queue empty, so that an activation taken
+  // at the pins either holds it back or finds its first beat already offered.
+  // The window is opened from the issue handshake and the last take of a
+  // Data FIS, so that it costs no cycle after either.
+  assign command_window_next = (command_request || accept_queued) && !command_window && !data_request
+                               && !activation_held
+                               && ((send_state == SEND_IDLE) || ((send_state == SEND_PAYLOAD) && !send_some))
+                               && ((tx_credits == '0) || ((tx_credits == 3'd1) && tx_take));
 
   // The prefetch slot is compared with the DMA Setup tag one cycle ahead,
   // for the same reason as the stream row, and a slot that is bound now is
