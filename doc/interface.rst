@@ -170,9 +170,9 @@ An accepted IU claims its place in the same cycle: a tag-table entry of its
 port for READ, WRITE, UNMAP and ATA PASS-THROUGH, or an entry of the forwarded
 command list for any other command.
 
-An entry is released in the cycle after the one in which the last beat of
-its command's status IU is accepted, and an IU checked in a later cycle may
-use the tag again. A non-queued command counts against the limit of one per
+An entry is released in the cycle in which the last beat of its command's
+status IU is accepted, and an IU checked in a later cycle may use the tag
+again. A non-queued command counts against the limit of one per
 port (section 3.4) from its check cycle until that same cycle.
 
 3.3 Command translation
@@ -385,7 +385,11 @@ device-to-host that clears BSY, then at any time sends a DMA Setup FIS naming
 the NCQ tag in bits 4:0 of its DMA buffer identifier, the direction, and the
 transfer count. For a read the Data FISes follow. For a write the drive sends
 DMA Activate (or sets the auto-activate bit), and the bridge sends one Data
-FIS of up to 8,192 bytes for each activation. A drive may interleave the DMA
+FIS of up to 8,192 bytes for each activation. From the cycle in which the
+bridge takes the first beat of a DMA Activate, or of a DMA Setup with the
+auto-activate bit set for a write, it offers no Register FIS until it has
+sent the Data FIS for that activation. A Register FIS whose first beat is
+already offered on ``tx_`` in that cycle is sent first. A drive may interleave the DMA
 Setups of its commands in any order. Completions arrive in Set Device Bits
 FISes, each bit of its SActive field completing one tag. A DMA Setup covers
 the whole transfer of its command from buffer offset 0, because the bridge
@@ -405,7 +409,7 @@ where the configuration register says so, READ LOG EXT (2Fh), and parses it
 as it arrives. The command whose tag the log names ends with the status of
 section 3.6 from the log's STATUS and ERROR, with the log's LBA and COUNT in
 its descriptor. Every other outstanding command of the port ends with
-ABORTED COMMAND, 47h/00h. Issue then resumes.
+ABORTED COMMAND, 47h/00h. Issue resumes after the log has been read.
 
 A queued command that was already on its way to the drive when the Set
 Device Bits FIS with ERR arrived is outstanding. The log is read only after

@@ -287,9 +287,9 @@ the SATL bridge design specification.
    recent IU until that IU's status IU has been taken.
 2. A non-queued command counts against the limit of one per port from its
    check cycle until the last beat of its status IU has been accepted.
-3. A tag-table entry or forwarded-list entry is released in the cycle after
-   the one in which the last beat of its status IU is accepted, and an IU
-   checked in a later cycle may use its tag.
+3. A tag-table entry or forwarded-list entry is released in the cycle in
+   which the last beat of its status IU is accepted, and an IU checked in a
+   later cycle may use its tag.
 4. An IU is held at its first beat, with ``usb_cmd_ready`` low, while the
    queue of answers at once is nearly full, so every IU is checked in the
    cycle after its second beat.
@@ -305,13 +305,18 @@ the SATL bridge design specification.
    segment is sent on ``usb_din_`` before the command's status.
 9. The NCQ error log is parsed from the receive stream and takes no segment.
 10. A queued command that reaches the drive after its Set Device Bits FIS
-    with ERR is answered with ERR. The port ends it with ABORTED COMMAND,
-    47h/00h, with the other commands, and does not start a second recovery.
+    with ERR is answered with ERR. The port reads the log only after that
+    answer, ends the command with ABORTED COMMAND, 47h/00h, with the other
+    commands, and does not start a second recovery.
 11. A non-queued command takes a segment of its port at issue and waits
     for a free one.
-12. The port sends no command FIS from the DMA Setup it takes until the end
-    of that data phase. A drive can still receive a command FIS in a data
-    phase when the FIS was handed over before the DMA Setup arrived.
+12. From the cycle in which the port takes the first beat of a DMA
+    Activate, or of a DMA Setup with the auto-activate bit set for a
+    transfer to the drive, it offers no command FIS until it has sent the
+    Data FIS that answers that activation. A command FIS whose first beat is
+    already offered on the transmit stream in that cycle is sent ahead of
+    the Data FIS. Command FISes may be sent between a DMA Setup for a
+    transfer to the host and its Data FISes.
 
 7. Test cases from the counterexamples
 ======================================

@@ -1228,8 +1228,11 @@ review table says so.
   check cycle until the last beat of its status IU has been taken. Counting
   at the pending slot is too late, since a second non-queued IU checked two
   cycles after the first would pass while the first is still in its decoder.
-- A tag-table or forwarded-list entry is released in the cycle after the
-  one in which the last beat of its status IU is taken.
+- A tag-table or forwarded-list entry is released in the cycle in which the
+  last beat of its status IU is taken. The release registers of ``u_egress``
+  rise in the next cycle, and the tag check, made a cycle ahead of its check
+  cycle, masks them, so an IU whose second beat is accepted in that same
+  cycle finds the entry free.
 - At most one write per port holds a segment before its DMA Setup. With two,
   a read whose DMA Setup the drive sends first finds no segment and the port
   hangs (message model, planted fault).
@@ -1240,8 +1243,13 @@ review table says so.
   of such a command that is already in its segment is sent before its status.
 - The NCQ error log is parsed from the receive stream and takes no segment.
 - A queued command that reaches the drive after its Set Device Bits FIS with
-  ERR is answered with ERR. The port ends it with ABORTED COMMAND, 47h/00h,
-  with the other commands, and does not start a second recovery.
+  ERR is answered with ERR. The port reads the log only after that answer,
+  ends the command with ABORTED COMMAND, 47h/00h, with the other commands,
+  and does not start a second recovery.
+- The port offers no command FIS from an activation that it has taken until
+  the Data FIS that answers it, except one whose first beat is already
+  offered. A command FIS is handed over only in a cycle in which the
+  receiver takes no beat and the transmit queue is empty.
 
 13. Open points
 ===============
