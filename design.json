@@ -72,10 +72,10 @@
       "+test=workload +seed=6",
       "+test=workload +seed=7",
       "+test=workload +seed=8",
-      "+test=cut_through,iu_burst,tag_reuse,read_write",
+      "+test=cut_through,iu_burst,tag_reuse,read_write,status_release",
       "+test=unmap,trim_count,passthrough,nonqueued,table_full,skid_turns",
-      "+test=ncq_error,recovery_write,segments",
-      "+test=mcu,core_reset"
+      "+test=ncq_error,recovery_write,segments,ncq_race,activate_race",
+      "+test=mcu,core_reset,channel_pad,mcu_length"
     ]
   },
   "spec": "doc/spec.rst",

@@ -68,6 +68,12 @@ module satl_tb;
   localparam int NONQ_WAIT_DATA = 2;
   localparam int NONQ_LOG       = 3;
 
+  // cycles after an error FIS is taken in which a queued command FIS may still begin
+  localparam int RACE_CYCLES = 8;
+
+  // cycles after a write activation is taken in which a FIS already handed over may still begin
+  localparam int HANDOVER_CYCLES = 2;
+
   // drive NCQ error states
   localparam int ERROR_NONE     = 0;
   localparam int ERROR_WAIT_LOG = 1;
@@ -80,6 +86,8 @@ module satl_tb;
   localparam int META_ACTIVATE  = 3;
   localparam int META_SIGNATURE = 4;
   localparam int META_LOG_END   = 5;
+  localparam int META_BSY_CLEAR = 6;
+  localparam int META_ERROR     = 7;
 
   // receive sinks of the drive
   localparam int SINK_DROP = 0;
@@ -1052,6 +1060,7 @@ module satl_tb;
   int           sts_count         = 0;
   logic [15:0]  sts_stream_first  = '0;
   int           status_seen       = 0;
+  int           sts_stop_id       = -1;
 
   function automatic logic [7:0] byte_of(logic [127:0] beat, int index);
     return beat[8 * index +: 8];
@@ -1216,6 +1225,11 @@ module satl_tb;
         sts_count = 0;
       end
     end
+    // hold the pipe again once the status of sts_stop_id has been taken
+    if (sts_stop_id >= 0 && commands[sts_stop_id].done) begin
+      sts_hold = 1'b1;
+      sts_stop_id = -1;
+    end
     usb_sts_ready <= !sts_hold && !(sts_pause && sts_count > 0) && !chance(RANDOM_HOST, sts_stall_percent);
   end
 
@@ -1287,6 +1301,20 @@ module satl_tb;
   logic        log_pending     [2] = '{1'b0, 1'b0};
   int          log_tail_delay  [2] = '{0, 0};
   int          drive_commands  [2] = '{0, 0};
+  int          inject_sdb_cycle  [2] = '{0, 0};
+  int          error_taken_cycle [2] = '{-1, -1};
+  int          race_count        [2] = '{0, 0};
+  logic        log_end_clears    [2] = '{1'b0, 1'b0};
+
+  // BSY and write activation as the drive sees them
+  logic        drive_bsy          [2] = '{1'b0, 1'b0};
+  logic        bsy_offer_failed   [2] = '{1'b0, 1'b0};
+  int          tx_offer_cycle     [2] = '{-1, -1};
+  logic        setup_auto         [2] = '{1'b0, 1'b0};
+  logic        activation_pending [2] = '{1'b0, 1'b0};
+  logic        activation_exempt  [2] = '{1'b0, 1'b0};
+  int          activation_cycle   [2] = '{-1, -1};
+  int          activation_count   [2] = '{0, 0};
 
   // behaviour
   int          drive_allow        [2] = '{-1, -1};
@@ -1370,13 +1398,14 @@ module satl_tb;
     push_fis(p, beats, 3, META_NONE, meta_last);
   endfunction
 
-  function automatic void send_sdb(int p, logic [31:0] active, logic [7:0] status, logic [7:0] error);
+  function automatic void send_sdb(int p, logic [31:0] active, logic [7:0] status, logic [7:0] error,
+                                   int meta = META_NONE);
     logic [63:0] beats [4];
     beats[0] = {active, error, 1'b0, status[6:4], 1'b0, status[2:0], 8'h40, 8'ha1};
     beats[1] = 64'h0;
     beats[2] = 64'h0;
     beats[3] = 64'h0;
-    push_fis(p, beats, 1, META_NONE, META_NONE);
+    push_fis(p, beats, 1, meta, meta);
   endfunction
 
   function automatic void send_setup(int p, int id, logic device_to_host, logic auto_activate);
@@ -1462,6 +1491,10 @@ module satl_tb;
     failed_id[p] = -1;
     receive_count[p] = 0;
     log_pending[p] = 1'b0;
+    drive_bsy[p] = 1'b0;
+    setup_auto[p] = 1'b0;
+    activation_pending[p] = 1'b0;
+    activation_exempt[p] = 1'b0;
   endfunction
 
   // ==========================================================================
@@ -1471,6 +1504,7 @@ module satl_tb;
   function automatic void enter_error(int p, int id);
     error_state[p] = ERROR_WAIT_LOG;
     failed_id[p] = id;
+    error_taken_cycle[p] = -1;
     if (id >= 0) begin
       log_tag[p] = commands[id].ncq_tag;
       expect_ata_error(id, inject_error[p], DESC_LOG);
@@ -1555,6 +1589,22 @@ module satl_tb;
 
     // log read in NCQ error recovery
     if (error_state[p] == ERROR_WAIT_LOG) begin
+      // A queued command FIS begun before the port could see the error is answered with ERR and
+      // aborted with the others. One begun later means the port did not stop issuing.
+      if ((command == 8'h60 || command == 8'h61) && issue_queue[p].size() > 0 &&
+          (error_taken_cycle[p] < 0 || tx_offer_cycle[p] <= error_taken_cycle[p] + RACE_CYCLES)) begin
+        id = issue_queue[p].pop_front();
+        commands[id].received = 1'b1;
+        if (command != commands[id].ata_command)
+          fail($sformatf("port %0d: command %h for stream %h, expected %h (issue order)", p, command,
+                         commands[id].tag, commands[id].ata_command));
+        if (trace) $display("trace %0d: port %0d stream %h meets the error", cycle, p, commands[id].tag);
+        race_count[p]++;
+        expect_check(id, 4'hb, 8'h47, 8'h00, DESC_ANY);
+        drive_bsy[p] = 1'b1;
+        send_register(p, 8'h41, 8'h04, 16'h0, 48'h0, 8'h40, 1'b1, META_BSY_CLEAR);
+        return;
+      end
       if (command != (log_ext[p] ? 8'h2f : 8'h47)) begin
         fail($sformatf("port %0d: command %h during NCQ error recovery", p, command));
         return;
@@ -1562,6 +1612,7 @@ module satl_tb;
       if (lba != 48'h10 || count != 16'h0001)
         fail($sformatf("port %0d: log read of LBA %h count %h, expected page 10h", p, lba, count));
       log_reads[p]++;
+      drive_bsy[p] = 1'b1;
       error_state[p] = ERROR_LOG_READ;
       nonq_state[p] = NONQ_LOG;
       nonq_log_pio[p] = log_ext[p];
@@ -1596,13 +1647,14 @@ module satl_tb;
       drive_ncq[p][tag] = id;
       commands[id].ncq_tag = tag;
       drive_outstanding[p]++;
+      drive_bsy[p] = 1'b1;
       if (inject_register[p]) begin
         inject_register[p] = 1'b0;
-        send_register(p, inject_status[p], inject_error[p], 16'h0, 48'h0, 8'h40, 1'b1, META_NONE);
+        send_register(p, inject_status[p], inject_error[p], 16'h0, 48'h0, 8'h40, 1'b1, META_ERROR);
         enter_error(p, id);
         return;
       end
-      send_register(p, 8'h40, 8'h00, 16'h0, 48'h0, 8'h40, 1'b0, META_NONE);
+      send_register(p, 8'h40, 8'h00, 16'h0, 48'h0, 8'h40, 1'b0, META_BSY_CLEAR);
       drive_queue[p].push_back(id);
       return;
     end
@@ -1645,12 +1697,20 @@ module satl_tb;
     if (receive_count[p] == 0) begin
       receive_data[p] = 1'b0;
       receive_sink[p] = SINK_DROP;
+      if (activation_pending[p] && data[7:0] != 8'h46) begin
+        if (!activation_exempt[p] || tx_offer_cycle[p] > activation_cycle[p] + HANDOVER_CYCLES)
+          fail($sformatf("port %0d: FIS %h offered %0d cycles after a write activation was taken, before its Data FIS",
+                         p, data[7:0], tx_offer_cycle[p] - activation_cycle[p]));
+        activation_exempt[p] = 1'b0;
+      end
       case (data[7:0])
         8'h27: begin
           receive_beat[p][0] = data;
           if (last) fail($sformatf("port %0d: Register FIS of one beat", p));
         end
         8'h46: begin
+          activation_pending[p] = 1'b0;
+          activation_exempt[p] = 1'b0;
           receive_data[p] = 1'b1;
           if (data[63:8] != 0) fail($sformatf("port %0d: Data FIS header %h", p, data));
           if (last) fail($sformatf("port %0d: Data FIS without payload", p));
@@ -2001,7 +2061,8 @@ module satl_tb;
       fifo_push(p, beat, b == 63, (b == 63) ? META_LOG_END : META_NONE);
     end
     log_pending[p] = 1'b1;
-    if (!nonq_log_pio[p]) send_register(p, 8'h50, 8'h00, 16'h0, 48'h0, 8'h40, 1'b1, META_NONE);
+    log_end_clears[p] = nonq_log_pio[p];
+    if (!nonq_log_pio[p]) send_register(p, 8'h50, 8'h00, 16'h0, 48'h0, 8'h40, 1'b1, META_BSY_CLEAR);
   endfunction
 
   function automatic void finish_nonqueued(int p);
@@ -2108,15 +2169,15 @@ module satl_tb;
       for (int t = 30; t >= 0; t--)
         if (drive_ncq[p][t] < 0) log_tag[p] = t;
       if (inject_log_tag[p] >= 0) log_tag[p] = inject_log_tag[p];
-      send_sdb(p, 32'h0, inject_status[p], inject_error[p]);
+      send_sdb(p, 32'h0, inject_status[p], inject_error[p], META_ERROR);
       enter_error(p, -1);
       return;
     end
     id = inject_sdb_id[p];
-    if (id < 0 || error_state[p] != ERROR_NONE) return;
+    if (id < 0 || error_state[p] != ERROR_NONE || cycle < inject_sdb_cycle[p]) return;
     if (!commands[id].received || drive_link_state[p] != LINK_IDLE || drive_fis_open[p]) return;
     inject_sdb_id[p] = -1;
-    send_sdb(p, drive_sdb_mask[p], inject_status[p], inject_error[p]);
+    send_sdb(p, drive_sdb_mask[p], inject_status[p], inject_error[p], META_ERROR);
     for (int t = 0; t < 32; t++) begin
       if (drive_sdb_mask[p][t]) begin
         drive_ncq[p][t] = -1;
@@ -2152,19 +2213,48 @@ module satl_tb;
       end
       META_SETUP: begin
         commands[id].setup_seen = 1'b1;
+        setup_auto[p] = beat[15] && !beat[13];
         if (trace) $display("trace %0d: port %0d DMA Setup of stream %h taken", cycle, p, commands[id].tag);
       end
       META_ACTIVATE: activate_cycle[p] = cycle;
       META_SIGNATURE: signature_seen[p] = 1'b1;
-      META_LOG_END: log_pending[p] = 1'b0;
+      META_LOG_END: begin
+        log_pending[p] = 1'b0;
+        if (log_end_clears[p]) drive_bsy[p] = 1'b0;
+      end
+      META_BSY_CLEAR: drive_bsy[p] = 1'b0;
+      META_ERROR: begin
+        drive_bsy[p] = 1'b0;
+        error_taken_cycle[p] = cycle;
+      end
       default: ;
     endcase
+
+    // A write's activation is taken with the last beat of a DMA Activate or of an auto-activating DMA
+    // Setup. One FIS that the port had already handed over may still go before the Data FIS.
+    if (beat[64] && (meta % 8 == META_ACTIVATE || setup_auto[p])) begin
+      activation_pending[p] = 1'b1;
+      activation_exempt[p] = 1'b1;
+      activation_cycle[p] = cycle;
+      activation_count[p]++;
+    end
+    if (beat[64]) setup_auto[p] = 1'b0;
     drive_fifo_sent[p] = beat[64] ? 0 : drive_fifo_sent[p] + 1;
   endfunction
 
   always @(posedge clk) begin : drives
     for (int p = 0; p < 2; p++) begin
       logic presenting;
+
+      // command FIS offered while the drive is BSY, sampled before this edge's handshakes
+      if (port_tx_valid[p] && !port_tx_abort[p] && receive_count[p] == 0) begin
+        if (tx_offer_cycle[p] < 0) tx_offer_cycle[p] = cycle;
+        if (port_tx_data[p][7:0] == 8'h27 && port_tx_data[p][15] && drive_bsy[p] && !bsy_offer_failed[p]) begin
+          fail($sformatf("port %0d: command FIS %h offered while the drive is BSY", p, port_tx_data[p][23:16]));
+          bsy_offer_failed[p] = 1'b1;
+        end
+      end
+      if (port_tx_valid[p] && drive_tx_ready[p] && receive_count[p] == 0) bsy_offer_failed[p] = 1'b0;
 
       // beat to the bridge
       presenting = drive_rx_valid[p];
@@ -2180,6 +2270,7 @@ module satl_tb;
       end else if (port_tx_valid[p] && drive_tx_ready[p]) begin
         receive_beat_of(p, port_tx_data[p], port_tx_last[p]);
       end
+      if (port_tx_abort[p] || (port_tx_valid[p] && drive_tx_ready[p] && port_tx_last[p])) tx_offer_cycle[p] = -1;
 
       // signature after SRST
       if (drive_signature_wait[p] > 0) begin
@@ -4715,6 +4806,385 @@ module satl_tb;
   endtask
 
   // ==========================================================================
+  // Run: entries held until their status IU is taken
+  // ==========================================================================
+
+  // The answer that a READ or WRITE IU must get when it is checked while no status IU can leave.
+  function automatic void expect_at_check(int id);
+    int holder;
+    int in_flight;
+    holder = tag_owner[commands[id].tag];
+    if (holder >= 0 && !commands[holder].done) begin
+      expect_overlap(id);
+      return;
+    end
+    in_flight = 0;
+    foreach (awaiting_list[i]) begin
+      int other;
+      other = awaiting_list[i];
+      if (commands[other].owns_tag && commands[other].kind != KIND_FORWARD && commands[other].port == commands[id].port)
+        in_flight++;
+    end
+    if (in_flight >= queue_depth[commands[id].port]) expect_full(id);
+  endfunction
+
+  // The same for a forwarded command and the four-entry forwarded command list.
+  function automatic void expect_forward_at_check(int id);
+    int holder;
+    int in_flight;
+    holder = tag_owner[commands[id].tag];
+    if (holder >= 0 && !commands[holder].done) begin
+      expect_overlap(id);
+      return;
+    end
+    in_flight = 0;
+    foreach (awaiting_list[i])
+      if (commands[awaiting_list[i]].kind == KIND_FORWARD && commands[awaiting_list[i]].owns_tag) in_flight++;
+    if (in_flight >= 4) expect_full(id);
+  endfunction
+
+  // Sends an IU while every status IU waits at usb_sts_, so its check sees the entries as they stand
+  // now. Status IUs then leave until the IU's own answer has been taken, and are held again.
+  task automatic submit_held(int id, string what);
+    int start;
+    submit(id);
+    start = cycle;
+    while (iu_data.size() > 0 && cycle - start < 2000) @(posedge clk);
+    if (iu_data.size() > 0) fail($sformatf("%s: IU of tag %h not accepted while status IUs wait", what, commands[id].tag));
+    wait_cycles(40);
+    sts_stop_id = id;
+    sts_hold = 1'b0;
+    wait_done(id, 8000, what);
+    sts_stop_id = -1;
+    sts_hold = 1'b1;
+  endtask
+
+  // Fills the tag table of port 0 with one-block reads that complete at the drive and whose status
+  // IUs then wait.
+  task automatic fill_port_held(ref int held [$], input int base);
+    int start;
+    int in_flight;
+    in_flight = 0;
+    foreach (awaiting_list[i])
+      if (commands[awaiting_list[i]].owns_tag && commands[awaiting_list[i]].port == 0 &&
+          commands[awaiting_list[i]].kind != KIND_FORWARD) in_flight++;
+    for (int i = in_flight; i < table_entries; i++) begin
+      held.push_back(make_rw(0, 1'b0, i % 2 == 1, 64'h3_0000 + 64'((base + i) * 16), 32'd1, 1'b0, fresh_tag()));
+      submit(held[held.size() - 1]);
+    end
+    start = cycle;
+    while (cycle - start < 20000) begin
+      int moved;
+      moved = 0;
+      foreach (held[i]) if (commands[held[i]].moved == commands[held[i]].bytes) moved++;
+      if (moved == held.size() && drive_outstanding[0] == 0 && iu_data.size() == 0) break;
+      @(posedge clk);
+    end
+    if (drive_outstanding[0] != 0) fail("status_release: reads of port 0 never completed at the drive");
+    wait_cycles(200);
+    if (!usb_sts_valid) fail("status_release: no status IU waits at usb_sts_");
+  endtask
+
+  task automatic test_status_release();
+    int held [$];
+    int forwarded [$];
+    int probe;
+    int start;
+    random_traffic(0);
+
+    // a full tag table of port 0: a new tag, the tag of the IU at the pins and tags further back
+    sts_hold = 1'b1;
+    for (int step = 0; step < 9; step++) begin
+      logic [15:0] tag;
+      int lun;
+      fill_port_held(held, 32 * step);
+      lun = (step / 3) % 2;
+      if (step % 3 == 0) begin
+        tag = fresh_tag();
+        lun = 0;
+      end else if (step % 3 == 1) begin
+        tag = usb_sts_stream;
+      end else begin
+        tag = commands[held[held.size() - 1 - step]].tag;
+      end
+      probe = make_rw(lun, step % 4 == 3, step % 2 == 1, 64'h3_8000 + 64'(step * 16), 32'd1, 1'b0, tag);
+      expect_at_check(probe);
+      if (step == 0 && commands[probe].expect_kind != EXPECT_FULL)
+        fail("status_release: tag table of port 0 not full while its status IUs wait");
+      submit_held(probe, "status_release tag table");
+    end
+    sts_hold = 1'b0;
+    wait_all(20000, "status_release tag table");
+
+    // a non-queued command counts until its status IU is taken, at the pins or behind another
+    for (int form = 0; form < 2; form++) begin
+      int first;
+      sts_hold = 1'b1;
+      if (form == 1) begin
+        held.delete();
+        held.push_back(make_rw(0, 1'b0, 1'b0, 64'h3_9000, 32'd1, 1'b0, fresh_tag()));
+        submit(held[0]);
+        wait_received(held[0], 4000, "status_release non-queued");
+        start = cycle;
+        while (!(commands[held[0]].moved == commands[held[0]].bytes && usb_sts_valid) && cycle - start < 4000)
+          @(posedge clk);
+      end
+      first = make_pass(1, 1'b1, 3, 8'h00, 8'he5, 16'h0, 16'h0, 48'h0, 8'h40, fresh_tag());
+      submit(first);
+      wait_received(first, 4000, "status_release non-queued");
+      start = cycle;
+      while ((nonq_state[1] != NONQ_IDLE || drive_fifo[1].size() > 0) && cycle - start < 4000) @(posedge clk);
+      wait_cycles(200);
+      probe = make_pass(1, 1'b1, 3, 8'h00, 8'he5, 16'h0, 16'h0, 48'h0, 8'h40, fresh_tag());
+      expect_full(probe);
+      submit_held(probe, "status_release non-queued");
+      sts_hold = 1'b0;
+      wait_all(20000, "status_release non-queued");
+    end
+
+    // a full forwarded command list, then tags of the list's commands
+    sts_hold = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      forwarded.push_back(make_forward(2 + i % 2, 128'h0, fresh_tag(), 0, 8'h00, 4'h0, 8'h00, 8'h00));
+      submit(forwarded[i]);
+    end
+    start = cycle;
+    while (!(commands[forwarded[3]].mcu_seen && mcu_answer_id.size() == 0 && mcu_out.size() == 0) &&
+           cycle - start < 8000) @(posedge clk);
+    wait_cycles(300);
+    probe = make_forward(2, 128'h0, fresh_tag(), 0, 8'h00, 4'h0, 8'h00, 8'h00);
+    expect_forward_at_check(probe);
+    if (commands[probe].expect_kind != EXPECT_FULL)
+      fail("status_release: forwarded command list not full while its status IUs wait");
+    submit_held(probe, "status_release forwarded");
+    probe = make_rw(0, 1'b0, 1'b0, 64'h3_a000, 32'd1, 1'b0, usb_sts_valid ? usb_sts_stream : commands[forwarded[3]].tag);
+    expect_at_check(probe);
+    submit_held(probe, "status_release forwarded");
+    probe = make_forward(3, 128'h0, commands[forwarded[3]].tag, 0, 8'h00, 4'h0, 8'h00, 8'h00);
+    expect_forward_at_check(probe);
+    submit_held(probe, "status_release forwarded");
+    sts_hold = 1'b0;
+    wait_all(20000, "status_release forwarded");
+
+    // A frame of the wrong length is compared as the most recent IU until its Response IU 02h has
+    // been taken, whether that IU is at the pins or behind another.
+    for (int form = 0; form < 4; form++) begin
+      int invalid_id;
+      sts_hold = 1'b1;
+      if (form >= 2) begin
+        held.delete();
+        held.push_back(make_rw(1, 1'b0, 1'b0, 64'h3_b000 + 64'(form * 16), 32'd1, 1'b0, fresh_tag()));
+        submit(held[0]);
+        start = cycle;
+        while (!(commands[held[0]].moved == commands[held[0]].bytes && usb_sts_valid) && cycle - start < 4000)
+          @(posedge clk);
+      end
+      submit_invalid(form % 2 == 0 ? 1 : 2);
+      invalid_id = command_count - 1;
+      start = cycle;
+      while (iu_data.size() > 0 && cycle - start < 2000) @(posedge clk);
+      wait_cycles(100);
+      if (form < 2 && !(usb_sts_valid && usb_sts_stream == commands[invalid_id].tag))
+        fail("status_release: Response IU 02h does not wait at usb_sts_");
+      probe = make_rw(form % 2, 1'b0, 1'b0, 64'h3_c000 + 64'(form * 16), 32'd1, 1'b0, commands[invalid_id].tag);
+      expect_overlap(probe);
+      submit_held(probe, "status_release most recent IU");
+      sts_hold = 1'b0;
+      wait_all(20000, "status_release most recent IU");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: queued command racing a Set Device Bits FIS with ERR
+  // ==========================================================================
+
+  // Command A fails at the drive while the IU of B is on its way, so B's FIS reaches the drive before
+  // the error, meets it, or waits behind the recovery. The drive model holds the port to BSY and to
+  // the log read before any further queued command.
+  task automatic test_ncq_race();
+    random_traffic(0);
+    race_count = '{0, 0};
+    for (int port = 0; port < 2; port++) begin
+      for (int shift = 0; shift < 24; shift++) begin
+        int failed, second;
+        int start;
+        drive_allow[port] = 0;
+        failed = make_rw(port, 1'b0, 1'b0, 64'he0_0000 + 64'(port * 4096 + shift * 64), 32'd8, 1'b0, fresh_tag());
+        submit(failed);
+        wait_received(failed, 4000, "ncq_race");
+        start = cycle;
+        while (drive_bsy[port] && cycle - start < 4000) @(posedge clk);
+        inject_status[port] = 8'h41;
+        inject_error[port] = 8'h40;
+        inject_lba[port] = commands[failed].lba + 48'd3;
+        inject_count[port] = 16'd8;
+        inject_device[port] = 8'h40;
+        @(negedge clk);
+        second = make_rw(port, shift % 3 == 2, shift % 2 == 1, 64'he1_0000 + 64'(port * 4096 + shift * 64), 32'd1,
+                         1'b0, fresh_tag());
+        submit(second);
+        inject_sdb_cycle[port] = cycle + shift;
+        inject_sdb_id[port] = failed;
+        start = cycle;
+        while (inject_sdb_id[port] >= 0 && cycle - start < 4000) @(posedge clk);
+        drive_allow[port] = -1;
+        wait_all(20000, "ncq_race");
+        inject_sdb_cycle[port] = 0;
+      end
+      $display("ncq_race: port %0d, %0d queued commands met the error at the drive", port, race_count[port]);
+      if (race_count[port] == 0) fail($sformatf("ncq_race: no queued command of port %0d met the error", port));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: command FIS behind a write activation that finds no segment
+  // ==========================================================================
+
+  // Two reads whose data the host holds fill both segments of the port, so a write's DMA Setup waits
+  // for a segment after the bridge has taken its activation. A read sent after the activation must
+  // not reach the drive before the write's Data FIS.
+  task automatic test_activate_race();
+    random_traffic(0);
+    for (int port = 0; port < 2; port++) begin
+      drive_lookahead[port] = 1;
+      drive_in_order[port] = 1'b1;
+      drive_reorder[port] = 1;
+      for (int form = 0; form < 2; form++) begin
+        drive_auto_percent[port] = (form == 0) ? 100 : 0;
+        for (int shift = 0; shift < 6; shift++) begin
+          int reads [2];
+          int write_id;
+          int late_id;
+          int start;
+          logic [63:0] lba;
+          lba = 64'hf0_0000 + 64'(port * 65536 + form * 4096 + shift * 256);
+          din_hold = 1'b1;
+          reads[0] = make_rw(port, 1'b0, 1'b0, lba, 32'd1, 1'b0, fresh_tag());
+          reads[1] = make_rw(port, 1'b0, 1'b1, lba + 64'h10, 32'd1, 1'b0, fresh_tag());
+          write_id = make_rw(port, 1'b1, shift % 2 == 1, lba + 64'h20, 32'd4, 1'b0, fresh_tag());
+          submit(reads[0]);
+          submit(reads[1]);
+          start = cycle;
+          while (!(commands[reads[0]].link_beats == total_beats(reads[0]) &&
+                   commands[reads[1]].link_beats == total_beats(reads[1])) && cycle - start < 8000) @(posedge clk);
+          wait_cycles(20);
+          submit(write_id);
+          start = cycle;
+          while (!(commands[write_id].setup_seen && activation_pending[port]) && cycle - start < 8000) @(posedge clk);
+          if (!activation_pending[port]) fail($sformatf("activate_race: port %0d never took the write's activation", port));
+          wait_cycles(shift);
+          late_id = make_rw(port, 1'b0, 1'b0, lba + 64'h40, 32'd1, 1'b0, fresh_tag());
+          submit(late_id);
+          wait_cycles(300);
+          din_hold = 1'b0;
+          wait_all(20000, "activate_race");
+        end
+      end
+      drive_lookahead[port] = 2;
+      drive_in_order[port] = 1'b0;
+      drive_auto_percent[port] = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: forwarded command after a channel reset that cut a response
+  // ==========================================================================
+
+  // The host holds data-in, so the padding of the cut response cannot leave. A command accepted
+  // once mcu_tx_abort has fallen must still be forwarded and answered.
+  task automatic test_channel_pad();
+    int delays [3];
+    random_traffic(0);
+    delays = '{105, 12, 40};
+    for (int form = 0; form < 3; form++) begin
+      int cut [2];
+      int third;
+      int start;
+      din_hold = 1'b1;
+      erdy_hold = form != 2;
+      for (int i = 0; i < 2; i++) begin
+        cut[i] = make_forward(i, cdb_inquiry(1024), fresh_tag(), 1024, 8'h00, 4'h0, 8'h00, 8'h00);
+        submit(cut[i]);
+      end
+      start = cycle;
+      while (!(commands[cut[1]].mcu_seen && mcu_answer_id.size() == 0) && cycle - start < 6000) @(posedge clk);
+      wait_cycles(600);
+
+      // channel reset
+      @(negedge mcu_clk);
+      mcu_rst_n = 1'b0;
+      mcu_model_reset();
+      repeat (8) @(posedge mcu_clk);
+      @(negedge mcu_clk);
+      mcu_rst_n = 1'b1;
+      start = cycle;
+      while (mcu_tx_abort && cycle - start < 6000) @(posedge mcu_clk);
+      if (mcu_tx_abort) fail("channel_pad: mcu_tx_abort never fell after the channel reset");
+      repeat (delays[form]) @(posedge mcu_clk);
+
+      // a command accepted with the channel usable again
+      @(negedge clk);
+      third = make_forward(2 + form, cdb_inquiry(64), fresh_tag(), 64, 8'h00, 4'h0, 8'h00, 8'h00);
+      submit(third);
+      start = cycle;
+      while (!commands[third].mcu_seen && cycle - start < 2000) @(posedge clk);
+      if (!commands[third].mcu_seen)
+        fail($sformatf("channel_pad: no 10h packet for a command accepted %0d channel cycles after mcu_tx_abort fell",
+                       delays[form]));
+      wait_cycles(200);
+      din_hold = 1'b0;
+      erdy_hold = 1'b0;
+      wait_all(20000, "channel_pad");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: command responses of the wrong length with data
+  // ==========================================================================
+
+  // Each response names the data-in length of its command but carries too few or too many data words.
+  // It is dropped whole, and the well-formed response that follows alone answers the command.
+  task automatic test_mcu_length();
+    int lengths [6];
+    int counts  [6];
+    random_traffic(0);
+    lengths = '{32, 16, 64, 64, 1024, 16};
+    counts = '{4, 8, 15, 17, 255, 3};
+    for (int form = 0; form < 6; form++) begin
+      int id;
+      int start;
+      logic [31:0] words [$];
+      id = make_forward(form % 4, cdb_inquiry(lengths[form]), fresh_tag(), lengths[form], 8'h00, 4'h0, 8'h00, 8'h00);
+      commands[id].hold_answer = 1'b1;
+      submit(id);
+      start = cycle;
+      while (!commands[id].mcu_seen && cycle - start < 6000) @(posedge clk);
+      words.delete();
+      words.push_back({8'h03, 8'h00, commands[id].tag});
+      words.push_back(32'h0000_0000);
+      words.push_back(32'(lengths[form]));
+      for (int i = 0; i < counts[form]; i++) words.push_back(32'(i + 1));
+      mcu_send(words);
+
+      // odd forms put the good response right behind the bad one
+      if (form % 2 == 0) begin
+        mcu_read(8'h00, 32'h5341_544c);
+        wait_channel(6000, "mcu_length");
+        wait_cycles(200);
+        if (commands[id].announced_total != 0 || commands[id].moved != 0 || commands[id].done)
+          fail($sformatf("mcu_length: response of %0d data words for %0d bytes was not dropped (%0d packets announced, %0d bytes sent)",
+                         counts[form], lengths[form], commands[id].announced_total, commands[id].moved));
+      end
+      commands[id].hold_answer = 1'b0;
+      wait_done(id, 8000, "mcu_length");
+      if (commands[id].announced_total != packets_of(id))
+        fail($sformatf("mcu_length: stream %h announced %0d packets, expected %0d", commands[id].tag,
+                       commands[id].announced_total, packets_of(id)));
+      wait_all(8000, "mcu_length");
+    end
+  endtask
+
+  // ==========================================================================
   // Final scoreboard
   // ==========================================================================
 
@@ -4814,6 +5284,11 @@ module satl_tb;
         "core_reset":     test_core_reset();
         "segments":       test_segments();
         "skid_turns":     test_skid_turns();
+        "status_release": test_status_release();
+        "ncq_race":       test_ncq_race();
+        "activate_race":  test_activate_race();
+        "channel_pad":    test_channel_pad();
+        "mcu_length":     test_mcu_length();
         default:          fail($sformatf("unknown test %s", names[i]));
       endcase
       final_checks();

@@ -311,7 +311,7 @@ pytest, and rumur for `make model`. The IHP SG13G2 kit is read from
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking top-level testbench, the specification's, copied unchanged from its lock |
+| `tb/` | self-checking top-level testbench, the project's own, written from the specification |
 | `model/` | Murphi models and the Python reference model |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
