@@ -19,13 +19,16 @@ interface specification, which this document does not repeat. Figures marked
 as estimates rest on counts made before synthesis. Measured figures replace
 them and name the run they come from.
 
-The RTL is frozen at commit 6009e59, the last commit that changed ``rtl/``.
-It replaced the freeze at commit 8fcc1c1 with one batch of changes, each
-with its reason in ``runs/a0_rtl_batch.rst`` (sustained rate at every
-workload seed, the TRIM count of design review T11, the channel abort of
-P5, and the worst logic groups of the first sign-off run). From then on an
-RTL change needs a reason from a report, a review or a failing test, and
-the reason is recorded in the run records or in the design review table.
+The RTL is frozen at commit 91260ab, the last commit that changed ``rtl/``.
+The freeze at commit 8fcc1c1 was replaced at commit 6009e59 by one batch of
+changes, each with its reason in ``runs/a0_rtl_batch.rst`` (sustained rate
+at every workload seed, the TRIM count of design review T11, the channel
+abort of P5, and the worst logic groups of the first sign-off run), which
+releases 1.0 and 1.1 were built from. A second batch repaired nine defects
+found at the ports, each with its cause and failing test in
+``runs/rtl_repairs.rst``. An RTL change needs a reason from a report, a
+review or a failing test, and the reason is recorded in the run records or
+in the design review table.
 The outline of section 7.1 rests on the first full pass of the RTL of
 commit 8fcc1c1 and was kept.
 
