@@ -13,7 +13,9 @@ that could be shown with a failing case were kept, and each was fixed in the
 plan or given a reason for none. Cases R1 to R12 come from the first review
 and S1 to S6 from a second one. Cases T1 to T11 were found by the project's
 own review, made while the SATL bridge design specification derived its
-sizes and margins, and their fixes are part of that specification. A high
+sizes and margins, and their fixes are part of that specification. Cases P7
+to P16 were found by top-level simulation of release 1.1 against the
+specifications, and each test named for them failed on release 1.1. A high
 fault breaks the function or a target, a medium fault puts a target or a
 budget at risk or costs much area, and a low fault leaves a margin or a rule
 unstated. The findings are listed in the following table, with the
@@ -491,3 +493,68 @@ marked as having no bench check, or only a partial one, is a listed gap.
        data-in request of port 0 and one of the channel meet after a channel
        ERDY, the port's must come first. Only this pair of sources is
        checked; the order among the four port requests has no bench check.
+   * - P7. Tag-table and forwarded-list entries, the non-queued count and the
+       most-recent-IU compare were released when a status IU entered the
+       egress skid buffer, up to two IUs before it was taken on ``usb_sts_``,
+       so an overlapped tag or a 17th command was accepted.
+     - high
+     - The release rides with the IU through the skid buffer and is raised
+       from the pin handshake of its last beat (runs/rtl_repairs.rst). The
+       compare still ends on any status IU of the same tag, which no test
+       covers.
+     - Bench ``status_release``, run ``cut_through,...``
+   * - P8. NCQ error recovery sent READ LOG DMA EXT while the drive was BSY
+       with a queued command that raced the Set Device Bits FIS with ERR, and
+       took that command's answer as the end of the log command.
+     - high
+     - ``ncq_wait`` is kept through the start of recovery and the log read
+       waits for it.
+     - Bench ``ncq_race``; the drive model's BSY check in every run
+   * - P9. An UNMAP descriptor with LBA bits above 47 set, or running past 2\
+       :sup:`48`, trimmed blocks that the host never named.
+     - high
+     - The whole LBA is checked, and such a descriptor ends the command with
+       21h/00h and no FIS.
+     - Bench ``unmap_range``
+   * - P10. A command FIS was sent after a write activation that the port had
+       taken and before its Data FIS, when the DMA Setup waited for a
+       segment.
+     - high
+     - Activations are counted as their first beat is taken, and a command
+       FIS starts only in a window cycle with none held.
+     - Bench ``activate_race``; the drive model's activation check in every
+       run
+   * - P11. After a channel reset, a forwarded command accepted once the
+       channel was usable again was dropped during the padding of a cut
+       response and ended with 29h/00h.
+     - medium
+     - The padding state is removed from ``mcu_link_up``, and the channel
+       answers the cut commands itself after the padding.
+     - Bench ``channel_pad``, run ``mcu,core_reset,channel_pad``
+   * - P12. A command response packet whose word count does not match its
+       data-in length is not dropped whole, since its data leaves at the
+       length word.
+     - low
+     - None. Dropping it whole needs up to 1,024 bytes of storage that the
+       outline cannot take (runs/rtl_repairs.rst, section 2).
+     - Bench ``mcu_length``, a listed miss kept out of the sign-off runs
+   * - P13. Two drives reading at link rate got one ``usb_din_`` beat in two
+       cycles, because the drive write took its bank every cycle.
+     - medium
+     - A drive word whose pair the host read requests is held one cycle.
+     - Bench ``read_rate``, at least 90% of cycles on each stream
+   * - P14. ATA PASS-THROUGH (16) with EXTEND 0 sent the upper FEATURES,
+       COUNT and LBA bytes.
+     - low
+     - They are sent as zero.
+     - Bench ``pass_extend``
+   * - P15. The pass-through field checks of the protocol models document,
+       decision 8.3.4, were not made, so a data protocol with COUNT 0 or a
+       wrong T_LENGTH or T_DIR reached the drive.
+     - medium
+     - Every check ends with 24h/00h, no FIS and no data, in both CDB forms.
+     - Bench ``pass_fields``
+   * - P16. UNMAP with ANCHOR set was trimmed.
+     - low
+     - It ends with 24h/00h.
+     - Bench ``unmap_anchor``
