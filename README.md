@@ -1,23 +1,33 @@
 # Ukulele-SATL
 
-**Status: release 1.1, both revisions signed off.** One `make signoff`
-(run Q, `runs/run_q.rst`), whose build ran from an empty folder at seven
-threads a stage, gave SIGNOFF PASS for A0 and for B0, and `signoff run
---release` then gave SIGNOFF PASS on both (31 and 32 checks passed). The
-commits it ran on differ from the release commit only in documents, the
-sign-off record and pending rows that no stage reads. Release 1.1 keeps release 1.0's logic and outlines,
-builds the clock tree by region around the middle SRAM pair, and draws
-8.3% (A0) and 8.5% (B0) less workload power at typical than release 1.0:
-115.35 and 114.99 mW, of which the clock network 27.17 and 27.13 mW
-against 37.12 mW. A0 meets setup by +0.086 ns and B0 by +0.109 ns at the
-slow corner, both meet hold by +0.050 ns at the fast corner, and B0's
-cells fill 52.9% of its core less macros against the target of 53.8%.
-The clock tree still misses four of its own targets (spread, largest
-insertion delay, trims, tree buffers), and SRAM pins stand within 10%
-of their capacitance and slew limits; these are listed below and in
-`signoff/pending`. `make signoff` therefore ends with exit status 2
-(make's status for a failed recipe: the own clock report fails on the
-spread) although both sign-off verdicts pass.
+**Status: the RTL here carries nine repairs made after release 1.1 and is
+not yet laid out or signed off; release 1.1 (commit bd74806)
+is the last signed-off layout, and its views are those in `views/`.**
+Top-level simulation of release 1.1 against the specifications found ten
+defects at the ports. Nine are repaired (commit 91260ab freezes the RTL
+again), each with a bench test that fails on release 1.1 and passes now,
+in `runs/rtl_repairs.rst`. The tenth, a command response packet of the
+wrong length that is not dropped whole, stays open, since dropping it
+needs up to 1,024 bytes of storage that B0's outline cannot take; its
+test `mcu_length` stays in the bench as a listed miss, outside the
+sign-off runs. Run S built the repaired RTL at seven threads a stage
+(`runs/run_s.rst`) and had not finished when this was written, so A0 and
+B0 are still to be built again and signed off with the repairs. The
+tables below give release 1.1's layout figures, which rest on the RTL
+before the repairs.
+
+Release 1.1 itself gave SIGNOFF PASS for A0 and for B0 in one `make
+signoff` (run Q, `runs/run_q.rst`) and in `signoff run --release` (31 and
+32 checks passed). It keeps release 1.0's logic and outlines, builds the
+clock tree by region around the middle SRAM pair, and draws 8.3% (A0) and
+8.5% (B0) less workload power at typical than release 1.0. A0 meets setup
+by +0.086 ns and B0 by +0.109 ns at the slow corner, and both meet hold by
++0.050 ns at the fast corner. The clock tree still misses four of its own
+targets (spread, largest insertion delay, trims, tree buffers), and SRAM
+pins stand within 10% of their capacitance and slew limits; these are
+listed below and in `signoff/pending`. `make signoff` ends with exit
+status 2 (make's status for a failed recipe: the own clock report fails on
+the spread) although both sign-off verdicts pass.
 
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
 controller, built as one flat block (`satl`) in IHP SG13G2 at 140 MHz with
@@ -190,6 +200,45 @@ own, and A0 failed setup by 0.292 ns at one endpoint behind 33 chained
 repair buffers; commit abbdf9e removes such chains at the start of each
 round, and run Q's third round removed that chain.
 
+## RTL repairs after release 1.1
+
+The repairs, their causes and the bench test of each are listed in
+`runs/rtl_repairs.rst` and in the design review table (cases P7 to P16).
+In short: status IUs release their tag-table and forwarded-list entries
+from the handshake at `usb_sts_`; NCQ error recovery reads the log only
+after the drive answers a racing queued command; UNMAP descriptors past
+LBA 2^48 end with 21h/00h; no command FIS goes between a taken write
+activation and its Data FIS; forwarded commands accepted after a channel
+reset are no longer dropped during the padding of a cut response; a drive
+write yields one cycle to the host read of its bank pair, so two drives
+reading at link rate keep `usb_din_` busy in 96% of the cycles, up from
+52%; and the ATA PASS-THROUGH and UNMAP CDB checks of the protocol models
+document are made. The RTL-level figures of the repaired RTL are listed
+in the following table. Bench, mutation and coverage figures come from
+`signoff run signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`
+on commit 99a73e8, and the size from sign-off's `size` check on run S's
+synthesis.
+
+| Figure | Release 1.1 | Repaired RTL |
+|---|---|---|
+| bench runs | 12 of 12 | 12 of 12 (25 tests in them; `mcu_length` outside, failing) |
+| `sata_min_mbps`, `cut_through_cycles`, `iu_interval_cycles` | 600, 8, 2 | 600, 8, 2 |
+| both drives reading at link rate, `usb_din_valid` (`read_rate`) | 52% of cycles | 96% of cycles |
+| mutation check | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| coverage, lines and branches | 98.50%, 98.29% | 98.53%, 98.12% |
+| logic cells, buffers and ties aside | 64,538 (run R) | 66,330 (run S) |
+| registers | 15,229 | 15,488 |
+
+Two mutants survive. Survivor 19 is release 1.1's (below). Survivor 10
+sets bit 15 of the block count of an ATA PASS-THROUGH command with
+T_LENGTH 0. The field checks now end every such command with 24h/00h
+unless its protocol is non-data (3), and a non-data command's block
+count reaches only `xfer_some` and the segment need, which its kind
+masks; this was read from the RTL, not simulated, and no test can tell
+the mutant from the design. The logic cells exceed the 64,000 that the
+specification's limits give as the ceiling (`signoff/pending`,
+cell_ceiling).
+
 ## Targets and measured results
 
 The targets of the requirements and the locked limits are listed below
@@ -222,7 +271,7 @@ signoff`. Release 1.0's figures are in its commit and in
 | static IR drop per rail | 3% (block target 1%) | 0.086% VDD, 0.127% VSS | 0.099% VDD, 0.178% VSS | met |
 | power on the workload | 5% below release 1.0 | 115.35 mW at typical (-8.3%) | 114.99 mW at typical (-8.5%) | met |
 | utilization in the B0 outline | 53.8% | 44.7% of A0's core less macros | 52.9% (1,638,044 um2) | met |
-| size, logic cells (buffers and ties aside) | about 32,000 planned, the specification's ceiling 64,000 | not recorded in run Q (all cells, with ABC's buffers and ties: 137,999, `synth_cells`) | the same netlist | `size` check passed (its bar is 1.5 times 64,000) |
+| size, logic cells (buffers and ties aside) | about 32,000 planned; the specification's ceiling 64,000 | 64,538 (run R, release 1.1's RTL synthesized again) | the same netlist | over the ceiling (`size` check passed against its own bar of 1.5 times 64,000) |
 | tag-table entries per port, each drive's NCQ queue depth and the reset value of register 02h | 16 to 32, planned 32 | 16 | 16 | met |
 | write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | 8 | met, no margin |
 | command rate (`bench_iu_interval_cycles`) | <= 2 cycles | 2 | 2 | met |
