@@ -5136,38 +5136,27 @@ module satl_tb;
   // Run: entries held until their status IU is taken
   // ==========================================================================
 
-  // The answer that a READ or WRITE IU must get when it is checked while no status IU can leave.
+  // The answer that an IU must get when it is checked while no status IU can leave: a READ or WRITE
+  // against its port's queue depth, a forwarded command against the four-entry forwarded command list.
   function automatic void expect_at_check(int id);
     int holder;
     int in_flight;
+    logic forward;
     holder = tag_owner[commands[id].tag];
     if (holder >= 0 && !commands[holder].done) begin
       expect_overlap(id);
       return;
     end
+    forward = commands[id].kind == KIND_FORWARD;
     in_flight = 0;
     foreach (awaiting_list[i]) begin
       int other;
       other = awaiting_list[i];
-      if (commands[other].owns_tag && commands[other].kind != KIND_FORWARD && commands[other].port == commands[id].port)
+      if (commands[other].owns_tag && (commands[other].kind == KIND_FORWARD) == forward
+          && (forward || commands[other].port == commands[id].port))
         in_flight++;
     end
-    if (in_flight >= queue_depth[commands[id].port]) expect_full(id);
-  endfunction
-
-  // The same for a forwarded command and the four-entry forwarded command list.
-  function automatic void expect_forward_at_check(int id);
-    int holder;
-    int in_flight;
-    holder = tag_owner[commands[id].tag];
-    if (holder >= 0 && !commands[holder].done) begin
-      expect_overlap(id);
-      return;
-    end
-    in_flight = 0;
-    foreach (awaiting_list[i])
-      if (commands[awaiting_list[i]].kind == KIND_FORWARD && commands[awaiting_list[i]].owns_tag) in_flight++;
-    if (in_flight >= 4) expect_full(id);
+    if (in_flight >= (forward ? 4 : queue_depth[commands[id].port])) expect_full(id);
   endfunction
 
   // Sends an IU while every status IU waits at usb_sts_, so its check sees the entries as they stand
@@ -5280,7 +5269,7 @@ module satl_tb;
            cycle - start < 8000) @(posedge clk);
     wait_cycles(300);
     probe = make_forward(2, 128'h0, fresh_tag(), 0, 8'h00, 4'h0, 8'h00, 8'h00);
-    expect_forward_at_check(probe);
+    expect_at_check(probe);
     if (commands[probe].expect_kind != EXPECT_FULL)
       fail("status_release: forwarded command list not full while its status IUs wait");
     submit_held(probe, "status_release forwarded");
@@ -5288,7 +5277,7 @@ module satl_tb;
     expect_at_check(probe);
     submit_held(probe, "status_release forwarded");
     probe = make_forward(3, 128'h0, commands[forwarded[3]].tag, 0, 8'h00, 4'h0, 8'h00, 8'h00);
-    expect_forward_at_check(probe);
+    expect_at_check(probe);
     submit_held(probe, "status_release forwarded");
     sts_hold = 1'b0;
     wait_all(20000, "status_release forwarded");
