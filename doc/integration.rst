@@ -468,6 +468,11 @@ DRC                 pass, 862 rules                 pass, 862 rules
 views check         pass at every corner            pass at every corner
 ==================  ==============================  ==============================
 
+The RTL was changed after release 1.1 by nine repairs at the ports
+(``runs/rtl_repairs.rst``), which do not move a pin or change a port. The
+views of section 8 are still release 1.1's, built from the RTL before the
+repairs, until both revisions are built again and signed off.
+
 The views of section 8 for both revisions come from run Q. Its routed
 databases up to detailed routing are the same as run P's, and its final B0
 database equals run P's. No pin moved since run H, so the abstracts and
