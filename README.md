@@ -342,6 +342,11 @@ targets:
 | `make scan-shift`, `compare-pins`, `path-shares` | scan shift simulation of every chain; A0 to B0 pin comparison; worst paths split into logic and wire |
 | `make signoff` | A0 and B0 from a clean checkout to GDS and views, side by side once A0 is placed (logs in `build/signoff-logs/`), then on each `signoff run --record`, the clock report, the scan shift, path shares, views check and floorplan check, then the pin comparison and the four-state reset run; `make signoff REV=a0` judges A0 alone |
 
+The bench test `mcu_length`, a listed miss (wrong-length command response
+packets, `runs/rtl_repairs.rst`, section 2), is in no sign-off run. After
+`make bench` it runs as `build/signoff/satl_a0/bench/obj/bench
++test=mcu_length +period_ns=7.142` and ends with BENCH FAIL.
+
 Runs repeat exactly only at a fixed thread count. The Makefile's default
 is `THREADS=7`, so that A0 and B0 can run side by side on 15 cores, and
 every figure of runs H, J, K, L, M, O, P and Q comes from it. Earlier records name their own count
