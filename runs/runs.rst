@@ -85,6 +85,9 @@ run_p A0 (55828fa)              make signoff, failed  -0.29     -0.29      +0.05
 run_p B0 (55828fa)              last round            +0.11     0.00       +0.05      0         0    1.638
 run_q A0 (f8cbbc1)              make signoff          +0.09     0.00       +0.05      0         0    1.643
 run_q B0 (f8cbbc1)              make signoff          +0.11     0.00       +0.05      0         0    1.638
+run_r A0 (b4007e5)              clock tree, stopped   n/a       n/a        n/a        n/a       n/a  1.539
+run_s A0 (91260ab)              round two, stopped    -3.85     -232.57    +0.02      0         0    1.630
+run_s B0 (91260ab)              round two, stopped    -0.93     -33.12     +0.04      0         0    1.624
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -158,6 +161,12 @@ signoff`` on commit f8cbbc1, which adds the views of that build; its rows
 give sign-off's slack check within ``make signoff``, the router's count of
 the last round and the floorplan check's area on the final DEF. Its
 layouts are release 1.1's.
+Run R (``run_r``, in ``rtl_repairs.rst``) synthesized release 1.1's RTL
+again and was stopped in its tree stage; its row gives the area after
+detailed placement. Run S (``run_s``) built the repaired RTL of commit
+91260ab and was stopped in the second routed round; its rows give the
+first round's log after its route and extraction, the router's count of
+detailed routing and the area after the route repair.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture

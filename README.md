@@ -10,11 +10,17 @@ in `runs/rtl_repairs.rst`. The tenth, a command response packet of the
 wrong length that is not dropped whole, stays open, since dropping it
 needs up to 1,024 bytes of storage that B0's outline cannot take; its
 test `mcu_length` stays in the bench as a listed miss, outside the
-sign-off runs. Run S built the repaired RTL at seven threads a stage
-(`runs/run_s.rst`) and had not finished when this was written, so A0 and
-B0 are still to be built again and signed off with the repairs. The
-tables below give release 1.1's layout figures, which rest on the RTL
-before the repairs.
+sign-off runs. Run S built the repaired RTL with release 1.1's flow at
+seven threads a stage (`runs/run_s.rst`) and was stopped in the routed
+rounds. It reached detailed routing with release 1.1's slack and
+about 40,000 um2 more cells, but its first routed round ended at -3.849 ns
+on A0 (release 1.1: -0.419 ns), on long routed nets of the `usb_din_`
+output registers, which its placement put 370 um further from the west
+pins than release 1.1's, and at -0.926 ns on B0 (-0.126 ns after the
+second round). A0
+and B0 are therefore still to be built again and signed off with the
+repairs. The tables below give release 1.1's layout figures, which rest
+on the RTL before the repairs.
 
 Release 1.1 itself gave SIGNOFF PASS for A0 and for B0 in one `make
 signoff` (run Q, `runs/run_q.rst`) and in `signoff run --release` (31 and
