@@ -320,12 +320,9 @@ points, pin comparison, views check, four-state reset run), `signoff run
 signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`, the A0
 flow through placement with the early sign-off and the floorplan check
 (`make flow-ci`), and then B0 through placement from that A0 placement with
-the same two checks. The CI rehearsal on a clean clone with an empty HOME
-passed in 1,862 s on commit ee29a74, at the lowest priority beside the
-checks of `make signoff`; the commits after it change `runs/signoff.csv`
-(which `make test`'s `--only` run does not compare), the wording of one
-row of `signoff/pending` that the floorplan check does not read (it
-reads only `floorplan_` rows), and documentation. One pytest case is skipped
+the same two checks. The CI rehearsal on a clean clone with an empty HOME passed in 1,783 s on
+commit f0ce5ec, at the lowest priority beside run S; the commits after it
+change only run records and this README. One pytest case is skipped
 in `make test`: `tests/test_scan_shift.py`'s full-netlist shift run, which
 needs a built netlist and runs with `SCAN_SHIFT_TEST=1`; `make signoff`
 runs the scan shift on each final netlist (`make scan-shift`). Other
