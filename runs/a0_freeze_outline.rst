@@ -56,15 +56,15 @@ the repaired placement afresh in the next (``global_route``). The runs that
 followed are listed in the following table. Runs C1 and C2 ran side by
 side, C2 at six threads in a second build.
 
-=====  ===============================  ===========  ===========  ===========  ============  =========
-Run    Reductions M2 / M3 / M4 / M5     Rounds       First route  Repaired      Final route   Threads
-=====  ===============================  ===========  ===========  ===========  ============  =========
-B      0.65 / 0.50 / 0.15 / 0.15        5            599          -0.05, +0.02  1,279 (incr.) 8
-C1     0.65 / 0.35 / 0.15 / 0.15        5            35           -0.03, -0.03  45            8
-C2     0.55 / 0.35 / 0.15 / 0.10        5            13           0.00, -0.06   14            6
-C2     0.55 / 0.35 / 0.15 / 0.10        30           n/a          n/a           0             6
-D      0.55 / 0.35 / 0.15 / 0.10        30           0            0.00, +0.03   0             8
-=====  ===============================  ===========  ===========  ===========  ============  =========
+=====  ===============================  ===========  ===========  ==============  ===============  =========
+Run    Reductions M2 / M3 / M4 / M5     Rounds       First route  Repaired        Final route      Threads
+=====  ===============================  ===========  ===========  ==============  ===============  =========
+B      0.65 / 0.50 / 0.15 / 0.15        5            599          -0.05, +0.02    1,279 (incr.)    8
+C1     0.65 / 0.35 / 0.15 / 0.15        5            35           -0.03, -0.03    45               8
+C2     0.55 / 0.35 / 0.15 / 0.10        5            13           0.00, -0.06     14               6
+C2     0.55 / 0.35 / 0.15 / 0.10        30           n/a          n/a             0                6
+D      0.55 / 0.35 / 0.15 / 0.10        30           0            0.00, +0.03     0                8
+=====  ===============================  ===========  ===========  ==============  ===============  =========
 
 The repaired column gives setup and hold WNS in ns on the incremental
 routes of the repair stage. The 14 left in C2 lay at the north-west corner

@@ -26,8 +26,8 @@ TRIM entry adder split at bit 12,      worst trim groups at sign-off run 1 (-0.9
 list beats registered at the input     and -0.815 ns)                                  1.82 ns
 ``mcu_tx_abort`` held until link up    design review P5                                bench edge assertions, runs ``mcu`` and
                                                                                        ``core_reset``
-Sense descriptor EXTEND always 1       interface specification, section 3.6, and the  bench sense checks
-                                       reference model already said 1
+Sense descriptor EXTEND always 1       interface specification, section 3.6, and       bench sense checks
+                                       the reference model already said 1
 =====================================  ==============================================  ===========================================
 
 2. Cause of the rate loss

@@ -1,6 +1,6 @@
-==================================================
+=========================================================
 A0 and B0 run I: routed repair without added clock levels
-==================================================
+=========================================================
 
 1. Run
 ======
@@ -126,7 +126,7 @@ H's, but its routing is not clean.
 ``signoff run signoff/satl_b0.toml --record -j 7`` on B0 of run I was
 started once its views were written. It read ``signoff/pending`` at its
 start, which still held B0's setup row, so its slack check fails on that row
-alone ("nothing fails under the pending row satl_b0:slack:setup/*: remove
+alone ("nothing fails under the pending row ``satl_b0:slack:setup/*``: remove
 the row"), and its ``rebuilt`` check fails on the three timing models, which
 differ from run H's copies that were committed when it started. Its other
 checks up to the time of writing: design, size, structure, placement, grid,
