@@ -36,6 +36,7 @@ proc eco_open {} {
   set_max_capacitance $::eco_capacitance_limit [current_design]
 
   set_route_layers
+  eco_route_layers
 
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -43,6 +44,83 @@ proc eco_open {} {
   eco_snapshot
   set ::eco_movable {}
   set ::eco_removed_nets {}
+}
+
+# On a routed database the global router counts every detailed wire as an
+# obstruction, so the layer reductions of the first route (settings.tcl),
+# which hold back tracks for the detailed router, came off a second time
+# from what the wires left. The rounds' incremental route then found no
+# room in the channels between the macro rows and sent new nets around
+# the top macro row: in run S, A0's first round routed nets of 0.5 to 0.8
+# mm between their pins over 3.6 to 5 mm (net49807: 4,322 um, 0.96 pF
+# extracted), 68 nets were over 0.5 pF against none before the round, and
+# the round's -0.062 ns on placement estimates read -3.849 ns extracted.
+# The rounds route with the reductions below: Metal2, which carries the
+# cells' pin access, keeps a small reserve, and the upper layers none.
+set eco_route_reductions {
+  Metal2  0.15
+  Metal3  0.0
+  Metal4  0.0
+  Metal5  0.0
+}
+
+proc eco_route_layers {} {
+  foreach {layer reduction} $::eco_route_reductions {
+    set_global_routing_layer_adjustment $layer $reduction
+  }
+}
+
+# Global routes that leave their pins' bounding box by far are detours,
+# which the detailed router follows and extraction then reads as long
+# nets. Each net's guide box is compared with its pins' box (cell
+# centres, port pins), and the count of nets whose guide box is larger by
+# more than detour_limit um in half-perimeter is written with the worst
+# ten. The figure is a report: the extracted timing after the round
+# judges it.
+set detour_limit 200.0
+
+proc guide_detours {net_names} {
+  global detour_limit
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set rows  {}
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set guides [$net getGuides]
+    if {![llength $guides]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set gx {}
+    set gy {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend gx [$box xMin] [$box xMax]
+      lappend gy [$box yMin] [$box yMax]
+    }
+    set pin_span   [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set guide_span [expr {[tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]}]
+    set excess [expr {($guide_span - $pin_span) / double($dbu)}]
+    if {$excess > $detour_limit} {
+      lappend rows [list $name [expr {$pin_span / double($dbu)}] [expr {$guide_span / double($dbu)}]]
+    }
+  }
+  puts "eco: [llength $rows] of [llength $net_names] routed nets with a guide box over $detour_limit um beyond their pins"
+  foreach row [lrange [lsort -real -decreasing -index 2 $rows] 0 9] {
+    puts [format "eco:   detour %s: pins %.0f um, guides %.0f um (half-perimeter)" {*}$row]
+  }
+  return [llength $rows]
 }
 
 # ----------------------------------------------------------------------------
@@ -767,7 +845,7 @@ proc split_over_capacitance {cell} {
 # and timed.
 proc eco_finish {} {
   global block signatures reports build
-  set touched 0
+  set touched {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
@@ -776,10 +854,11 @@ proc eco_finish {} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr touched
+    lappend touched $name
   }
-  puts "eco: $touched nets to route again"
+  puts "eco: [llength $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+  guide_detours $touched
 
   # Detailed routing of the touched nets
   route_with_antennas $reports/9_eco_drc.rpt $reports/9_eco_antennas.rpt 4 eco
