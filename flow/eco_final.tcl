@@ -16,6 +16,9 @@ source flow/eco_lib.tcl
 eco_open
 set tie_nets    [tie_net_names]
 
+set eco_setup_margin 0.05
+set eco_hold_margin  0.05
+
 read_round_parasitics "before the last round, extracted"
 report_check_types -max_slew -max_capacitance -violators \
   > $reports/9_eco_electrical_before.rpt
@@ -31,6 +34,65 @@ set_dont_touch [get_nets $tie_nets]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Weak drivers of long nets on failing paths
+# ----------------------------------------------------------------------------
+
+# In run T, B0 kept one path 0.204 ns short after the second round and
+# 0.070 ns after the third. On it _147129_, an sg13g2_a22oi_1 (the kit has
+# no larger size), drove 0.154 pF over 545 um to the buffer beside its
+# register, at 1.98 ns of slew and 1.55 ns of the path. The rounds' repair
+# reads a changed net from placement at about 1.4 times less than its
+# extraction (eco.tcl), and timed the path at +0.097 ns both times. So each
+# driver on a path within the setup margin on the extracted parasitics,
+# whose output slew at the slow corner is over weak_slew_limit and which is
+# not itself a buffer, gets a buffer beside it that drives all its loads.
+set weak_slew_limit  1.0
+set weak_buffer_cell sg13g2_buf_4
+set weak_path_count  100
+
+proc buffer_weak_drivers {margin slew_limit cell path_count} {
+  set block   [ord::get_db_block]
+  set dbu     [$block getDbUnitsPerMicron]
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $path_count \
+                      -slack_max $margin -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      if {[get_property $pin slew_max] <= $slew_limit} continue
+      set inst [get_cells -of_objects $pin]
+      if {[string match sg13g2_buf_* [get_property $inst ref_name]]} continue
+      dict set drivers [get_full_name $pin] $inst
+    }
+  }
+  set index    0
+  set buffered 0
+  dict for {pin_name inst} $drivers {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    if {[llength [get_ports -quiet -of_objects $net]]} {
+      puts "eco: weak driver $pin_name left: its net reaches a port"
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    while {[$block findInst weak_drive_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name weak_drive_$index
+    puts "eco: weak driver $pin_name buffered by weak_drive_$index ([llength $loads] loads)"
+    incr buffered
+  }
+  puts "eco: $buffered weak drivers on paths within $margin ns buffered"
+  return $buffered
+}
+
+if {[buffer_weak_drivers $eco_setup_margin $weak_slew_limit $weak_buffer_cell $weak_path_count]} {
+  reload_parasitics $build/9_detail_route "with the weak drivers buffered"
+  report_slack "with the weak drivers buffered"
+}
+
+# ----------------------------------------------------------------------------
 # Nets over the capacitance limit
 # ----------------------------------------------------------------------------
 
@@ -43,8 +105,6 @@ split_over_capacitance sg13g2_buf_4
 # Setup by sizing, hold, legalization
 # ----------------------------------------------------------------------------
 
-set eco_setup_margin 0.05
-set eco_hold_margin  0.05
 set eco_passes       2
 
 repair_passes $eco_passes {-skip_buffering -skip_gate_cloning -skip_buffer_removal} 0
