@@ -93,6 +93,88 @@ if {[buffer_weak_drivers $eco_setup_margin $weak_slew_limit $weak_buffer_cell $w
 }
 
 # ----------------------------------------------------------------------------
+# SRAM inputs over their slew limit
+# ----------------------------------------------------------------------------
+
+# In run T, A0 kept two SRAM data inputs over their 0.595 ns slew limit
+# through all three rounds (u_port0.u_segbuf.u_bank2.u_sram/A_DIN[26] at
+# 0.61 ns and A_DIN[24] at 0.60 ns at the slow corner), each driven by an
+# sg13g2_a21oi_1 about 90 um away at 0.45 ns of output slew; the rounds'
+# design repair left them. The driver of each macro input over its limit on
+# the extracted parasitics gets the next larger size of its cell, or, where
+# the kit has none, a buffer beside the pin.
+proc slew_violators {report} {
+  report_check_types -max_slew -violators > $report
+  set pins {}
+  set source [open $report r]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+      close $source
+      error "unparsed line in $report: $line"
+    }
+    lappend pins $pin
+  }
+  close $source
+  return $pins
+}
+
+proc larger_size {cell} {
+  if {![regexp {^(.*_)(\d+)$} $cell -> stem size]} {
+    return {}
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && [llength [get_lib_cells -quiet $stem$larger]]} {
+      return $stem$larger
+    }
+  }
+  return {}
+}
+
+proc size_macro_input_drivers {report cell} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set mended 0
+  set index  0
+  foreach pin_name [slew_violators $report] {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} continue
+    set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$load getMaster] isBlock]} continue
+    set net    [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "eco: macro input $pin_name left: [llength $driver] cell drivers"
+      continue
+    }
+    set inst   [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set larger [larger_size $master]
+    if {$larger ne {}} {
+      replace_cell $inst $larger
+      puts "eco: macro input $pin_name: driver [get_full_name $inst] from $master to $larger"
+    } else {
+      lassign [pin_centre [$load findITerm [get_property $pin lib_pin_name]]] x y
+      while {[$block findInst macro_input_$index] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell $cell -net $net -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name macro_input_$index
+      puts "eco: macro input $pin_name: buffered by macro_input_$index"
+    }
+    incr mended
+  }
+  puts "eco: $mended macro inputs over their slew limit mended"
+  return $mended
+}
+
+if {[size_macro_input_drivers $reports/9_eco_macro_slew.rpt sg13g2_buf_4]} {
+  reload_parasitics $build/9_detail_route "with the macro inputs mended"
+  report_slack "with the macro inputs mended"
+}
+
+# ----------------------------------------------------------------------------
 # Nets over the capacitance limit
 # ----------------------------------------------------------------------------
 
