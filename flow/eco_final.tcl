@@ -192,4 +192,18 @@ set eco_passes       2
 repair_passes $eco_passes {-skip_buffering -skip_gate_cloning -skip_buffer_removal} 0
 unset_dont_touch [get_nets $tie_nets]
 
+# The incremental global route of this round's few nets may stop on
+# overflow where the routed wires fill a pin's gcell: in run T, A0's 13
+# nets, among them those of the two SRAM data inputs whose drivers were
+# sized up, stopped it (GRT-0116). This round's incremental route accepts
+# congestion and leaves it to the detailed router, whose violation count
+# eco_finish reads and sign-off's routing check judges.
+rename global_route global_route_strict
+proc global_route {args} {
+  if {"-end_incremental" in $args} {
+    lappend args -allow_congestion
+  }
+  global_route_strict {*}$args
+}
+
 eco_finish
