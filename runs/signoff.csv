@@ -2,19 +2,19 @@ name,figure,value
 satl_a0,bench_cut_through_cycles,8
 satl_a0,bench_iu_interval_cycles,2
 satl_a0,bench_sata_min_mbps,600
-satl_a0,cell_area_um2,1.64332e+06
+satl_a0,cell_area_um2,1.68805e+06
 satl_a0,core_area_um2,4.56418e+06
 satl_a0,die_area_um2,4.66648e+06
 satl_a0,excepted_endpoints,356
 satl_a0,exceptions,12
-satl_a0,hold_slack_ns,0.050471
+satl_a0,hold_slack_ns,0.016859
 satl_a0,max_delays_ns,7.142
 satl_a0,period_ns,7.142
-satl_a0,power_mw,115.346
-satl_a0,setup_slack_ns,0.08585
-satl_a0,synth_cells,137999
-satl_a0,timed_endpoints,66621
-satl_a0,wire_length_um,7.69481e+06
+satl_a0,power_mw,118.698
+satl_a0,setup_slack_ns,0.076389
+satl_a0,synth_cells,142409
+satl_a0,timed_endpoints,67674
+satl_a0,wire_length_um,8.26854e+06
 satl_b0,bench_cut_through_cycles,8
 satl_b0,bench_iu_interval_cycles,2
 satl_b0,bench_sata_min_mbps,600
