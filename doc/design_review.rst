@@ -123,6 +123,9 @@ marked as having no bench check, or only a partial one, is a listed gap.
      - medium
      - The outline is derived at RTL freeze from the area measured after the
        clock tree and repair of the first full pass, tie cells included.
+       After the repairs at the ports (cases P7 to P16) B0 ends at 54.2%
+       in release 1.2 (run T), over the target; this is a listed miss
+       (``signoff/pending``, b0_utilization).
      - synthesis now, utilization of routed A0 and B0 at sign-off
    * - R11. A ``TAG_ENTRIES`` of 24 or 29 gave rings of 42.67 or 35.3 words,
        which are not whole words or break the bank pairs, and put a modulo by

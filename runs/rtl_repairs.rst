@@ -121,8 +121,8 @@ be compared with the length at the packet's last word, so dropping the
 packet whole means holding up to 1,024 bytes until then. No SRAM has room
 for it at every accepted tag-table depth, and 8,192 bits of flip-flops
 would add about 0.52 mm2 of scan flip-flops and a 64-to-1 read, which B0's
-outline cannot take (52.9% of its core less macros in run Q against the
-54% of the floorplan settings). The bench test ``mcu_length`` stays in
+outline cannot take (52.9% of its core less macros in run Q, and 54.2%
+with the repairs in run T, against the 54% of the floorplan settings). The bench test ``mcu_length`` stays in
 the bench as a listed miss and is kept out of the sign-off runs, where it
 would fail every verdict. On the repaired RTL it fails with "response of
 4 data words for 32 bytes was not dropped (1 packets announced, 32 bytes

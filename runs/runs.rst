@@ -88,6 +88,8 @@ run_q B0 (f8cbbc1)              make signoff          +0.11     0.00       +0.05
 run_r A0 (b4007e5)              clock tree, stopped   n/a       n/a        n/a        n/a       n/a  1.539
 run_s A0 (91260ab)              round two, stopped    -3.85     -232.57    +0.02      0         0    1.630
 run_s B0 (91260ab)              round two, stopped    -0.93     -33.12     +0.04      0         0    1.624
+run_t A0 (f1a31e2)              make signoff          +0.08     0.00       +0.02      0         0    1.688
+run_t B0 (f1a31e2)              make signoff          +0.10     0.00       +0.05      0         0    1.680
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -166,7 +168,12 @@ again and was stopped in its tree stage; its row gives the area after
 detailed placement. Run S (``run_s``) built the repaired RTL of commit
 91260ab and was stopped in the second routed round; its rows give the
 first round's log after its route and extraction, the router's count of
-detailed routing and the area after the route repair.
+detailed routing and the area after the route repair. Run T (``run_t``)
+ran the routed rounds and final stages of run S's build with the mended
+rounds and ``make signoff`` on commit f1a31e2, which adds the views of
+that build; its rows give sign-off's slack check of the record runs (B0's
+repeated alone), the router's count of the last round and the floorplan
+check's area on the final DEF. Its layouts are release 1.2's.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture
@@ -185,11 +192,11 @@ by ``scripts/layout_image.py`` with the colours below.
 ``run_p_a0_route.png`` and ``run_p_b0_route.png`` show the routed A0 and
 B0 of run P, drawn from its final GDS files in the same way.
 
-``a0_route.png`` and ``b0_route.png`` show the routed A0 and B0 of run Q
-(release 1.1), drawn from its final GDS through ``make final-image``:
-Metal2 red, Metal3 green, Metal4 yellow and Metal5 blue. B0's GDS equals
-run P's, so ``b0_route.png`` equals ``run_p_b0_route.png``. Release 1.0's
-pictures, of run K's GDS that run L rebuilt unchanged, are in its commit. Metal5 carries most of the long horizontal routes between the west
+``a0_route.png`` and ``b0_route.png`` show the routed A0 and B0 of run T
+(release 1.2), drawn from its final GDS through ``make final-image``:
+Metal2 red, Metal3 green, Metal4 yellow and Metal5 blue. The pictures of
+releases 1.0 (run K's GDS, which run L rebuilt unchanged) and 1.1 (run Q)
+are in their commits. Metal5 carries most of the long horizontal routes between the west
 pins and the drive ports, over both halves of the logic.
 
 ``a0_congestion.png`` shows the overflow of ``a0_global_route`` per 20 um

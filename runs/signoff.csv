@@ -18,16 +18,16 @@ satl_a0,wire_length_um,8.26854e+06
 satl_b0,bench_cut_through_cycles,8
 satl_b0,bench_iu_interval_cycles,2
 satl_b0,bench_sata_min_mbps,600
-satl_b0,cell_area_um2,1.63804e+06
+satl_b0,cell_area_um2,1.67972e+06
 satl_b0,core_area_um2,3.98562e+06
 satl_b0,die_area_um2,4.08317e+06
 satl_b0,excepted_endpoints,356
 satl_b0,exceptions,12
-satl_b0,hold_slack_ns,0.050498
+satl_b0,hold_slack_ns,0.050216
 satl_b0,max_delays_ns,7.142
 satl_b0,period_ns,7.142
-satl_b0,power_mw,114.994
-satl_b0,setup_slack_ns,0.109382
-satl_b0,synth_cells,137999
-satl_b0,timed_endpoints,66621
-satl_b0,wire_length_um,7.42047e+06
+satl_b0,power_mw,118.315
+satl_b0,setup_slack_ns,0.096633
+satl_b0,synth_cells,142409
+satl_b0,timed_endpoints,67674
+satl_b0,wire_length_um,7.75531e+06

@@ -1,39 +1,25 @@
 # Ukulele-SATL
 
-**Status: the RTL here carries nine repairs made after release 1.1 and is
-not yet laid out or signed off; release 1.1 (commit bd74806)
-is the last signed-off layout, and its views are those in `views/`.**
-Top-level simulation of release 1.1 against the specifications found ten
-defects at the ports. Nine are repaired (commit 91260ab freezes the RTL
-again), each with a bench test that fails on release 1.1 and passes now,
-in `runs/rtl_repairs.rst`. The tenth, a command response packet of the
+**Status: release 1.2 (commit @REL@) carries nine repairs of the RTL
+at the ports and is signed off: SIGNOFF PASS for A0 and B0 (run T,
+`runs/run_t.rst`).** Top-level simulation of release 1.1 against the
+specifications found ten defects at the ports. Nine are repaired, each
+with a bench test that fails on release 1.1 and passes now
+(`runs/rtl_repairs.rst`). The tenth, a command response packet of the
 wrong length that is not dropped whole, stays open, since dropping it
 needs up to 1,024 bytes of storage that B0's outline cannot take; its
 test `mcu_length` stays in the bench as a listed miss, outside the
-sign-off runs. Run S built the repaired RTL with release 1.1's flow at
-seven threads a stage (`runs/run_s.rst`) and was stopped in the routed
-rounds. It reached detailed routing with release 1.1's slack and
-about 40,000 um2 more cells, but its first routed round ended at -3.849 ns
-on A0 (release 1.1: -0.419 ns), on long routed nets of the `usb_din_`
-output registers, which its placement put 370 um further from the west
-pins than release 1.1's, and at -0.926 ns on B0 (-0.126 ns after the
-second round). A0
-and B0 are therefore still to be built again and signed off with the
-repairs. The tables below give release 1.1's layout figures, which rest
-on the RTL before the repairs.
-
-Release 1.1 itself gave SIGNOFF PASS for A0 and for B0 in one `make
-signoff` (run Q, `runs/run_q.rst`) and in `signoff run --release` (31 and
-32 checks passed). It keeps release 1.0's logic and outlines, builds the
-clock tree by region around the middle SRAM pair, and draws 8.3% (A0) and
-8.5% (B0) less workload power at typical than release 1.0. A0 meets setup
-by +0.086 ns and B0 by +0.109 ns at the slow corner, and both meet hold by
-+0.050 ns at the fast corner. The clock tree still misses four of its own
-targets (spread, largest insertion delay, trims, tree buffers), and SRAM
-pins stand within 10% of their capacitance and slew limits; these are
-listed below and in `signoff/pending`. `make signoff` ends with exit
-status 2 (make's status for a failed recipe: the own clock report fails on
-the spread) although both sign-off verdicts pass.
+sign-off runs. Both layouts were built again with the repaired RTL and a
+mended routed repair. Their placement put 962 of the 991 pins at new
+places on the same edges and layers, so the chip takes release 1.2's pin
+files (`views/`). A0 meets setup by +0.076 ns and B0 by +0.097 ns
+at the slow corner, and hold by +0.017 and +0.050 ns. B0's
+standard cells take 54.2% of its core less macros, over the 54% target,
+and the clock tree misses its own targets as in release 1.1; these and
+the other open items are listed below and in `signoff/pending`. The
+`make signoff` of run T ended with exit status 2 (make's status for a
+failed recipe): the own clock report fails on the spread, and the
+section on release 1.2 gives the rest.
 
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
 controller, built as one flat block (`satl`) in IHP SG13G2 at 140 MHz with
@@ -42,12 +28,12 @@ dock's USB protocol layer into SATA NCQ traffic for two drives, and forwards
 every other command to the dock microcontroller. It is delivered in two
 layouts, A0 and B0, where B0 gives up a strip of the north edge.
 
-<img src="runs/b0_route.png" alt="B0, routed, run Q" width="560">
+<img src="runs/b0_route.png" alt="B0, routed, run T" width="560">
 
-B0 of release 1.1 after routing, three rounds of repair, the clock round
-and the last round (`runs/b0_route.png`, drawn from run Q's final GDS,
-which equals run P's; A0 is in `runs/a0_route.png`, also from run Q).
-Release 1.0's pictures are those of its commit.
+B0 of release 1.2 after routing, three rounds of repair, the clock round
+and the last round (`runs/b0_route.png`, drawn from run T's final GDS;
+A0 is in `runs/a0_route.png`, also from run T). The pictures of releases
+1.0 and 1.1 are those of their commits.
 
 ## Release 1.0
 
@@ -245,58 +231,168 @@ the mutant from the design. The logic cells exceed the 64,000 that the
 specification's limits give as the ceiling (`signoff/pending`,
 cell_ceiling).
 
+## Release 1.2
+
+Release 1.2 is commit @REL@, tagged `v1.2` where the tag has travelled
+with the copy; `git checkout @REL@` builds it. It holds the repaired RTL
+of commit 91260ab (section "RTL repairs after release 1.1"), the routed
+repair mended in four commits, and the views of run T
+(`runs/run_t.rst`). Its figures come from runs S and T:
+
+1. run S (`runs/run_s.rst`) built commit 91260ab from an empty folder in
+   a fresh clone, at seven threads a stage, up to detailed routing;
+2. run T ran the routed rounds and final stages in the same clone and
+   folder on commits f944781 to 4f0b7a6, which change only the routed
+   rounds, so `make` found every earlier stage current (the stamps hash
+   their inputs); commit f1a31e2 copied the views that this build wrote;
+3. `make signoff THREADS=7` on f1a31e2 found every stage current and ran
+   the checks. Its sign-off run of B0 was ended by the kernel for want of
+   memory (a CI rehearsal ran beside it), and `signoff run
+   signoff/satl_b0.toml -j 7 --record` then ran alone on the same commit
+   and build; every other check of `make signoff` ran within it. Its
+   clock reports failed on the spread, and its floorplan checks on
+   B0's utilization (54.2%, and 54.5% for A0's cells in B0's core),
+   which the pending row `b0_utilization` lists; the floorplan check
+   of `make signoff` keeps failing on it, since a row that it reads
+   (`floorplan_utilization`) would fail the same check at placement in
+   `make test`, where utilization passes;
+4. `signoff run signoff/satl_REV.toml --release -j 7` ran on each
+   revision in a folder of its own: A0's on commit f4cc254, which adds
+   A0's record of step 3, and B0's on commit @RELRUN@, which adds B0's
+   record, the pending rows and the documents of the release.
+
+The routed repair differs from release 1.1's as follows.
+
+- The rounds' global routing keeps 15% of Metal2 and none of the upper
+  layers (commit f944781). On a routed database the router counts every
+  detailed wire as an obstruction, so the first route's reductions came
+  off twice, and run S's first round sent A0's new nets around the top
+  macro row (up to 5 mm of wire for 0.7 mm between pins) and ended at
+  -3.849 ns; with the change it ended at -0.124 ns. Each round now
+  writes how many rerouted nets have a guide box more than 200 um beyond
+  their pins.
+- The last round puts a buffer beside each driver over 1.0 ns of slew on
+  a path within the setup margin (commit 6514c00): on B0 an
+  `sg13g2_a22oi_1`, of which the kit has no larger size, drove 545 um of
+  wire on the worst path, which the rounds had timed from placement.
+- The last round sizes up the driver of each SRAM input over its slew
+  limit, or buffers the pin (commit e06078a): two of A0's SRAM data
+  inputs stood at 0.60 and 0.61 ns against 0.595 ns after three rounds.
+- The last round's incremental global route accepts congestion and leaves
+  it to the detailed router (commit 4f0b7a6), since A0's 13 nets, among
+  them those two SRAM inputs, stopped it.
+
+The verdicts of both revisions are listed in the following table.
+
+| Revision | `make signoff` (`signoff run --record`) | `signoff run --release` |
+|---|---|---|
+| A0 | SIGNOFF PASS: 30 passed; N/A frozen, levels, faults, record | SIGNOFF PASS: 31 passed; N/A frozen, levels, faults (on f4cc254) |
+| B0 | SIGNOFF PASS: 31 passed; N/A levels, faults, record (run of its own on f1a31e2) | @B0_RELV@ |
+
+Release 1.1's and release 1.2's figures are compared, A0 / B0, in the
+following table. Release 1.2's sign-off figures come from the record runs
+of step 3 (`runs/signoff.csv`), its tree figures from the clock report of
+`make signoff` on the tree checkpoint with placement estimates, and the
+areas from the floorplan check on the final DEF.
+
+| Figure | Release 1.1 (run Q) | Release 1.2 (runs S and T) |
+|---|---|---|
+| workload power at sign-off, typical | 115.35 / 114.99 mW | 118.70 / 118.31 mW |
+| of which the clock network | 27.17 / 27.13 mW | 28.33 / 28.37 mW |
+| standard cells, floorplan check | 1,643,318 / 1,638,044 um2 | 1,688,049 / 1,679,717 um2 |
+| utilization (core less macros) | 44.7% / 52.9% | 45.9% / 54.2% (target 54% for B0, missed) |
+| logic cells, buffers and ties aside | 64,538 (run R) | 66,330 |
+| registers | 15,229 | 15,488 |
+| tree buffers (without trims and gates) | 2,462 / 2,459 | 2,524 / 2,504 |
+| delay trims | 264 / 307 | 372 / 448 |
+| `clk` insertion delay, earliest / mean / latest | 2.557 / 2.711 / 2.835, 2.611 / 2.760 / 2.912 ns | 2.638 / 2.792 / 3.022, 2.617 / 2.774 / 2.901 ns |
+| `clk` spread (1st to 99th percentile) | 0.278 (0.177) / 0.301 (0.201) ns | 0.384 (0.193) / 0.284 (0.179) ns |
+| `mcu_clk` spread | 0.146 / 0.204 ns | 0.122 / 0.152 ns |
+| clock slew at typical, tree checkpoint | 113 / 110 ps | 117 / 115 ps |
+| clock slew at typical, sign-off | 111.3 / 108.3 ps | 115.2 / 114.9 ps |
+| setup / hold at sign-off | +0.086 / +0.050, +0.109 / +0.050 ns | +0.076 / +0.017, +0.097 / +0.050 ns |
+| port register skew at sign-off, slow | 0.131 / 0.178 ns | 0.170 / 0.168 ns |
+| worst capacitance at sign-off | SRAM outputs at 62.36 / 59.04 fF of their own 64 fF | SRAM outputs at 61.57 / 62.06 fF of their own 64 fF |
+| worst slew at sign-off, slow | 0.477 / 0.539 ns of 0.595 ns | 0.576 / 0.584 ns of 0.595 ns (SRAM data and address inputs) |
+| static IR drop, VDD / VSS | 0.086% / 0.127%, 0.099% / 0.178% | 0.076% / 0.078%, 0.089% / 0.120% |
+| pins at release 1.1's places | 991 | 29 of 991 |
+
+What stays open in release 1.2 is listed in `signoff/pending`:
+
+- B0's standard cells take 54.2% of its core less macros (1,679,717
+  um2), over the 54% target: the repairs added about 40,000 um2 of
+  cells (run S), and no area recovery runs after the routed rounds;
+- the `clk` spread, the largest insertion delay, the trims and the tree
+  buffers still miss their targets, with the tree by region built again on
+  the repaired netlist;
+- SRAM pins end within 10% of their limits (the rounds repair
+  capacitance to 90% of 0.3 pF and do not buffer an SRAM pin for a margin
+  of its own);
+- the recovery on the routed database is not written;
+- the logic cells exceed the 64,000 that the specification's limits give
+  as the ceiling (cell_ceiling).
+
+Also open, outside the pending list: the command response of the wrong
+length (`mcu_length`, above);
+962 pins moved against release 1.1 (a flow that holds the pin places of
+a release from its pin file is not written); and the parse of slew
+violators in the last round repeats that of capacitance violators in
+`flow/eco_lib.tcl`, which one procedure in that file would serve, but
+changing it reruns every routed round and was left for the next flow
+change.
+
 ## Targets and measured results
 
 The targets of the requirements and the locked limits are listed below
-with the figures of run Q (release 1.1) and the check that gave them.
-Sign-off figures come from the `signoff run signoff/satl_REV.toml
---record` of `make signoff` (`runs/signoff.csv`), clock figures from `make
-clock-report` on the tree checkpoint with placement estimates, and the
-project's scripts ran on the final databases within the same `make
-signoff`. Release 1.0's figures are in its commit and in
-`runs/run_l.rst`.
+with the figures of release 1.2 (runs S and T) and the check that gave
+them. Sign-off figures come from the `signoff run signoff/satl_REV.toml
+--record` runs of step 3 of release 1.2 (`runs/signoff.csv` and their
+reports), clock figures from `make clock-report` on the tree checkpoint
+with placement estimates, and the project's scripts ran on the final
+databases within the same `make signoff`. The figures of releases 1.0 and
+1.1 are in their commits and in `runs/run_l.rst` and `runs/run_q.rst`.
 
-| Target | Limit | A0, run Q | B0, run Q | State |
+| Target | Limit | A0, run T | B0, run T | State |
 |---|---|---|---|---|
-| setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | +0.086 ns | +0.109 ns | met |
-| hold, every corner | >= 0 | +0.050 ns (fast) | +0.050 ns (fast) | met |
-| flow and sign-off timing on one database | within 25 ps | setup and hold within 0.5 ps (the flow reports to the ps) | the same | met |
+| setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | +0.076 ns | +0.097 ns | met |
+| hold, every corner | >= 0 | +0.017 ns (fast) | +0.050 ns (fast) | met |
+| flow and sign-off timing on one database | within 25 ps | setup and hold equal to the ps (flow +0.076 / +0.017 ns) | setup and hold equal to the ps (flow +0.097 / +0.050 ns) | met |
 | port budgets: USB 3.2 ns, SATA 2.5 ns, channel 7.5 ns | SDC no easier | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | the same | met |
-| port register skew | 0.5 ns | 0.131 ns | 0.178 ns | met |
-| clock skew (own target) | 150 ps | `clk` 0.278 ns, `mcu_clk` 0.146 ns | `clk` 0.301 ns, `mcu_clk` 0.204 ns | open |
-| clock slew at typical, routed | 150 ps | 111.3 ps | 108.3 ps | met |
-| clock slew at typical, tree checkpoint (own report) | 150 ps | 113 ps | 110 ps | met |
-| slew, capacitance, fanout | Liberty and SDC | met; no standard-cell pin over 270 fF, SRAM output at 62.36 of 64 fF, worst slew 0.477 of 0.595 ns | met; no standard-cell pin over 270 fF, SRAM output at 59.04 of 64 fF, worst slew (SRAM address) 0.539 of 0.595 ns | met; 10% margin open on SRAM pins |
-| SRAM clock lead | 0.5 to 0.8 ns | 0.580 to 0.743 ns (tree checkpoint) | 0.670 to 0.759 ns (tree checkpoint) | met |
+| port register skew | 0.5 ns | 0.170 ns | 0.168 ns | met |
+| clock skew (own target) | 150 ps | `clk` 0.384 ns, `mcu_clk` 0.122 ns | `clk` 0.284 ns, `mcu_clk` 0.152 ns | open |
+| clock slew at typical, routed | 150 ps | 115.2 ps | 114.9 ps | met |
+| clock slew at typical, tree checkpoint (own report) | 150 ps | 117 ps | 115 ps | met |
+| slew, capacitance, fanout | Liberty and SDC | met; no standard-cell pin over 270 fF after the last round, SRAM output at 61.57 of 64 fF, worst slew (SRAM data input) 0.576 of 0.595 ns | met; no standard-cell pin over 270 fF after the last round, SRAM output at 62.06 of 64 fF, worst slew (SRAM data input) 0.584 of 0.595 ns | met; 10% margin open on SRAM pins |
+| SRAM clock lead | 0.5 to 0.8 ns | 0.633 to 0.751 ns (tree checkpoint) | 0.632 to 0.754 ns (tree checkpoint) | met |
 | global route overflow | 0 | 0 | 0 | met |
-| routing, antenna | clean | routing 6 of 6 (no net open, 0 violations), antenna 0 nets | the same | met |
-| DRC, LVS | clean | DRC pass (862 rules, density not checked), LVS 11 of 11 (217,593 instances) | DRC pass (862 rules, density not checked), LVS 11 of 11 (208,421 instances) | met |
-| RTL to layout (`rtl`), equivalence, gate simulation | pass | rtl 6 of 6, equiv 6 of 6, gatesim 24 of 24 | the same | met |
+| routing, antenna | clean | routing 6 of 6 (0 violations), antenna 1 of 1 | routing 6 of 6 (0 violations), antenna 1 of 1 | met |
+| DRC, LVS | clean | DRC pass (862 rules), LVS 11 of 11 (219,098 instances) | DRC pass (862 rules), LVS 11 of 11 (209,317 instances) | met |
+| RTL to layout (`rtl`), equivalence, gate simulation | pass | rtl 6 of 6, equiv 6 of 6, gatesim 24 of 24 | rtl 6 of 6, equiv 6 of 6, gatesim 24 of 24 | met |
 | locked limits (`lock`) | equal to the specification's | 3 of 3 | 3 of 3 | met |
 | B0 logic, ports and pin order against A0 | frozen | n/a | frozen 3 of 3, pin comparison 991 pins | met |
-| static IR drop per rail | 3% (block target 1%) | 0.086% VDD, 0.127% VSS | 0.099% VDD, 0.178% VSS | met |
-| power on the workload | 5% below release 1.0 | 115.35 mW at typical (-8.3%) | 114.99 mW at typical (-8.5%) | met |
-| utilization in the B0 outline | 53.8% | 44.7% of A0's core less macros | 52.9% (1,638,044 um2) | met |
-| size, logic cells (buffers and ties aside) | about 32,000 planned; the specification's ceiling 64,000 | 64,538 (run R, release 1.1's RTL synthesized again) | the same netlist | over the ceiling (`size` check passed against its own bar of 1.5 times 64,000) |
+| static IR drop per rail | 3% (block target 1%) | 0.076% VDD, 0.078% VSS | 0.089% VDD, 0.120% VSS | met |
+| power on the workload | 5% below release 1.0 (125.80 / 125.66 mW) | 118.70 mW at typical (-5.6%) | 118.31 mW at typical (-5.8%) | met |
+| utilization in the B0 outline | 54% (floorplan settings) | 45.9% of A0's core less macros | 54.2% (1,679,717 um2) | missed (`b0_utilization`) |
+| size, logic cells (buffers and ties aside) | about 32,000 planned; the specification's ceiling 64,000 | 66,330 | the same netlist | over the ceiling (`size` check passed against its own bar of 1.5 times 64,000) |
 | tag-table entries per port, each drive's NCQ queue depth and the reset value of register 02h | 16 to 32, planned 32 | 16 | 16 | met |
 | write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | 8 | met, no margin |
 | command rate (`bench_iu_interval_cycles`) | <= 2 cycles | 2 | 2 | met |
 | sustained rate (`bench_min_sata_min_mbps`) | >= 600 MB/s | 600 at seeds 1 to 8 | 600 at seeds 1 to 8 | met |
-| mutation check | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | the same | met |
-| coverage | 90% of lines and branches | 98.50% lines, 98.29% branches | the same | met |
-| scan shift, every chain | pass | 16 chains, 15,229 flip-flops, 61 s | 16 chains, 60 s | met |
-| views against layout and flat timing | pass | 38 of 38 items, models within 0.33 ps | 38 of 38, within 0.27 ps | met |
+| mutation check | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | the same | met |
+| coverage | 90% of lines and branches | 98.53% lines, 98.12% branches | the same | met |
+| scan shift, every chain | pass | 16 chains, 15,488 flip-flops, 84 s | 16 chains, 105 s | met |
+| views against layout and flat timing | pass | 38 of 38 items, models within 0.50 ps | 38 of 38, within 0.30 ps | met |
 | hand-off views equal the build (`rebuilt`) | 5 of 5 | 5 of 5 | 5 of 5 | met |
 | four-state reset run | no unknown control output | pass (RTL, in `make signoff` and CI) | the same RTL | met |
 
 The block is one flat level, so its timing is flat and no partition budget
-applies. One mutant survives: `~write` stuck at 1 in a bank wrapper asks
-the macro for a read on every write, whose write-through data the segment
-buffer registers but never uses, which was shown by hashing every output in
-every cycle of all runs with and without it. The bench now drives
-`test_mode` and checks the exact reset release in both modes, which catches
-the former survivor in the channel's reset synchronizer. Workload seed 13
-gives 599 MB/s; only seeds 1 to 8 are bench runs.
+applies. Two mutants survive: survivor 19, `~write` stuck at 1 in a bank
+wrapper, asks the macro for a read on every write, whose write-through
+data the segment buffer registers but never uses, which was shown by
+hashing every output in every cycle of all runs with and without it;
+survivor 10 is described in the section on the RTL repairs. The bench
+drives `test_mode` and checks the exact reset release in both modes.
+Workload seed 13 gives 599 MB/s; only seeds 1 to 8 are bench runs.
 
 ## Outline
 
@@ -338,12 +434,20 @@ targets:
 | `make synth`, `floorplan`, `place` | flow stages of `REV=a0` or `REV=b0` |
 | `make cts`, `clock-report` | clock trees (by region; `CLOCK_TREE=levels` for release 1.0's tree, in `build/REV-levels`, which `make signoff` does not judge) and the own skew, insertion and SRAM lead report |
 | `make route_repair`, `global_route` | repair with global-route parasitics and the recovery that sizes cells down, then a fresh global route |
-| `make finish` | detailed route, three rounds of repair on the routed database at sign-off's corners, the clock round (its geometric rule; with `CLOCK_TREE=levels` also release 1.0's named edits) and the last round (sizing, pin swaps, hold), fill, final database, GDS and views |
+| `make finish` | detailed route, three rounds of repair on the routed database at sign-off's corners, the clock round (its geometric rule; with `CLOCK_TREE=levels` also release 1.0's named edits) and the last round (a buffer beside each weak driver of a long net on a failing path, SRAM inputs over their slew limit, sizing, pin swaps, hold), fill, final database, GDS and views |
 | `make views` | hand-off views in `build/REV/views` (integration datasheet, section 8) |
 | `make check-views` | abstract, pin file and timing models against the final DEF and flat timing at each corner |
 | `make place-image`, `final-image` | placed and routed pictures in `runs/` |
 | `make scan-shift`, `compare-pins`, `path-shares` | scan shift simulation of every chain; A0 to B0 pin comparison; worst paths split into logic and wire |
 | `make signoff` | A0 and B0 from a clean checkout to GDS and views, side by side once A0 is placed (logs in `build/signoff-logs/`), then on each `signoff run --record`, the clock report, the scan shift, path shares, views check and floorplan check, then the pin comparison and the four-state reset run; `make signoff REV=a0` judges A0 alone |
+
+Release 1.0's named clock edits, `flow/eco_clock_a0.tcl` and
+`flow/eco_clock_b0.tcl`, stay in the tree outside the default build and
+CI. They name cells and nets of release 1.0's tree and run at commit
+ac99a4f (release 1.0), where that tree is the default, or with
+`CLOCK_TREE=levels` at commit bd74806 (release 1.1, the same netlist);
+whether their names still
+match a tree built on the repaired RTL was not checked.
 
 The bench test `mcu_length`, a listed miss (wrong-length command response
 packets, `runs/rtl_repairs.rst`, section 2), is in no sign-off run. After
@@ -352,7 +456,7 @@ packets, `runs/rtl_repairs.rst`, section 2), is in no sign-off run. After
 
 Runs repeat exactly only at a fixed thread count. The Makefile's default
 is `THREADS=7`, so that A0 and B0 can run side by side on 15 cores, and
-every figure of runs H, J, K, L, M, O, P and Q comes from it. Earlier records name their own count
+every figure of runs H, J, K, L, M, O, P, Q, S and T comes from it. Earlier records name their own count
 (eight for A0 and six for B0 up to run G). B0 (`REV=b0`) starts from A0's
 global placement checkpoint and builds it first where it is missing.
 
