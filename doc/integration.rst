@@ -443,14 +443,14 @@ are also committed in ``views/a0/`` and ``views/b0/``, and sign-off's
 9. Status
 =========
 
-Release 1.2 (tag ``v1.2``, commit @REL@) holds the views of run T
+Release 1.2 (tag ``v1.2``) holds the views of run T
 (``runs/run_t.rst``): the repaired RTL of commit 91260ab was built from an
 empty folder at seven threads a stage up to detailed routing (run S), the
 routed rounds and final stages ran in the same folder with the mended
 routed repair, and the sign-off runs of ``make signoff`` on the commit
 that adds the views of that build gave SIGNOFF PASS for A0 and B0 (B0's
 run was repeated alone after the first was ended for want of memory).
-``signoff run --release`` then @RELSTATE@. Release 1.2 keeps the
+``signoff run --release`` then passed on both. Release 1.2 keeps the
 outlines, macros, port list, edges, layers and spans of release 1.1; its
 logic carries nine repairs at the ports (``runs/rtl_repairs.rst``), and
 962 of the 991 pins stand at new places along their edges, so the chip

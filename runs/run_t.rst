@@ -15,8 +15,8 @@ detailed routing changed after 91260ab, so ``make`` found those stages of
 both revisions current and started at the first routed round; their
 checkpoints and figures are run S's.
 
-The routed rounds changed in three commits, each on the cause read in
-the run before it:
+The routed rounds changed in four commits, each on the cause read in
+the stage logs before it:
 
 - f944781: the rounds' global routing keeps 15% of Metal2 and nothing of
   the upper layers, in place of the first route's reductions, and each
@@ -26,6 +26,8 @@ the run before it:
   net on a path within the setup margin (section 4);
 - e06078a: the last round sizes up the driver of each SRAM input over its
   slew limit, or buffers the pin (section 4).
+- 4f0b7a6: the last round's incremental global route accepts congestion
+  (section 4).
 
 From 10:48, ``make -k -j2 -Otarget THREADS=7 signoff-build-a0
 signoff-build-b0`` on f944781 ran the three rounds and the clock round of
@@ -159,7 +161,8 @@ run) ran within it.
 
 - A0: SIGNOFF PASS, 30 passed; not applicable: frozen, levels, faults,
   record (DRC 3,884 s, the longest check).
-- B0 (the run of its own): SIGNOFF PASS, 31 passed; not applicable: levels, faults, record (DRC 3,871 s), from 14:27 to 15:38.
+- B0, the run of its own from 14:27 to 15:38: SIGNOFF PASS, 31 passed;
+  not applicable: levels, faults, record (DRC 3,871 s).
 
 ``make signoff`` ended with exit status 2 (make's status for a failed
 recipe), for the following reasons:
@@ -178,9 +181,9 @@ recipe), for the following reasons:
 Every other check of ``make signoff`` passed: the scan shift (16 chains,
 15,488 flip-flops, 84 s on A0 and 105 s on B0), the views checks (38 of 38
 on each, models within 0.50 ps (A0) and 0.30 ps (B0) of flat
-timing), the pin comparison (991 pins) and the four-state reset run
-(pass (RTL, in ``make signoff`` and CI)). The sign-off figures of the record runs are in
-``runs/signoff.csv`` and in the README's tables; the following table gives
+timing), the pin comparison (991 pins, no finding) and the four-state
+reset run (``tests/test_xcheck.py``, 2 passed). The sign-off figures of
+the record runs are in ``runs/signoff.csv`` and in the README's tables; the following table gives
 the main ones.
 
 ==================================  ===========================  ===========================
@@ -198,12 +201,20 @@ cell area                           1,688,049 um2                1,679,717 um2
 ==================================  ===========================  ===========================
 
 ``signoff run signoff/satl_REV.toml --release -j 7`` then ran on each
-revision in a folder of its own: @RELEASE_TEXT@
+revision in a folder of its own: A0's from 15:15 on commit f4cc254, which
+adds A0's record, and B0's from 15:39 on commit c3124cf, which adds B0's
+record, the pending rows and the release's documents. A0 gave SIGNOFF PASS
+with 31 passed (not applicable: frozen, levels, faults; record 18 of 18,
+DRC 1,025 s), and B0 gave SIGNOFF PASS with 32 passed (not applicable:
+levels, faults; record 18 of 18, DRC 1,173 s). The release runs leave out
+the kit's extra DRC rules on a design of over 10,000 cells, which the
+record runs passed with all 862 rules.
 
 6. What failed or went unchecked
 ================================
 
-- Defect 6 (``mcu_length``) is not repaired (``runs/rtl_repairs.rst``).
+- The command response of the wrong length (``mcu_length``) is not
+  repaired (``runs/rtl_repairs.rst``, section 2).
 - 962 of the 991 pins moved against release 1.1 (up to 473 um along
   their edges). The flow places pins by the placement of their logic and
   has no step that holds a release's pin places from its pin file.
@@ -215,8 +226,9 @@ revision in a folder of its own: @RELEASE_TEXT@
   grew on both revisions.
 - A0's hold ends at +0.017 ns at the fast corner, under the rounds' own
   0.05 ns margin, from the first round on; the endpoint was not read.
-- SRAM pins end within 10% of their limits: A0's worst slew is an SRAM
-  data input at 0.5756 of 0.5952 ns.
+- SRAM pins end within 10% of their limits: the worst slews are SRAM
+  data inputs at 0.5756 (A0) and 0.5836 ns (B0) of 0.5952 ns, and the
+  worst capacitances SRAM outputs at 61.57 and 62.06 fF of 64 fF.
 - The stages up to detailed routing are run S's (equal inputs by hash);
   no build of release 1.2 ran from an empty folder in one go.
 - ``duplicates`` finds that the last round's parse of slew violators
@@ -225,6 +237,9 @@ revision in a folder of its own: @RELEASE_TEXT@
   routed round, and it was left for the next flow change.
 - The congestion that the last round's incremental route accepted on A0
   was not mapped; the detailed router ended with no violation.
-- The first CI rehearsal of f1a31e2 was stopped at 1,128 s (section 5);
-  @CI_TEXT@
+- The first CI rehearsal, of f1a31e2, was stopped at 1,128 s (section
+  5). A second one, of commit c3124cf (a clean clone, an empty HOME,
+  ``.ci/run`` at the lowest priority beside B0's release run), passed:
+  exit status 0 in 1,130 s. The commits after it change documents and the
+  pending rows' text only.
 

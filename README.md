@@ -1,6 +1,6 @@
 # Ukulele-SATL
 
-**Status: release 1.2 (commit @REL@) carries nine repairs of the RTL
+**Status: release 1.2 (tag `v1.2`) carries nine repairs of the RTL
 at the ports and is signed off: SIGNOFF PASS for A0 and B0 (run T,
 `runs/run_t.rst`).** Top-level simulation of release 1.1 against the
 specifications found ten defects at the ports. Nine are repaired, each
@@ -233,8 +233,8 @@ cell_ceiling).
 
 ## Release 1.2
 
-Release 1.2 is commit @REL@, tagged `v1.2` where the tag has travelled
-with the copy; `git checkout @REL@` builds it. It holds the repaired RTL
+Release 1.2 is the commit tagged `v1.2`, where the tag has travelled
+with the copy; `git checkout v1.2` builds it. It holds the repaired RTL
 of commit 91260ab (section "RTL repairs after release 1.1"), the routed
 repair mended in four commits, and the views of run T
 (`runs/run_t.rst`). Its figures come from runs S and T:
@@ -258,7 +258,7 @@ repair mended in four commits, and the views of run T
    `make test`, where utilization passes;
 4. `signoff run signoff/satl_REV.toml --release -j 7` ran on each
    revision in a folder of its own: A0's on commit f4cc254, which adds
-   A0's record of step 3, and B0's on commit @RELRUN@, which adds B0's
+   A0's record of step 3, and B0's on commit c3124cf, which adds B0's
    record, the pending rows and the documents of the release.
 
 The routed repair differs from release 1.1's as follows.
@@ -287,7 +287,7 @@ The verdicts of both revisions are listed in the following table.
 | Revision | `make signoff` (`signoff run --record`) | `signoff run --release` |
 |---|---|---|
 | A0 | SIGNOFF PASS: 30 passed; N/A frozen, levels, faults, record | SIGNOFF PASS: 31 passed; N/A frozen, levels, faults (on f4cc254) |
-| B0 | SIGNOFF PASS: 31 passed; N/A levels, faults, record (run of its own on f1a31e2) | @B0_RELV@ |
+| B0 | SIGNOFF PASS: 31 passed; N/A levels, faults, record (run of its own on f1a31e2) | SIGNOFF PASS: 32 passed; N/A levels, faults (on c3124cf) |
 
 Release 1.1's and release 1.2's figures are compared, A0 / B0, in the
 following table. Release 1.2's sign-off figures come from the record runs
@@ -416,9 +416,9 @@ points, pin comparison, views check, four-state reset run), `signoff run
 signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`, the A0
 flow through placement with the early sign-off and the floorplan check
 (`make flow-ci`), and then B0 through placement from that A0 placement with
-the same two checks. The CI rehearsal on a clean clone with an empty HOME passed in 1,783 s on
-commit f0ce5ec, at the lowest priority beside run S; the commits after it
-change only run records and this README. One pytest case is skipped
+the same two checks. The CI rehearsal on a clean clone with an empty HOME passed in 1,130 s on
+commit c3124cf, at the lowest priority beside a sign-off run; the commits after it
+change only run records, documents and the text of pending rows. One pytest case is skipped
 in `make test`: `tests/test_scan_shift.py`'s full-netlist shift run, which
 needs a built netlist and runs with `SCAN_SHIFT_TEST=1`; `make signoff`
 runs the scan shift on each final netlist (`make scan-shift`). Other
