@@ -443,7 +443,7 @@ are also committed in ``views/a0/`` and ``views/b0/``, and sign-off's
 9. Status
 =========
 
-Release 1.2 (tag ``v1.2``) holds the views of run T
+Release 1.2 (tag ``v1.2``, commit 8779154) holds the views of run T
 (``runs/run_t.rst``): the repaired RTL of commit 91260ab was built from an
 empty folder at seven threads a stage up to detailed routing (run S), the
 routed rounds and final stages ran in the same folder with the mended

@@ -1,6 +1,6 @@
 # Ukulele-SATL
 
-**Status: release 1.2 (tag `v1.2`) carries nine repairs of the RTL
+**Status: release 1.2 (commit 8779154, tag `v1.2`) carries nine repairs of the RTL
 at the ports and is signed off: SIGNOFF PASS for A0 and B0 (run T,
 `runs/run_t.rst`).** Top-level simulation of release 1.1 against the
 specifications found ten defects at the ports. Nine are repaired, each
@@ -233,8 +233,9 @@ cell_ceiling).
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `v1.2`, where the tag has travelled
-with the copy; `git checkout v1.2` builds it. It holds the repaired RTL
+Release 1.2 is commit 8779154 (`87791546aca53186158854b58c239189cc0afedf`),
+tagged `v1.2` where the tag has travelled with the copy; `git checkout
+8779154` builds it. It holds the repaired RTL
 of commit 91260ab (section "RTL repairs after release 1.1"), the routed
 repair mended in four commits, and the views of run T
 (`runs/run_t.rst`). Its figures come from runs S and T:
