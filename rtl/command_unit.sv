@@ -29,8 +29,7 @@ module command_unit
   output logic [4:0]   sts_slot,
 
   // status IUs taken at the pins
-  input  logic         sent_valid,
-  input  logic [15:0]  sent_tag,
+  input  logic         answer_sent,
   input  logic [1:0]   release_valid,
   input  logic         release_forward,
   input  logic [4:0]   release_slot,
@@ -142,8 +141,7 @@ module command_unit
     .answer_valid    (parse_answer_valid),
     .answer_tag      (parse_answer_tag),
     .answer_code     (parse_answer_code),
-    .sent_valid      (sent_valid),
-    .sent_tag        (sent_tag)
+    .answer_sent     (answer_sent)
   );
 
   // --------------------------------------------------------------------------

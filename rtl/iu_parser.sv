@@ -51,9 +51,8 @@ module iu_parser
   output logic [15:0]  answer_tag,
   output answer_e      answer_code,
 
-  // status sent for a tag
-  input  logic         sent_valid,
-  input  logic [15:0]  sent_tag
+  // Response IU of an answer taken at the pins
+  input  logic         answer_sent
 );
 
   // --------------------------------------------------------------------------
@@ -177,29 +176,32 @@ module iu_parser
     end
   end
 
-  // Previous IU, held until its own status has been taken at the pins. An
-  // invalid IU counts too, so its tag stays in use while its Response IU
-  // waits.
-  logic        previous_valid;
+  // Most recent IU. One that claims an entry is covered by that entry until
+  // its status IU is taken, so only an IU answered at the check is held here.
+  // Answers leave in the order they are made, so its Response IU has been
+  // taken once no answer of the parser is left. At most twelve can be open:
+  // eight in the answer queue, one ahead of it, one in the sender and two in
+  // the egress buffer.
+  logic        previous_answered;
   logic [15:0] previous_tag;
-  logic        previous_sent;
+  logic [3:0]  answers_open;
   logic        previous_match;
-
-  assign previous_sent = sent_valid && (sent_tag == previous_tag);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_valid <= 1'b0;
-    end else if (check) begin
-      previous_valid <= 1'b1;
-    end else if (previous_sent) begin
-      previous_valid <= 1'b0;
+      previous_answered <= 1'b0;
+      answers_open      <= 4'd0;
+    end else begin
+      if (check) begin
+        previous_answered <= answer_valid;
+      end
+      answers_open <= answers_open + {3'd0, answer_valid} - {3'd0, answer_sent};
     end
   end
 
   // made a cycle ahead and registered, as in the tag tables
   always_ff @(posedge clk) begin
-    previous_match <= previous_valid && !previous_sent && (previous_tag == header_tag);
+    previous_match <= previous_answered && (answers_open != {3'd0, answer_sent}) && (previous_tag == header_tag);
   end
 
   always_ff @(posedge clk) begin

@@ -131,8 +131,7 @@ module satl
   logic [1:0]         sts_release;
   logic               sts_forward;
   logic [4:0]         sts_slot;
-  logic               sent_valid;
-  logic [15:0]        sent_tag;
+  logic               answer_sent;
   logic [1:0]         release_valid;
   logic               release_forward;
   logic [4:0]         release_slot;
@@ -261,8 +260,7 @@ module satl
     .sts_release     (sts_release),
     .sts_forward     (sts_forward),
     .sts_slot        (sts_slot),
-    .sent_valid      (sent_valid),
-    .sent_tag        (sent_tag),
+    .answer_sent     (answer_sent),
     .release_valid   (release_valid),
     .release_forward (release_forward),
     .release_slot    (release_slot),
@@ -370,8 +368,7 @@ module satl
     .sts_release     (sts_release),
     .sts_forward     (sts_forward),
     .sts_slot        (sts_slot),
-    .sent_valid      (sent_valid),
-    .sent_tag        (sent_tag),
+    .answer_sent     (answer_sent),
     .release_valid   (release_valid),
     .release_forward (release_forward),
     .release_slot    (release_slot),

@@ -25,8 +25,7 @@ module usb_egress (
   input  logic [4:0]   sts_slot,
 
   // status IUs taken at the pins
-  output logic         sent_valid,
-  output logic [15:0]  sent_tag,
+  output logic         answer_sent,
   output logic [1:0]   release_valid,
   output logic         release_forward,
   output logic [4:0]   release_slot,
@@ -117,11 +116,11 @@ module usb_egress (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent_valid      <= 1'b0;
+      answer_sent     <= 1'b0;
       release_valid   <= 2'd0;
       release_forward <= 1'b0;
     end else begin
-      sent_valid      <= sts_taken;
+      answer_sent     <= sts_taken & ~|out_release & ~out_forward;
       release_valid   <= {2{sts_taken}} & out_release;
       release_forward <= sts_taken & out_forward;
     end
@@ -129,7 +128,6 @@ module usb_egress (
 
   always_ff @(posedge clk) begin
     if (sts_taken) begin
-      sent_tag     <= usb_sts_stream;
       release_slot <= out_slot;
     end
   end
