@@ -75,7 +75,7 @@
       "+test=cut_through,iu_burst,tag_reuse,read_write,read_rate,status_release",
       "+test=unmap,trim_count,passthrough,nonqueued,table_full,skid_turns,unmap_range,unmap_anchor,pass_extend,pass_fields",
       "+test=ncq_error,recovery_write,segments,ncq_race,activate_race",
-      "+test=mcu,core_reset,channel_pad"
+      "+test=mcu,core_reset,channel_pad,mcu_length"
     ]
   },
   "spec": "doc/spec.rst",

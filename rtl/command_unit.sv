@@ -34,6 +34,15 @@ module command_unit
   input  logic         release_forward,
   input  logic [4:0]   release_slot,
 
+  // response data store of the microcontroller channel
+  input  logic         store_valid,
+  output logic         store_done,
+  input  logic         store_write,
+  input  logic [6:0]   store_address,
+  input  logic [63:0]  store_data,
+  output logic         store_return,
+  output logic [63:0]  store_read_data,
+
   // data-in beats not yet handed to the USB layer
   input  logic         din_busy,
   input  logic [15:0]  din_busy_stream,
@@ -458,6 +467,13 @@ module command_unit
     .sts_release           (sts_release),
     .sts_forward           (sts_forward),
     .sts_slot              (sts_slot),
+    .store_valid           (store_valid),
+    .store_done            (store_done),
+    .store_write           (store_write),
+    .store_address         (store_address),
+    .store_data            (store_data),
+    .store_return          (store_return),
+    .store_read_data       (store_read_data),
     .decode_write_valid    (retired_write),
     .decode_write_slot     ({retired.port, retired.slot}),
     .decode_write_context  ({retired.taskfile.lba, retired.taskfile.features}),

@@ -35,6 +35,15 @@ module mcu_channel
   input  logic         rsp_ready,
   output mcu_rsp_t     rsp,
 
+  // response data store in the sense memory
+  output logic         store_valid,
+  input  logic         store_done,
+  output logic         store_write,
+  output logic [6:0]   store_address,
+  output logic [63:0]  store_data,
+  input  logic         store_return,
+  input  logic [63:0]  store_read_data,
+
   // response data to split_scheduler
   output logic         mreq_valid,
   input  logic         mreq_ready,
@@ -409,9 +418,10 @@ module mcu_channel
   logic [8:0]    words_left;
   logic [15:0]   response_tag;
   logic [27:0]   response_status;
+  logic          store_start;
+  logic          store_free;
+  logic          word_odd;
   logic          emit_start;
-  logic          emit_short;
-  logic          emit_word_ready;
   logic          drain_start;
 
   assign rx_type = rx_word[31:24];
@@ -429,7 +439,7 @@ module mcu_channel
       DECODE_CONFIG_VALUE: rx_ready = link_up;
       DECODE_STATUS:       rx_ready = link_up;
       DECODE_LENGTH:       rx_ready = link_up;
-      DECODE_DATA:         rx_ready = link_up & emit_word_ready;
+      DECODE_DATA:         rx_ready = link_up & (word_odd | store_free);
       DECODE_DROP:         rx_ready = link_up;
       default:             rx_ready = 1'b0;
     endcase
@@ -437,8 +447,8 @@ module mcu_channel
 
   assign drain_start  = (decode_state == DECODE_HEADER) & ~emit_active & |entry_lost;
   assign config_write = rx_take & (decode_state == DECODE_CONFIG_VALUE) & rx_last;
-  assign emit_start   = rx_take & (decode_state == DECODE_LENGTH) & ~rx_last & length_legal & ~length_zero;
-  assign emit_short   = rx_take & (decode_state == DECODE_DATA) & rx_last & (words_left != 9'd1);
+  assign store_start  = rx_take & (decode_state == DECODE_LENGTH) & ~rx_last & length_legal & ~length_zero;
+  assign emit_start   = rx_take & (decode_state == DECODE_DATA) & rx_last & (words_left == 9'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -517,7 +527,7 @@ module mcu_channel
           end
         end
 
-        // a short packet leaves its beats to be padded, a long one is dropped
+        // the data leaves only once the packet has its length
         DECODE_DATA: begin
           if (rx_take) begin
             if (words_left == 9'd1) begin
@@ -572,7 +582,7 @@ module mcu_channel
     if (rx_take & (decode_state == DECODE_STATUS)) begin
       response_status <= {rx_word[31:16], rx_word[11:0]};
     end
-    if (emit_start) begin
+    if (store_start) begin
       words_left <= rx_word[10:2];
     end else if (rx_take & (decode_state == DECODE_DATA)) begin
       words_left <= words_left - 9'd1;
@@ -591,40 +601,83 @@ module mcu_channel
   // Response data
   // ==========================================================================
 
-  logic             emit_pad;
-  logic [6:0]       beats_to_fill;
-  logic [1:0]       word_index;
-  logic [2:0][31:0] assembly;
-  logic             data_take;
-  logic             word_slot_free;
-  logic             pad_beat;
-  logic             beat_done;
+  // The data of a response is kept in the spare half of the sense memory
+  // (status_builder) until the packet has shown its length, so that a packet
+  // of the wrong length is dropped whole. Two words make one memory word. The
+  // request stays in the store registers until store_done, a cycle after
+  // its grant.
+  logic       data_take;
+  logic       store_pair;
+  logic       read_issue;
+  logic       emit_pad;
+  logic [6:0] beats_to_fill;
+  logic [6:0] write_address;
+  logic [6:0] read_address;
+  logic [7:0] reads_left;
+  logic [1:0] halves_claimed;
+  logic       return_high;
+  logic       beat_filled;
+  logic       pad_beat;
+
+  assign data_take  = rx_take & (decode_state == DECODE_DATA);
+  assign store_free = ~store_valid | store_done;
+  assign store_pair = data_take & word_odd;
+
+  // A beat is read only while mrd_data is free, two halves at a time.
+  assign read_issue  = emit_active & ~emit_pad & (reads_left != '0) & ~mrd_valid & ~halves_claimed[1] & store_free;
+  assign beat_filled = emit_active & ~emit_pad & store_return & return_high;
+  assign pad_beat    = emit_active & emit_pad & (beats_to_fill != '0) & (~mrd_valid | mrd_ready);
+
+  // store requests
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_valid <= 1'b0;
+    end else if (store_pair | read_issue) begin
+      store_valid <= 1'b1;
+    end else if (store_done) begin
+      store_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_start) begin
+      word_odd      <= 1'b0;
+      write_address <= '0;
+    end else if (data_take) begin
+      word_odd <= ~word_odd;
+    end
+
+    if (data_take & ~word_odd) begin
+      store_data[31:0] <= rx_word;
+    end
+    if (store_pair) begin
+      store_data[63:32] <= rx_word;
+      store_write       <= 1'b1;
+      store_address     <= write_address;
+      write_address     <= write_address + 7'd1;
+    end
+    if (read_issue) begin
+      store_write   <= 1'b0;
+      store_address <= read_address;
+    end
+  end
 
   // Once its ERDY is requested the packet is always completed, because the
-  // USB layer expects the whole packet. After a short packet or a lost link
-  // it is finished with zero beats, one a cycle, and a beat left partly
-  // filled goes out as zeros as well.
-  assign word_slot_free  = (beats_to_fill != '0) & (~mrd_valid | (word_index != 2'd3));
-  assign emit_word_ready = emit_active & ~emit_pad & word_slot_free;
-  assign data_take       = rx_take & (decode_state == DECODE_DATA);
-  assign pad_beat        = emit_active & emit_pad & (beats_to_fill != '0) & (~mrd_valid | mrd_ready);
-  assign beat_done       = (data_take & (word_index == 2'd3)) | pad_beat;
-
+  // USB layer expects the whole packet. After a lost link it is finished
+  // with zero beats, one a cycle, and reads still on their way are ignored.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       emit_active <= 1'b0;
       emit_pad    <= 1'b0;
       mreq_valid  <= 1'b0;
       mrd_valid   <= 1'b0;
-      word_index  <= '0;
     end else begin
       if (emit_start) begin
         emit_active <= 1'b1;
         emit_pad    <= 1'b0;
         mreq_valid  <= 1'b1;
-        word_index  <= '0;
       end else begin
-        if (emit_short | (emit_active & ~link_up)) begin
+        if (emit_active & ~link_up) begin
           emit_pad <= 1'b1;
         end
         if (mreq_ready) begin
@@ -633,12 +686,9 @@ module mcu_channel
         if (mrd_valid & mrd_ready & mrd_last) begin
           emit_active <= 1'b0;
         end
-        if (data_take) begin
-          word_index <= word_index + 2'd1;
-        end
       end
 
-      if (beat_done) begin
+      if (beat_filled | pad_beat) begin
         mrd_valid <= 1'b1;
       end else if (mrd_ready) begin
         mrd_valid <= 1'b0;
@@ -647,23 +697,43 @@ module mcu_channel
   end
 
   always_ff @(posedge clk) begin
-    if (emit_start) begin
-      mreq_stream   <= response_tag;
+    if (store_start) begin
       beats_to_fill <= rx_word[10:4];
-    end else if (beat_done) begin
+    end else if (beat_filled | pad_beat) begin
       beats_to_fill <= beats_to_fill - 7'd1;
     end
 
-    if (data_take & (word_index != 2'd3)) begin
-      assembly[word_index] <= rx_word;
+    if (emit_start) begin
+      mreq_stream    <= response_tag;
+      reads_left     <= {beats_to_fill, 1'b0};
+      read_address   <= '0;
+      halves_claimed <= '0;
+      return_high    <= 1'b0;
+    end else begin
+      if (read_issue) begin
+        reads_left     <= reads_left - 8'd1;
+        read_address   <= read_address + 7'd1;
+        halves_claimed <= halves_claimed + 2'd1;
+      end
+      if (beat_filled) begin
+        halves_claimed <= '0;
+      end
+      if (store_return) begin
+        return_high <= ~return_high;
+      end
     end
 
-    if (beat_done) begin
-      if (emit_pad) begin
-        mrd_data <= '0;
+    if (pad_beat) begin
+      mrd_data <= '0;
+    end else if (emit_active & ~emit_pad & store_return) begin
+      if (return_high) begin
+        mrd_data[127:64] <= store_read_data;
       end else begin
-        mrd_data <= {rx_word, assembly[2], assembly[1], assembly[0]};
+        mrd_data[63:0] <= store_read_data;
       end
+    end
+
+    if (beat_filled | pad_beat) begin
       mrd_last <= beats_to_fill == 7'd1;
     end
   end

@@ -132,6 +132,13 @@ module satl
   logic               sts_forward;
   logic [4:0]         sts_slot;
   logic               answer_sent;
+  logic               store_valid;
+  logic               store_done;
+  logic               store_write;
+  logic [6:0]         store_address;
+  logic [63:0]        store_data;
+  logic               store_return;
+  logic [63:0]        store_read_data;
   logic [1:0]         release_valid;
   logic               release_forward;
   logic [4:0]         release_slot;
@@ -372,6 +379,13 @@ module satl
     .release_valid   (release_valid),
     .release_forward (release_forward),
     .release_slot    (release_slot),
+    .store_valid     (store_valid),
+    .store_done      (store_done),
+    .store_write     (store_write),
+    .store_address   (store_address),
+    .store_data      (store_data),
+    .store_return    (store_return),
+    .store_read_data (store_read_data),
     .din_busy        (din_busy),
     .din_busy_stream (din_busy_stream),
     .issue0_valid    (issue_valid[0]),
@@ -528,6 +542,13 @@ module satl
     .rsp_valid         (rsp_valid),
     .rsp_ready         (rsp_ready),
     .rsp               (rsp),
+    .store_valid       (store_valid),
+    .store_done        (store_done),
+    .store_write       (store_write),
+    .store_address     (store_address),
+    .store_data        (store_data),
+    .store_return      (store_return),
+    .store_read_data   (store_read_data),
     .mreq_valid        (mreq_valid),
     .mreq_ready        (mreq_ready),
     .mreq_stream       (mreq_stream),

@@ -63,6 +63,15 @@ module status_builder
   output logic         sts_forward,
   output logic [4:0]   sts_slot,
 
+  // response data of the microcontroller channel
+  input  logic         store_valid,
+  output logic         store_done,
+  input  logic         store_write,
+  input  logic [6:0]   store_address,
+  input  logic [63:0]  store_data,
+  output logic         store_return,
+  output logic [63:0]  store_read_data,
+
   // context word and UASP tag of each decoded command
   input  logic         decode_write_valid,
   input  logic [5:0]   decode_write_slot,
@@ -377,10 +386,12 @@ module status_builder
   // --------------------------------------------------------------------------
 
   // Per slot, the sense memory holds the sense word in word 0 and the UASP
-  // tag in word 1. Requesters: issue reads of port 0 and 1, completion writes
-  // of port 0 and 1, and the sender's read. A decoder write always wins,
-  // because a decoder never waits.
-  localparam int REQUESTERS = 5;
+  // tag in word 1. Words 2 and 3 of every slot hold the data of a command
+  // response from the microcontroller channel, 1,024 bytes in all.
+  // Requesters: issue reads of port 0 and 1, completion writes of port 0 and
+  // 1, the sender's read and the channel's store. A decoder write always
+  // wins, because a decoder never waits.
+  localparam int REQUESTERS = 6;
 
   logic [REQUESTERS-1:0] request;
   logic [REQUESTERS-1:0] grant;
@@ -392,7 +403,11 @@ module status_builder
   logic [REQUESTERS-1:0] request_above;
   logic [REQUESTERS-1:0] request_first;
 
-  assign request = {sender_request, write_request, issue_read_request};
+  logic store_granted;
+
+  // The channel's request stays up until store_done, so it is masked for
+  // the cycle after its grant.
+  assign request = {store_valid & ~store_granted, sender_request, write_request, issue_read_request};
 
   // first request at or above the turn, else the first request
   assign turn_mask     = ~((REQUESTERS'(1) << turn) - REQUESTERS'(1));
@@ -402,6 +417,16 @@ module status_builder
 
   assign issue_read_grant = grant[1:0];
   assign write_grant      = grant[3:2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_granted <= 1'b0;
+    end else begin
+      store_granted <= grant[5];
+    end
+  end
+
+  assign store_done = store_granted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -435,10 +460,10 @@ module status_builder
       sense_enable   <= 1'b0;
       sense_write    <= 1'b0;
     end else begin
-      context_enable <= decode_write_valid || (|grant);
+      context_enable <= decode_write_valid || (|grant[4:0]);
       context_write  <= decode_write_valid || (|write_grant);
       sense_enable   <= decode_write_valid || (|grant);
-      sense_write    <= decode_write_valid || (|write_grant);
+      sense_write    <= decode_write_valid || (|write_grant) || (grant[5] && store_write);
     end
   end
 
@@ -463,6 +488,11 @@ module status_builder
       sense_address   <= {sender_port, sender_slot, 2'd0};
       context_data    <= completion_word;
       sense_data      <= sense_word;
+    end else if (grant[5]) begin
+      context_address <= {write_port, write_slot};
+      sense_address   <= {store_address[6:1], 1'b1, store_address[0]};
+      context_data    <= completion_word;
+      sense_data      <= store_data;
     end else begin
       context_address <= {write_port, write_slot};
       sense_address   <= {write_port, write_slot, 2'd0};
@@ -494,28 +524,25 @@ module status_builder
 
   // DOUT arrives late in the cycle, so it is captured with nothing in front.
   logic [63:0] context_capture;
-  logic [43:0] sense_capture;
-  logic [19:0] sense_spare_unused;
+  logic [63:0] sense_capture;
 
   always_ff @(posedge clk) begin
     context_capture <= context_raw;
-    sense_capture   <= sense_raw[43:0];
+    sense_capture   <= sense_raw;
   end
 
-  assign sense_spare_unused = sense_raw[63:44];
-
-  // read owners: issue port 0, issue port 1, sender
-  logic [2:0] owner_launch;
-  logic [2:0] owner_access;
-  logic [2:0] owner_capture;
+  // read owners: issue port 0, issue port 1, sender, channel store
+  logic [3:0] owner_launch;
+  logic [3:0] owner_access;
+  logic [3:0] owner_capture;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      owner_launch  <= 3'd0;
-      owner_access  <= 3'd0;
-      owner_capture <= 3'd0;
+      owner_launch  <= 4'd0;
+      owner_access  <= 4'd0;
+      owner_capture <= 4'd0;
     end else begin
-      owner_launch  <= {grant[4], grant[1], grant[0]};
+      owner_launch  <= {grant[5] && !store_write, grant[4], grant[1], grant[0]};
       owner_access  <= owner_launch;
       owner_capture <= owner_access;
     end
@@ -524,6 +551,8 @@ module status_builder
   assign issue_read_valid   = owner_capture[1:0];
   assign issue_read_context = context_capture;
   assign issue_read_tag     = sense_capture[15:0];
+  assign store_return       = owner_capture[3];
+  assign store_read_data    = sense_capture;
 
   // --------------------------------------------------------------------------
   // Source selection
