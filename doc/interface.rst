@@ -409,7 +409,9 @@ where the configuration register says so, READ LOG EXT (2Fh), and parses it
 as it arrives. The command whose tag the log names ends with the status of
 section 3.6 from the log's STATUS and ERROR, with the log's LBA and COUNT in
 its descriptor. Every other outstanding command of the port ends with
-ABORTED COMMAND, 47h/00h. Issue resumes after the log has been read.
+ABORTED COMMAND, 47h/00h. Of a read that recovery ends, the packets that an
+ERDY has announced are sent before its status, and data not yet announced is
+dropped. Issue resumes after the log has been read.
 
 A queued command that was already on its way to the drive when the Set
 Device Bits FIS with ERR arrived is outstanding. The log is read only after

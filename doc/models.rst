@@ -301,8 +301,9 @@ the SATL bridge design specification.
    first data.
 7. A command ended by NCQ error recovery gets its status only after every
    data-out packet requested for it has been taken and dropped.
-8. Read data of a command ended by NCQ error recovery that is already in its
-   segment is sent on ``usb_din_`` before the command's status.
+8. Of a read that NCQ error recovery ends, the packets that an ERDY has
+   announced are sent on ``usb_din_`` before its status, and data not yet
+   announced is dropped.
 9. The NCQ error log is parsed from the receive stream and takes no segment.
 10. A queued command that reaches the drive after its Set Device Bits FIS
     with ERR is answered with ERR. The port reads the log only after that

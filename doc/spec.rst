@@ -1242,8 +1242,8 @@ review table says so.
 - A DMA Setup that finds no free segment is held on the receive stream until
   a segment is freed, and takes that segment ahead of any write's first data.
 - A command ended by NCQ error recovery gets its status only after every
-  data-out packet requested for it has been taken and dropped, and read data
-  of such a command that is already in its segment is sent before its status.
+  data-out packet requested for it has been taken and dropped. Its read data
+  is sent or dropped as the interface specification, section 4.4, states.
 - The NCQ error log is parsed from the receive stream and takes no segment.
 - A queued command that reaches the drive after its Set Device Bits FIS with
   ERR is answered with ERR. The port reads the log only after that answer,
