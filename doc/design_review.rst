@@ -86,8 +86,9 @@ marked as having no bench check, or only a partial one, is a listed gap.
        0, which the drive still held active.
      - high
      - After the release each port drops beats up to the next FIS boundary and
-       resets its drive with SRST before it issues. The parser drops a partial
-       IU, and ``usb_cmd_ready`` stays low until both ports have started.
+       resets its drive with SRST before it issues. The parser takes the rest
+       of a cut IU as the interface specification, section 6.1, states, and
+       ``usb_cmd_ready`` stays low until both ports have started.
      - bench ``core_reset``
    * - R7. The middle band, 257 um high across the width less the west column,
        offered about 545,000 um2. The tag tables, decoders, parser and

@@ -517,10 +517,11 @@ again. A neighbor must drop any unfinished frame of that stream when it sees
 its abort high. All commands in flight are lost. The configuration registers
 return to their reset values. The channel FIFOs are cleared (section 6.3).
 
-After the release each port starts as in section 4.2, and the parser drops
-any partial IU up to its ``last``. A first beat that carries ``last`` is
-taken as the end of an IU cut by the reset and dropped without an answer,
-so a one-beat frame sent first after a core reset gets no Response IU.
+After the release each port starts as in section 4.2, and a first beat that
+carries ``last`` is taken as the end of an IU cut by the reset and dropped
+without an answer, so a one-beat frame sent first after a core reset gets no
+Response IU. A remainder of two or more beats is taken as a new frame and
+answered as in section 3.1.
 Beats on ``usb_dout_`` that belong to no outstanding ERDY request are
 accepted and dropped up to their ``last``. The first IU after the release is
 accepted as soon as ``usb_cmd_ready`` rises.

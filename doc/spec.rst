@@ -553,8 +553,9 @@ specification, section 6.3, states. ``mcu_tx_abort`` is a register set from
 at which ``mcu_rx_ready`` rises (SATL bridge design review, P5).
 
 After the release each drive port drops received beats up to the next
-``last`` and resets its drive, the parser drops a partial IU up to its
-``last``, and the scheduler drops data-out beats that belong to no request.
+``last`` and resets its drive, the parser takes the rest of an IU cut by the
+reset as the interface specification, section 6.1, states, and the
+scheduler drops data-out beats that belong to no request.
 ``usb_cmd_ready`` stays low until both ports have started.
 
 4.2 Channel reset alone
