@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl : SRAM antenna diodes, detailed routing and antenna repair
+# detail_route.tcl : detailed routing and antenna repair
 # ============================================================================
 
 source flow/load.tcl
@@ -12,24 +12,15 @@ read_constraints func free
 set_route_layers
 
 # ----------------------------------------------------------------------------
-# SRAM antenna diodes
-# ----------------------------------------------------------------------------
-
-# The diodes join their nets after global routing, so only those nets are
-# routed again. The routes of the others are first loaded from the
-# checkpoint's guides, because in a fresh session the incremental router
-# starts with none.
-if {![grt::have_routes]} {
-  error "8_global_route.odb holds no global routes"
-}
-global_route -start_incremental
-source flow/antenna.tcl
-global_route -end_incremental -congestion_report_file $reports/9_congestion.rpt
-
-# ----------------------------------------------------------------------------
 # Antenna repair on the global routes
 # ----------------------------------------------------------------------------
 
+# The SRAM abstracts give the gate area of every input and the diffusion
+# area of every output, so the SRAM pins are judged here like any other
+# pin and get no diodes of their own.
+if {![grt::have_routes]} {
+  error "8_global_route.odb holds no global routes"
+}
 repair_antennas sg13g2_antennanp -iterations 5
 
 # ----------------------------------------------------------------------------

@@ -23,7 +23,7 @@ endif
 endif
 
 $(STAMPS)/detail_route.hash: FORCE $(STAMPS)/global_route.done
-	$(call hash_inputs,$(BUILD_DIR)/8_global_route.odb flow/detail_route.tcl flow/antenna.tcl flow/route_lib.tcl $(COMMON_TCL) $(SDC_FILES))
+	$(call hash_inputs,$(BUILD_DIR)/8_global_route.odb flow/detail_route.tcl flow/route_lib.tcl $(COMMON_TCL) $(SDC_FILES))
 
 $(STAMPS)/detail_route.done: $(STAMPS)/detail_route.hash
 	$(call run_stage,detail_route,$(call TIMED,detail_route) $(OPENROAD) flow/detail_route.tcl,$(BUILD_DIR)/9_detail_route.odb)
