@@ -72,7 +72,7 @@
       "+test=workload +seed=6",
       "+test=workload +seed=7",
       "+test=workload +seed=8",
-      "+test=cut_through,iu_burst,tag_reuse,read_write,read_rate,status_release",
+      "+test=cut_through,iu_burst,tag_reuse,read_write,read_rate,status_release,tag_recent",
       "+test=unmap,trim_count,passthrough,nonqueued,table_full,skid_turns,unmap_range,unmap_anchor,pass_extend,pass_fields",
       "+test=ncq_error,recovery_write,segments,ncq_race,activate_race",
       "+test=mcu,core_reset,channel_pad,mcu_length"

@@ -5311,6 +5311,91 @@ module satl_tb;
   endtask
 
   // ==========================================================================
+  // Run: most recent IU compared until its own status IU
+  // ==========================================================================
+
+  // The IU stays queued for the drive model as a plain read until its check is over, so a bridge
+  // that issues it ends it with GOOD rather than hanging the port, and the later cases still run.
+  task automatic probe_overlap(int id, string what);
+    int port;
+    int issued;
+    int owner;
+    int start;
+    int index;
+    port = commands[id].port;
+    issued = drive_commands[port];
+    owner = tag_owner[commands[id].tag];
+    submit(id);
+    start = cycle;
+    while (iu_data.size() > 0 && cycle - start < 2000) @(posedge clk);
+    wait_cycles(300);
+    if (commands[id].received || drive_commands[port] != issued) begin
+      fail($sformatf("%s: READ (10) with tag %h reached drive %0d while the most recent IU's Response IU waits", what,
+                     commands[id].tag, port));
+      return;
+    end
+
+    index = -1;
+    foreach (issue_queue[port][i])
+      if (issue_queue[port][i] == id) index = i;
+    if (index >= 0) issue_queue[port].delete(index);
+    tag_owner[commands[id].tag] = owner;
+    expect_overlap(id);
+  endtask
+
+  // The tag is held by a read in case 1 and by a forwarded INQUIRY in case 2. Case 3 refuses two IUs
+  // with the tag in turn. Only the GOOD of the holder, and in case 3 the first Response IU, are taken
+  // before the probe, so the most recent IU's Response IU still waits at its check.
+  task automatic test_tag_recent();
+    random_traffic(0);
+    for (int form = 0; form < 3; form++) begin
+      int holder;
+      int refused [$];
+      int released;
+      int start;
+      string what;
+      what = $sformatf("tag_recent case %0d", form + 1);
+      refused.delete();
+      sts_hold = 1'b1;
+
+      // holder of the tag, its GOOD waiting at usb_sts_
+      if (form == 1) holder = make_forward(0, cdb_inquiry(32), 16'h16fa, 32, 8'h00, 4'h0, 8'h00, 8'h00);
+      else holder = make_rw(0, 1'b0, 1'b0, 64'h4_0000 + 64'(form * 16), 32'd1, 1'b0, 16'h16fa);
+      submit(holder);
+      start = cycle;
+      while (!usb_sts_valid && cycle - start < 8000) @(posedge clk);
+      wait_cycles(20);
+      if (!(usb_sts_valid && usb_sts_data[7:0] == 8'h03))
+        fail($sformatf("%s: GOOD of the holder does not wait at usb_sts_", what));
+
+      // refused IUs
+      for (int i = 0; i <= form / 2; i++) begin
+        refused.push_back(make_rw(1, 1'b0, 1'b0, 64'h4_1000 + 64'(form * 16 + i), 32'd1, 1'b0, 16'h16fa));
+        expect_overlap(refused[i]);
+        submit(refused[i]);
+        start = cycle;
+        while (iu_data.size() > 0 && cycle - start < 2000) @(posedge clk);
+        wait_cycles(40);
+      end
+
+      // partial release of the held status IUs
+      released = (refused.size() > 1) ? refused[0] : holder;
+      sts_stop_id = released;
+      sts_hold = 1'b0;
+      wait_done(released, 4000, what);
+      sts_stop_id = -1;
+      sts_hold = 1'b1;
+      wait_cycles(20);
+      if (commands[refused[refused.size() - 1]].done || !usb_sts_valid)
+        fail($sformatf("%s: Response IU of the most recent IU no longer waits", what));
+
+      probe_overlap(make_rw(0, 1'b0, 1'b0, 64'h4_2000 + 64'(form * 16), 32'd1, 1'b0, 16'h16fa), what);
+      sts_hold = 1'b0;
+      wait_all(20000, what);
+    end
+  endtask
+
+  // ==========================================================================
   // Run: queued command racing a Set Device Bits FIS with ERR
   // ==========================================================================
 
@@ -5606,6 +5691,7 @@ module satl_tb;
         "pass_fields":    test_pass_fields();
         "read_rate":      test_read_rate();
         "status_release": test_status_release();
+        "tag_recent":     test_tag_recent();
         "ncq_race":       test_ncq_race();
         "activate_race":  test_activate_race();
         "channel_pad":    test_channel_pad();
