@@ -504,8 +504,7 @@ marked as having no bench check, or only a partial one, is a listed gap.
      - high
      - The release rides with the IU through the skid buffer and is raised
        from the pin handshake of its last beat (runs/rtl_repairs.rst). The
-       compare still ends on any status IU of the same tag, which no test
-       covers.
+       compare with the most recent IU is case P17.
      - Bench ``status_release``, run ``cut_through,...``
    * - P8. NCQ error recovery sent READ LOG DMA EXT while the drive was BSY
        with a queued command that raced the Set Device Bits FIS with ERR, and
@@ -536,12 +535,13 @@ marked as having no bench check, or only a partial one, is a listed gap.
        answers the cut commands itself after the padding.
      - Bench ``channel_pad``, run ``mcu,core_reset,channel_pad``
    * - P12. A command response packet whose word count does not match its
-       data-in length is not dropped whole, since its data leaves at the
+       data-in length was not dropped whole, since its data left at the
        length word.
-     - low
-     - None. Dropping it whole needs up to 1,024 bytes of storage that the
-       outline cannot take (runs/rtl_repairs.rst, section 2).
-     - Bench ``mcu_length``, a listed miss kept out of the sign-off runs
+     - medium
+     - The data waits in words 2 and 3 of the sense memory's slots, which
+       were unused, and its ERDY is asked for only once the packet has
+       shown its length (runs/run_u.rst).
+     - Bench ``mcu_length``, run ``mcu,core_reset,channel_pad,mcu_length``
    * - P13. Two drives reading at link rate got one ``usb_din_`` beat in two
        cycles, because the drive write took its bank every cycle.
      - medium
@@ -562,3 +562,19 @@ marked as having no bench check, or only a partial one, is a listed gap.
      - low
      - It ends with 24h/00h.
      - Bench ``unmap_anchor``
+   * - P17. The compare with the most recent IU ended on any status IU taken
+       with its tag, so the GOOD of an older command with the tag ended the
+       compare of a rejected IU whose Response IU still waited, and the
+       next IU with the tag ran.
+     - high
+     - Only an IU answered at the check is held, since an IU that claims an
+       entry is covered by it, and the compare ends once the parser has no
+       answer left open (runs/run_u.rst).
+     - Bench ``tag_recent``, three cases, run ``cut_through,...``
+   * - P18. B0's standard cells took 54.2% of its core less macros against
+       the 54% target in release 1.2, and the two repairs above add cells.
+     - medium
+     - The SRAM pins get no diodes of their own before antenna repair,
+       since the kit's abstracts give their gate and diffusion areas
+       (runs/run_u.rst).
+     - Floorplan check of ``make signoff``

@@ -415,10 +415,18 @@ outstanding request are taken and dropped up to and including their
 33-bit words (32 data bits and ``last``) with Gray-coded pointers and
 two-stage synchronizers. The storage of each FIFO is clocked by its writing
 side. The configuration registers of the interface specification, section 5.2,
-sit in the core domain and keep their values through a channel reset. The
-whole channel sits in the north strip. Its nets to the middle band carry
-forwarded commands, responses, response data and configuration, about 370 in
-all (estimate), and run in the west side column.
+sit in the core domain and keep their values through a channel reset.
+
+The data of a command response is written to the sense memory of
+``u_status`` (section 5.3), two words to a memory word, and only a packet
+whose data matches its length word asks for an ERDY. It is then read back
+two memory words to a beat toward the scheduler, so a packet of the wrong
+length leaves nothing on ``usb_din_``. The next response is taken once the
+last beat has left.
+
+The whole channel sits in the north strip. Its nets to the middle band carry
+forwarded commands, responses, response data, the store's requests and
+returns, and configuration, and run in the west side column.
 
 3. Clocks and modes
 ===================
@@ -655,8 +663,11 @@ bank pair.
 ---------------------
 
 The sense memory holds four words for each of the 64 slots (32 a port,
-address ``128 p + 4 slot + i``). The 22 sense bytes of a CHECK CONDITION
-take words 0 to 2. The context memory holds one word for each slot. It is
+address ``128 p + 4 slot + i``). Word 0 holds the sense key, ASC, ASCQ,
+COUNT and DEVICE of a CHECK CONDITION and word 1 the UASP tag. Words 2 and
+3 of all slots together hold the data of one command response from the
+microcontroller channel (section 2.6), 128 words and exactly the 1,024
+bytes of the largest. The context memory holds one word for each slot. It is
 written at decode with the LBA (bits 47:0) and transfer length (bits 63:48)
 of a read or write and read when the command is issued. When a command ends
 with a taskfile, its ATA status and error registers replace the transfer
@@ -668,7 +679,10 @@ retire at most one IU every two cycles on average, and a port issues at most
 one command every six cycles (three beats of Register FIS out and three
 beats of Register FIS back), so the first two need at most 0.5 + 2 / 6 =
 0.83 accesses a cycle. The others occur only for commands that end with a
-taskfile and wait when the port is busy.
+taskfile and wait when the port is busy. The sense memory serves the same
+requesters and the channel's store in turn, round robin, after the decoder
+writes. The store asks at most once every two cycles, since its request is
+held until a cycle after its grant.
 
 6. Sizes and margins
 ====================
