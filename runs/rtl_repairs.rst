@@ -114,6 +114,10 @@ figure of the specification.
 2. Defect not repaired
 ======================
 
+This section records the state of release 1.2. The defect was repaired
+after it, in the sense memory's unused words (``runs/run_u.rst``), and the
+reasoning below on the lack of room did not hold.
+
 A command response packet whose number of data words does not match its
 data-in length is still not dropped whole (interface specification 5.1).
 The channel requests the ERDY at the length word, and the count can only
@@ -165,7 +169,8 @@ against its own bar of 1.5 times 64,000.
   an IU is rejected with 0Ah because an older command holds its tag and the
   older command's status leaves first, the compare ends while the 0Ah
   still waits, and a third IU with that tag would be accepted. No test
-  covers it.
+  covers it. (Repaired after release 1.2, bench ``tag_recent``,
+  ``runs/run_u.rst``.)
 - An activation that the port drops, during recovery or with no write
   transfer active, ends the hold on command FISes without a Data FIS. The
   hold starts at the first beat of a DMA Setup, one beat earlier than the
