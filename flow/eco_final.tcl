@@ -175,6 +175,53 @@ if {[size_macro_input_drivers $reports/9_eco_macro_slew.rpt sg13g2_buf_4]} {
 }
 
 # ----------------------------------------------------------------------------
+# Other cell outputs over their slew limit
+# ----------------------------------------------------------------------------
+
+# In run U, B0 kept one net over the slew limit through every round:
+# _192777_, an sg13g2_a22oi_1, drove _192781_ about 430 um away across the
+# middle macro row at 3.12 ns against 2.51 ns. Its path had slack, so
+# neither the rounds' design repair nor the weak drivers above took it.
+# Each logic output over its slew limit on the extracted parasitics gets a
+# buffer beside it that drives all its loads. Buffers, delay cells and
+# clock gates are left, so no clock net is touched here.
+proc buffer_slew_drivers {report cell} {
+  set block    [ord::get_db_block]
+  set dbu      [$block getDbUnitsPerMicron]
+  set index    0
+  set buffered 0
+  foreach pin_name [slew_violators $report] {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} continue
+    set inst   [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    if {[regexp {^sg13g2_(buf|dly|slgcp|lgcp)} $master] || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_ports -quiet -of_objects $net]]} {
+      puts "eco: driver $pin_name left: its net reaches a port"
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    while {[$block findInst slew_drive_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name slew_drive_$index
+    puts "eco: driver $pin_name ($master) over its slew limit buffered by slew_drive_$index ([llength $loads] loads)"
+    incr buffered
+  }
+  puts "eco: $buffered logic outputs over their slew limit buffered"
+  return $buffered
+}
+
+if {[buffer_slew_drivers $reports/9_eco_driver_slew.rpt sg13g2_buf_4]} {
+  reload_parasitics $build/9_detail_route "with the slow outputs buffered"
+  report_slack "with the slow outputs buffered"
+}
+
+# ----------------------------------------------------------------------------
 # Nets over the capacitance limit
 # ----------------------------------------------------------------------------
 
