@@ -481,7 +481,12 @@ DRC                 pass, 862 rules                 pass, 862 rules
 views check         pass at every corner            pass at every corner
 ==================  ==============================  ==============================
 
-One of the ten defects found at the ports after release 1.1, a command
-response packet of the wrong length that is not dropped whole
-(``runs/rtl_repairs.rst``, section 2), is not repaired in release 1.2; its
-bench test ``mcu_length`` fails and is listed as a miss.
+A command response packet of the wrong length is not dropped whole in
+release 1.2 (``runs/rtl_repairs.rst``, section 2). The RTL after release
+1.2 repairs it, together with the tag compare with the most recent IU, and
+leaves the SRAM pins without antenna diodes of their own
+(``runs/run_u.rst``). Its layout, run U, is built but not signed off, and
+its views are not in ``views/``, so the pins, clocks, power and outline
+figures of this datasheet are release 1.2's. With the repair the host sees
+a command response's ERDY only after the microcontroller has sent the
+packet's last word.

@@ -90,6 +90,8 @@ run_s A0 (91260ab)              round two, stopped    -3.85     -232.57    +0.02
 run_s B0 (91260ab)              round two, stopped    -0.93     -33.12     +0.04      0         0    1.624
 run_t A0 (f1a31e2)              make signoff          +0.08     0.00       +0.02      0         0    1.688
 run_t B0 (f1a31e2)              make signoff          +0.10     0.00       +0.05      0         0    1.680
+run_u A0 (fcdc74c, 467db09)     round three           +0.04     0.00       +0.05      0         0    1.675
+run_u B0 (fcdc74c, e85f86a)     last round            +0.18     0.00       +0.05      0         0    1.666
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -174,6 +176,12 @@ rounds and ``make signoff`` on commit f1a31e2, which adds the views of
 that build; its rows give sign-off's slack check of the record runs (B0's
 repeated alone), the router's count of the last round and the floorplan
 check's area on the final DEF. Its layouts are release 1.2's.
+Run U (``run_u``) built the RTL repaired after release 1.2 (commit fcdc74c)
+with the SRAM diodes left out (commit 467db09) from an empty folder; its
+rows give the flow's own timing after A0's third routed round and after
+B0's last round with commit e85f86a, and the floorplan check's area (A0's
+from the area script on its third round's checkpoint). It is not signed
+off.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture
@@ -191,6 +199,9 @@ of run O2 (tree by region, not a release), drawn from its final GDS files
 by ``scripts/layout_image.py`` with the colours below.
 ``run_p_a0_route.png`` and ``run_p_b0_route.png`` show the routed A0 and
 B0 of run P, drawn from its final GDS files in the same way.
+
+``run_u_b0_route.png`` shows the routed B0 of run U (not signed off),
+drawn from its final GDS through ``make final-image`` in the same way.
 
 ``a0_route.png`` and ``b0_route.png`` show the routed A0 and B0 of run T
 (release 1.2), drawn from its final GDS through ``make final-image``:

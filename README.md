@@ -1,25 +1,18 @@
 # Ukulele-SATL
 
-**Status: release 1.2 (commit 8779154, tag `v1.2`) carries nine repairs of the RTL
-at the ports and is signed off: SIGNOFF PASS for A0 and B0 (run T,
-`runs/run_t.rst`).** Top-level simulation of release 1.1 against the
-specifications found ten defects at the ports. Nine are repaired, each
-with a bench test that fails on release 1.1 and passes now
-(`runs/rtl_repairs.rst`). The tenth, a command response packet of the
-wrong length that is not dropped whole, stays open, since dropping it
-needs up to 1,024 bytes of storage that B0's outline cannot take; its
-test `mcu_length` stays in the bench as a listed miss, outside the
-sign-off runs. Both layouts were built again with the repaired RTL and a
-mended routed repair. Their placement put 962 of the 991 pins at new
-places on the same edges and layers, so the chip takes release 1.2's pin
-files (`views/`). A0 meets setup by +0.076 ns and B0 by +0.097 ns
-at the slow corner, and hold by +0.017 and +0.050 ns. B0's
-standard cells take 54.2% of its core less macros, over the 54% target,
-and the clock tree misses its own targets as in release 1.1; these and
-the other open items are listed below and in `signoff/pending`. The
-`make signoff` of run T ended with exit status 2 (make's status for a
-failed recipe): the own clock report fails on the spread, and the
-section on release 1.2 gives the rest.
+**Status: release 1.2 (commit 8779154, tag `v1.2`) is the signed-off
+release: SIGNOFF PASS for A0 and B0 (run T, `runs/run_t.rst`). Main
+carries three repairs after it that are not yet signed off** (section
+"Repairs after release 1.2"): the tag compare with the most recent IU
+now ends on that IU's own Response IU (bench `tag_recent`), a command
+response of the wrong length is dropped whole, its data held in unused
+words of the sense memory (bench `mcu_length`, a listed miss of release
+1.2, now in the sign-off bench runs), and the SRAM pins get no antenna
+diodes of their own, which brings B0's cells to 53.8% of its core less
+macros, within the 54% target. Run U built both revisions of the repaired
+RTL to their last routed round (`runs/run_u.rst`); its sign-off runs are
+not made, so `views/` still holds release 1.2's views and the figures
+below are release 1.2's unless a row names run U.
 
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
 controller, built as one flat block (`satl`) in IHP SG13G2 at 140 MHz with
@@ -342,6 +335,54 @@ violators in the last round repeats that of capacitance violators in
 changing it reruns every routed round and was left for the next flow
 change.
 
+## Repairs after release 1.2
+
+Top-level simulation of release 1.2 found two more defects at the ports,
+and B0's cells stood over the utilization target. The three changes were
+made in one pass (`runs/run_u.rst`, design review cases P12, P17 and
+P18), and each bench test fails on release 1.2 and passes after its
+repair:
+
+- The compare with the most recent IU ended on any status IU taken with
+  its tag, so a third IU with the tag of a rejected one could run while
+  the rejection's Response IU still waited. The parser now holds only an
+  IU answered at the check and ends the compare once none of its answers
+  is open (commit d34943b, bench `tag_recent`).
+- A command response of the wrong length gave the host an ERDY and a
+  padded or cut packet. Its data now waits in words 2 and 3 of every slot
+  of the sense memory, which were never used, and the ERDY is asked for
+  only once the packet has shown its length (commit fcdc74c, bench
+  `mcu_length`).
+- The routing stage no longer puts a diode at every SRAM pin, since the
+  kit's SRAM abstracts give the gate and diffusion areas that antenna
+  repair needs (commit 467db09). B0's diodes fell from 4,023 to 526 after
+  the first routed round.
+
+The last routed round also buffers every logic output over its slew limit
+(commit e85f86a), since run U's B0 kept one such net through every round.
+
+The RTL figures come from `signoff run signoff/satl_a0.toml --only
+lock,design,bench,mutants,coverage` on commit f602f77 and are listed in
+the following table.
+
+| Figure | Release 1.2 | Main |
+|---|---|---|
+| bench runs | 12 of 12 (25 tests; `mcu_length` outside, failing) | 12 of 12 (27 tests) |
+| `sata_min_mbps`, `cut_through_cycles`, `iu_interval_cycles` | 600, 8, 2 | 600, 8, 2 |
+| mutation check | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (the same two survivors) |
+| coverage, lines and branches | 98.53%, 98.12% | 98.71%, 98.35% |
+
+Run U built A0 and B0 of the repaired RTL from an empty folder. Its
+figures, from the stage logs and the project's checks on its databases,
+are listed in the following table. The sign-off runs of run U are not
+made.
+
+| Figure (run U) | A0 | B0 |
+|---|---|---|
+| flow setup / hold | +0.044 / +0.049 ns after the third routed round | +0.176 / +0.051 ns after the last round |
+| standard cells | 1,674,648 um2 after the third round (area script) | 1,666,225 um2, 53.8% of the core less macros (floorplan check, final DEF) |
+| `clk` spread, latest insertion, trims (tree checkpoint) | 0.308 ns, 2.741 ns, 209 | 0.301 ns, 2.723 ns, 321 |
+
 ## Targets and measured results
 
 The targets of the requirements and the locked limits are listed below
@@ -417,9 +458,10 @@ points, pin comparison, views check, four-state reset run), `signoff run
 signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`, the A0
 flow through placement with the early sign-off and the floorplan check
 (`make flow-ci`), and then B0 through placement from that A0 placement with
-the same two checks. The CI rehearsal on a clean clone with an empty HOME passed in 1,130 s on
-commit c3124cf, at the lowest priority beside a sign-off run; the commits after it
-change only run records, documents and the text of pending rows. One pytest case is skipped
+the same two checks. The CI rehearsal on a clean clone with an empty HOME passed in 1,367 s on
+commit 7dd5c46, at the lowest priority beside routed rounds of run U; the
+commits after it change the last routed round, which CI does not run, the
+text of pending rows and documents. One pytest case is skipped
 in `make test`: `tests/test_scan_shift.py`'s full-netlist shift run, which
 needs a built netlist and runs with `SCAN_SHIFT_TEST=1`; `make signoff`
 runs the scan shift on each final netlist (`make scan-shift`). Other
@@ -435,7 +477,7 @@ targets:
 | `make synth`, `floorplan`, `place` | flow stages of `REV=a0` or `REV=b0` |
 | `make cts`, `clock-report` | clock trees (by region; `CLOCK_TREE=levels` for release 1.0's tree, in `build/REV-levels`, which `make signoff` does not judge) and the own skew, insertion and SRAM lead report |
 | `make route_repair`, `global_route` | repair with global-route parasitics and the recovery that sizes cells down, then a fresh global route |
-| `make finish` | detailed route, three rounds of repair on the routed database at sign-off's corners, the clock round (its geometric rule; with `CLOCK_TREE=levels` also release 1.0's named edits) and the last round (a buffer beside each weak driver of a long net on a failing path, SRAM inputs over their slew limit, sizing, pin swaps, hold), fill, final database, GDS and views |
+| `make finish` | detailed route, three rounds of repair on the routed database at sign-off's corners, the clock round (its geometric rule; with `CLOCK_TREE=levels` also release 1.0's named edits) and the last round (a buffer beside each weak driver of a long net on a failing path and beside each logic output over its slew limit, SRAM inputs over their slew limit, sizing, pin swaps, hold), fill, final database, GDS and views |
 | `make views` | hand-off views in `build/REV/views` (integration datasheet, section 8) |
 | `make check-views` | abstract, pin file and timing models against the final DEF and flat timing at each corner |
 | `make place-image`, `final-image` | placed and routed pictures in `runs/` |
@@ -450,14 +492,9 @@ ac99a4f (release 1.0), where that tree is the default, or with
 whether their names still
 match a tree built on the repaired RTL was not checked.
 
-The bench test `mcu_length`, a listed miss (wrong-length command response
-packets, `runs/rtl_repairs.rst`, section 2), is in no sign-off run. After
-`make bench` it runs as `build/signoff/satl_a0/bench/obj/bench
-+test=mcu_length +period_ns=7.142` and ends with BENCH FAIL.
-
 Runs repeat exactly only at a fixed thread count. The Makefile's default
 is `THREADS=7`, so that A0 and B0 can run side by side on 15 cores, and
-every figure of runs H, J, K, L, M, O, P, Q, S and T comes from it. Earlier records name their own count
+every figure of runs H, J, K, L, M, O, P, Q, S, T and U comes from it. Earlier records name their own count
 (eight for A0 and six for B0 up to run G). B0 (`REV=b0`) starts from A0's
 global placement checkpoint and builds it first where it is missing.
 
