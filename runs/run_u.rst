@@ -103,18 +103,19 @@ The rounds' logs read the figures of the following table on the
 extracted routes (setup WNS / TNS at the slow corner and hold WNS at the
 worse corner, in ns), with each round's stage time.
 
-==================  ==============================  ==============================
-Round               A0                              B0
-==================  ==============================  ==============================
-detailed routing    0 violations, 0 antenna nets    0 violations, 0 antenna nets
-one, before         -0.812 / -3.046, -0.019         -0.359 / -4.914, -0.020
-one                 -0.107 / -0.172, +0.036         +0.141 / 0.000, +0.038
-two                 +0.006 / 0.000, +0.048          -0.067 / -0.124, +0.050
-three               +0.044 / 0.000, +0.049          +0.176 / 0.000, +0.051
-last                not finished at the record      +0.176 / 0.000, +0.051
-rerouted nets       3,285, 448, 55                  3,332, 326, 40, 0, 8
-round times (s)     4,742, 2,704, 2,102             4,037, 2,135, 1,318, 913, 1,208
-==================  ==============================  ==============================
+==================  ==================================  ==================================
+Round               A0                                  B0
+==================  ==================================  ==================================
+detailed routing    0 violations, 0 antenna nets        0 violations, 0 antenna nets
+one, before         -0.812 / -3.046, -0.019             -0.359 / -4.914, -0.020
+one                 -0.107 / -0.172, +0.036             +0.141 / 0.000, +0.038
+two                 +0.006 / 0.000, +0.048              -0.067 / -0.124, +0.050
+three               +0.044 / 0.000, +0.049              +0.176 / 0.000, +0.051
+last                +0.087 / 0.000, +0.050              +0.176 / 0.000, +0.051
+final report        +0.087 / 0.000, +0.043              +0.176 / 0.000, +0.051
+rerouted nets       3,285, 448, 55, 3, 15               3,332, 326, 40, 0, 8
+round times (s)     4,742, 2,704, 2,102, 871, 1,240     4,037, 2,135, 1,318, 913, 1,208
+==================  ==================================  ==================================
 
 Detailed routing took 3,715 s on B0. Without the SRAM diodes the first
 antenna round after it found 97 nets on A0 and 71 on B0 (62 in run S),
@@ -133,7 +134,12 @@ finish`` on that commit ran B0's last round and final stages again from
 driver of ``u_port0.u_segbuf.u_bank2.u_sram/A_DIN[25]`` up as before,
 rerouted eight nets with no routing or antenna violation, and ended with
 no pin over its slew limit at +0.176 / +0.051 ns. A0's last round started
-after the commit and runs with it.
+after the commit and ran with it: it buffered one weak driver on a path
+within the setup margin, sized the driver of
+``u_port0.u_segbuf.u_bank2.u_sram/A_DIN[47]`` up, found no other logic
+output over its slew limit, and ended at 22:25 with no routing or antenna
+violation. The final timing reports (``11_timing_func.rpt``) list no pin
+over its slew or capacitance limit on either revision.
 
 4. Area
 =======
@@ -153,9 +159,9 @@ antenna diodes, first  21,898 (4,023)  2,863 (526)
 round (count)
 =====================  ==============  ==============
 
-The floorplan check also judges A0's cells in the B0 core. After its third
-round A0 has 1,674,648 um2, 54.1% of the B0 core less macros (45.6% of
-its own), so that item of the check will fail on A0 as it did in run T.
+The floorplan check also judges A0's cells in the B0 core. On A0's final
+DEF it reads 1,674,753 um2, 54.1% of the B0 core less macros (45.6% of
+A0's own), and fails on A0 as it did in run T.
 
 5. Tree
 =======
@@ -179,10 +185,10 @@ netlist and its placement.
 6. Not run and open
 ===================
 
-- The sign-off runs of run U are not made. ``make signoff`` needs A0's
-  final database, whose last round had not ended when this record was
-  written, and B0's frozen check reads it too. The views of run U are
-  not committed, so ``views/`` still holds release 1.2's.
+- The sign-off runs of run U are not made. A0's final database, which
+  A0's own run and B0's frozen check need, was written at 22:25, and
+  ``make signoff`` takes about 75 minutes. The views of run U are not
+  committed, so ``views/`` still holds release 1.2's.
 - B0's last round leaves one clock buffer output, ``clock_clk_573/X``,
   at 0.28 pF, over the rounds' 0.27 pF margin and under the SDC's 0.3 pF
   (its ``9_eco_electrical_after.rpt``).

@@ -90,7 +90,7 @@ run_s A0 (91260ab)              round two, stopped    -3.85     -232.57    +0.02
 run_s B0 (91260ab)              round two, stopped    -0.93     -33.12     +0.04      0         0    1.624
 run_t A0 (f1a31e2)              make signoff          +0.08     0.00       +0.02      0         0    1.688
 run_t B0 (f1a31e2)              make signoff          +0.10     0.00       +0.05      0         0    1.680
-run_u A0 (fcdc74c, 467db09)     round three           +0.04     0.00       +0.05      0         0    1.675
+run_u A0 (fcdc74c, e85f86a)     last round            +0.09     0.00       +0.04      0         0    1.675
 run_u B0 (fcdc74c, e85f86a)     last round            +0.18     0.00       +0.05      0         0    1.666
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
@@ -178,10 +178,9 @@ repeated alone), the router's count of the last round and the floorplan
 check's area on the final DEF. Its layouts are release 1.2's.
 Run U (``run_u``) built the RTL repaired after release 1.2 (commit fcdc74c)
 with the SRAM diodes left out (commit 467db09) from an empty folder; its
-rows give the flow's own timing after A0's third routed round and after
-B0's last round with commit e85f86a, and the floorplan check's area (A0's
-from the area script on its third round's checkpoint). It is not signed
-off.
+rows give the flow's final timing report after the last round with
+commit e85f86a and the floorplan check's area on the final DEF. It is not
+signed off.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture

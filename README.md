@@ -10,8 +10,8 @@ words of the sense memory (bench `mcu_length`, a listed miss of release
 1.2, now in the sign-off bench runs), and the SRAM pins get no antenna
 diodes of their own, which brings B0's cells to 53.8% of its core less
 macros, within the 54% target. Run U built both revisions of the repaired
-RTL to their last routed round (`runs/run_u.rst`); its sign-off runs are
-not made, so `views/` still holds release 1.2's views and the figures
+RTL to GDS and views (`runs/run_u.rst`); its sign-off runs are not
+made, so `views/` still holds release 1.2's views and the figures
 below are release 1.2's unless a row names run U.
 
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
@@ -379,8 +379,8 @@ made.
 
 | Figure (run U) | A0 | B0 |
 |---|---|---|
-| flow setup / hold | +0.044 / +0.049 ns after the third routed round | +0.176 / +0.051 ns after the last round |
-| standard cells | 1,674,648 um2 after the third round (area script) | 1,666,225 um2, 53.8% of the core less macros (floorplan check, final DEF) |
+| flow setup / hold, final timing report | +0.087 / +0.043 ns | +0.176 / +0.051 ns |
+| standard cells (floorplan check, final DEF) | 1,674,753 um2 (54.1% of the B0 core less macros, which the check fails) | 1,666,225 um2, 53.8% of the core less macros |
 | `clk` spread, latest insertion, trims (tree checkpoint) | 0.308 ns, 2.741 ns, 209 | 0.301 ns, 2.723 ns, 321 |
 
 ## Targets and measured results
