@@ -192,9 +192,19 @@ netlist and its placement.
 - B0's last round leaves one clock buffer output, ``clock_clk_573/X``,
   at 0.28 pF, over the rounds' 0.27 pF margin and under the SDC's 0.3 pF
   (its ``9_eco_electrical_after.rpt``).
-- The scan shift, views check, pin comparison and four-state reset run
-  were not run on run U's databases, and the picture
-  ``run_u_b0_route.png`` (``make REV=b0 final-image``) is B0's only.
+- The picture ``run_u_b0_route.png`` (``make REV=b0 final-image``) is
+  B0's only.
+- The views of run U put 957 of the 991 pins at other places than
+  release 1.2's, on the same edges and layers (up to 343 um), so the chip
+  would take run U's pin files. A flow step that holds a release's pin
+  places is not written.
+
+The project's own checks of ``make signoff`` other than the sign-off runs
+and the floorplan check ran on run U's final databases after 22:28 and
+passed: the scan shift (16 chains, 15,504 flip-flops, 88 s on A0 and 82 s
+on B0), the views check (38 items on each revision, timing models within
+0.39 ps (A0) and 0.23 ps (B0) of flat timing), the pin comparison (991 pins, no
+finding) and the four-state reset run (2 passed).
 
 7. RTL checks and CI
 ====================
