@@ -124,9 +124,10 @@ marked as having no bench check, or only a partial one, is a listed gap.
      - medium
      - The outline is derived at RTL freeze from the area measured after the
        clock tree and repair of the first full pass, tie cells included.
-       After the repairs at the ports (cases P7 to P16) B0 ends at 54.2%
-       in release 1.2 (run T), over the target; this is a listed miss
-       (``signoff/pending``, b0_utilization).
+       After the repairs at the ports (cases P7 to P16) B0 ended at 54.2%
+       in release 1.2 (run T), and at 53.8% in release 1.3 (run U, case
+       P18); A0's cells read in the B0 core take 54.1%, which the floorplan
+       check fails (``signoff/pending``, b0_utilization).
      - synthesis now, utilization of routed A0 and B0 at sign-off
    * - R11. A ``TAG_ENTRIES`` of 24 or 29 gave rings of 42.67 or 35.3 words,
        which are not whole words or break the bank pairs, and put a modulo by
@@ -576,5 +577,6 @@ marked as having no bench check, or only a partial one, is a listed gap.
      - medium
      - The SRAM pins get no diodes of their own before antenna repair,
        since the kit's abstracts give their gate and diffusion areas
-       (runs/run_u.rst).
-     - Floorplan check of ``make signoff``
+       (runs/run_u.rst). B0 of run U takes 53.8%.
+     - Floorplan check of ``make signoff`` (run U: passes on B0, fails
+       on A0's cells read in the B0 core at 54.1%)

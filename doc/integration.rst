@@ -20,12 +20,13 @@ The block is delivered in two layouts. B0 is A0 less a full-width strip of
 the microcontroller subsystem takes. Both hold the same netlist, the macros
 at the same places and the same west, east and south pins. The ports and
 their protocols are given in the SATL bridge interface specification. Pin
-places below come from the pin files of release 1.2 (run T, section 8).
-Release 1.2's placement of the repaired RTL put 962 of the 991 pins at
-new places on the same edges and layers, up to 473 um along an edge from
-release 1.1's; edge spans, pitches and shapes are release 1.1's, and A0
-and B0 keep the same places (``make compare-pins``). Release 1.1's places
-are in its commit.
+places below come from the pin files of release 1.3 (run U, section 8).
+Release 1.3's placement put 957 of the 991 pins at new places on the same
+edges and layers, up to 343 um along an edge from release 1.2's, and the
+pins of the east edge's port 0 and of the north edge now take a shorter
+span. Pitches and shapes are release 1.2's, and A0 and B0 keep the same
+places (``make compare-pins``). The places of earlier releases are in
+their commits.
 
 1.1 Outline
 -----------
@@ -43,8 +44,8 @@ core                    2,834.64 x 1,610.28 um    2,834.64 x 1,406.16 um
 core inset (x, y)       11.52, 11.34 um           11.52, 11.34 um
 core less macros        3.675 mm2                 3.097 mm2
 SRAM macros, 0.889 mm2  9 x 256x64, 1 x 64x64     the same, at A0's places
-standard cells          1.688 mm2 (run T)         1.680 mm2 (run T)
-utilization             45.9%                     54.2% (run T)  
+standard cells          1.675 mm2 (run U)         1.666 mm2 (run U)
+utilization             45.6%                     53.8% (run U)  
 signal pins             991                       991
 supply pins             VDD, VSS on TopMetal1     VDD, VSS on TopMetal1
 ======================  ========================  ========================
@@ -65,8 +66,8 @@ Edge   Layer   Pins  Span (um)                        Min pitch  Shape (um)
 =====  ======  ====  ===============================  =========  ===============
 west   Metal3  612   y 412.02 to 1,011.78             0.84 um    0.72 x 0.20
 east   Metal3  270   y 202.02 to 521.22 (port 1),     0.84 um    0.72 x 0.20
-                     y 904.26 to 1,223.46 (port 0)
-north  Metal2  71    x 812.64 to 979.68               0.96 um    0.20 x 0.72
+                     y 904.26 to 1,080.66 (port 0)
+north  Metal2  71    x 812.64 to 879.84               0.96 um    0.20 x 0.72
 south  Metal2  38    x 812.64 to 979.68               0.96 um    0.20 x 0.72,
                                                                  clocks 0.30
                                                                  x 1.00
@@ -88,17 +89,17 @@ uncertainty.
 ===============  =====  ===  ===  =====================  ===========  ======  =====  ========
 Group            Edge   In   Out  Span (um)              Clock        Budget  Share  Inside
 ===============  =====  ===  ===  =====================  ===========  ======  =====  ========
-``usb_cmd_``     west   146  1    y 412.02 to 601.86     ``clk``      3.2 ns  44.8%  3.742 ns
-``usb_dout_``    west   146  1    y 510.30 to 843.78     ``clk``      3.2 ns  44.8%  3.742 ns
-``usb_din_``     west   1    147  y 602.70 to 1,011.78   ``clk``      3.2 ns  44.8%  3.742 ns
-``usb_sts_``     west   1    147  y 445.62 to 1,005.06   ``clk``      3.2 ns  44.8%  3.742 ns
-``usb_erdy_``    west   1    21   y 774.90 to 947.94     ``clk``      3.2 ns  44.8%  3.742 ns
-``sata0_tx_``    east   1    67   y 905.94 to 1,223.46   ``clk``      2.5 ns  35.0%  4.442 ns
-``sata0_rx_``    east   66   1    y 904.26 to 1,073.10   ``clk``      2.5 ns  35.0%  4.442 ns
-``sata1_tx_``    east   1    67   y 202.02 to 258.30     ``clk``      2.5 ns  35.0%  4.442 ns
-``sata1_rx_``    east   66   1    y 309.54 to 521.22     ``clk``      2.5 ns  35.0%  4.442 ns
-``mcu_rx_``      north  34   1    x 812.64 to 979.68     ``mcu_clk``  7.5 ns  52.5%  6.585 ns
-``mcu_tx_``      north  1    35   x 831.84 to 865.44     ``mcu_clk``  7.5 ns  52.5%  6.585 ns
+``usb_cmd_``     west   146  1    y 412.02 to 603.54     ``clk``      3.2 ns  44.8%  3.742 ns
+``usb_dout_``    west   146  1    y 517.02 to 842.10     ``clk``      3.2 ns  44.8%  3.742 ns
+``usb_din_``     west   1    147  y 587.58 to 1,011.78   ``clk``      3.2 ns  44.8%  3.742 ns
+``usb_sts_``     west   1    147  y 415.38 to 991.62     ``clk``      3.2 ns  44.8%  3.742 ns
+``usb_erdy_``    west   1    21   y 769.02 to 843.78     ``clk``      3.2 ns  44.8%  3.742 ns
+``sata0_tx_``    east   1    67   y 928.62 to 1,080.66   ``clk``      2.5 ns  35.0%  4.442 ns
+``sata0_rx_``    east   66   1    y 904.26 to 996.66     ``clk``      2.5 ns  35.0%  4.442 ns
+``sata1_tx_``    east   1    67   y 202.02 to 269.22     ``clk``      2.5 ns  35.0%  4.442 ns
+``sata1_rx_``    east   66   1    y 248.22 to 521.22     ``clk``      2.5 ns  35.0%  4.442 ns
+``mcu_rx_``      north  34   1    x 812.64 to 879.84     ``mcu_clk``  7.5 ns  52.5%  6.585 ns
+``mcu_tx_``      north  1    35   x 845.28 to 878.88     ``mcu_clk``  7.5 ns  52.5%  6.585 ns
 ===============  =====  ===  ===  =====================  ===========  ======  =====  ========
 
 The budgets count from the mean arrival of the group's clock at the block's
@@ -124,12 +125,12 @@ Pin                 Dir   x (um)                Note
 ==================  ====  ====================  ==============================
 ``clk``             in    896.16                core clock, fixed
 ``mcu_clk``         in    872.16                channel clock, fixed
-``rst_n``           in    821.28                core reset, active low
-``mcu_rst_n``       in    818.40                channel reset, active low
-``test_mode``       in    813.60                low in functional operation
-``scan_en``         in    826.08                low in functional operation
+``rst_n``           in    826.08                core reset, active low
+``mcu_rst_n``       in    815.52                channel reset, active low
+``test_mode``       in    824.16                low in functional operation
+``scan_en``         in    827.04                low in functional operation
 ``scan_in[15:0]``   in    812.64 to 972.00      chain inputs
-``scan_out[15:0]``  out   814.56 to 979.68      chain outputs
+``scan_out[15:0]``  out   813.60 to 979.68      chain outputs
 ==================  ====  ====================  ==============================
 
 3. Clocks
@@ -168,23 +169,22 @@ slow corner before the registers that launch into and capture from them
 region: its leaf and branch nets keep to one of the three regions that the
 middle SRAM pair bounds. The insertion delays and SRAM leads of the tree
 are listed in the following table. They come from ``make clock-report`` on
-the tree checkpoint of release 1.2 with placement estimates, before routing
-(run S's checkpoint, reported within ``make signoff`` of run T,
-``runs/run_t.rst``), and the routed figures are in the timing models.
-Sign-off's port register skew on run T is 0.170 ns (A0) and 0.168 ns
-(B0) at the slow corner.
+the tree checkpoint of release 1.3 with placement estimates, before routing
+(run U, reported within its ``make signoff``, ``runs/run_u.rst``), and the
+routed figures are in the timing models. Sign-off's port register skew on
+run U is 0.160 ns (A0) and 0.172 ns (B0) at the slow corner.
 
 ==========================  ================  ================  ================
 Figure (ns), A0 / B0        slow              typ               fast
 ==========================  ================  ================  ================
-``clk`` latency, mean       2.792 / 2.774     1.816 / 1.809     1.249 / 1.245
-``clk`` latency, range      2.638 to 3.022    1.712 to 1.973    1.160 to 1.366
-                            / 2.617 to 2.901  / 1.694 to 1.898  / 1.157 to 1.333
-``mcu_clk`` latency, mean   1.461 / 1.502     0.942 / 0.972     0.641 / 0.663
-``mcu_clk`` latency, range  1.421 to 1.543    0.916 to 0.993    0.623 to 0.674
-                            / 1.440 to 1.591  / 0.933 to 1.026  / 0.637 to 0.694
-SRAM clock lead             0.633 to 0.751    0.379 to 0.469    0.238 to 0.304
-                            / 0.632 to 0.754  / 0.382 to 0.465  / 0.236 to 0.300
+``clk`` latency, mean       2.582 / 2.585     1.681 / 1.684     1.152 / 1.159
+``clk`` latency, range      2.434 to 2.741    1.576 to 1.787    1.080 to 1.234
+                            / 2.422 to 2.723  / 1.590 to 1.786  / 1.072 to 1.238
+``mcu_clk`` latency, mean   1.856 / 1.623     1.198 / 1.061     0.814 / 0.731
+``mcu_clk`` latency, range  1.769 to 1.964    1.143 to 1.270    0.780 to 0.867
+                            / 1.600 to 1.696  / 1.046 to 1.108  / 0.717 to 0.761
+SRAM clock lead             0.590 to 0.743    0.343 to 0.478    0.209 to 0.320
+                            / 0.627 to 0.729  / 0.380 to 0.447  / 0.240 to 0.296
 ==========================  ================  ================  ================
 
 4. Resets
@@ -243,16 +243,16 @@ synchronizer. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
 ``scan_en`` is the scan enable of every scan flip-flop and the test enable of
 all 122 clock gates, and ``test_mode`` routes both resets around their
 synchronizers. The chains are listed in the following table as traced on the
-final netlists of run T (release 1.2). B0 holds the same chains in the same
+final netlists of run U (release 1.3). B0 holds the same chains in the same
 order.
 
 =========  ===========  ==========  ===================
 Chains     Clock        Flip-flops  Load at 25 MHz
 =========  ===========  ==========  ===================
-0 to 14    ``clk``      1000 or     40.0 us
-                        1001
+0 to 14    ``clk``      1001 or     40.1 us
+                        1002
 15         ``mcu_clk``  478         19.1 us
-all        both         15,488
+all        both         15,504
 =========  ===========  ==========  ===================
 
 5.2 Shift mode
@@ -289,8 +289,8 @@ number of cycles, with no unknown or wrong bit. It passed on run H of A0
 (64 s) and of B0 (56 s), on run J5 of A0 (51 s) and of B0 (48 s), and on
 run K of A0 (85 s) and of B0 (109 s), and within ``make signoff`` on
 run L of A0 (48 s) and of B0 (42 s), on run Q of A0 (61 s) and of
-B0 (60 s), and on run T (release 1.2) of A0 (84 s) and of B0
-(105 s).
+B0 (60 s), on run T (release 1.2) of A0 (84 s) and of B0 (105 s), and
+on run U (release 1.3) of A0 (119 s) and of B0 (117 s).
 
 6. Power grid
 =============
@@ -358,11 +358,11 @@ figures in the following table meet the block's 1.0%.
 ==========  =================  =================  ===============================
 Layout      Static drop, VDD   Static drop, VSS   Workload power at typical
 ==========  =================  =================  ===============================
-A0          0.076% (run T)     0.078% (run T)     118.7 mW (run T)
-B0          0.089% (run T)     0.120% (run T)     118.3 mW (run T)
+A0          0.082% (run U)     0.091% (run U)     117.7 mW (run U)
+B0          0.086% (run U)     0.107% (run U)     117.3 mW (run U)
 ==========  =================  =================  ===============================
 
-At 1.2 V, 118.7 mW is about 99 mA on each rail. The block uses under a
+At 1.2 V, 117.7 mW is about 98 mA on each rail. The block uses under a
 fifth of its 1.0% share, so the chip's 2.0% is not reduced by the block.
 
 7. B0 differences
@@ -383,13 +383,13 @@ west, east and south pins  places of section 2             the same layer, shape
 macros                     places of the floorplan         A0's places and orientations
 TopMetal1 VDD straps       to y 1,621.84                   to y 1,417.72
 feed points                418 VDD, 370 VSS                380 VDD, 333 VSS
-utilization                45.9% (run T)                   54.2% (run T)   
+utilization                45.6% (run U)                   53.8% (run U)   
 =========================  ==============================  ==============================
 
 Sign-off of B0 checks the logic, the ports and the pin order against A0's
-final database (frozen, 3 of 3 in runs H, J5, K, L, Q and T). ``make compare-pins`` compares
+final database (frozen, 3 of 3 in runs H, J5, K, L, Q, T and U). ``make compare-pins`` compares
 the final DEFs of both layouts and fails on any west, east or south pin that
-moved. It passed on 991 pins in runs H, J5, K, L, Q and T.
+moved. It passed on 991 pins in runs H, J5, K, L, Q, T and U.
 
 8. Hand-off views
 =================
@@ -443,50 +443,45 @@ are also committed in ``views/a0/`` and ``views/b0/``, and sign-off's
 9. Status
 =========
 
-Release 1.2 (tag ``v1.2``, commit 8779154) holds the views of run T
-(``runs/run_t.rst``): the repaired RTL of commit 91260ab was built from an
-empty folder at seven threads a stage up to detailed routing (run S), the
-routed rounds and final stages ran in the same folder with the mended
-routed repair, and the sign-off runs of ``make signoff`` on the commit
-that adds the views of that build gave SIGNOFF PASS for A0 and B0 (B0's
-run was repeated alone after the first was ended for want of memory).
-``signoff run --release`` then passed on both. Release 1.2 keeps the
-outlines, macros, port list, edges, layers and spans of release 1.1; its
-logic carries nine repairs at the ports (``runs/rtl_repairs.rst``), and
-962 of the 991 pins stand at new places along their edges, so the chip
-takes release 1.2's pin files. The README's table of targets gives every
-target with its figure, and ``signoff/pending`` lists the open own
-targets (the tree's spread, insertion delay, trims and buffers; the
-margins of the SRAM pins; the routed recovery stage; B0's utilization;
-the logic cell ceiling). Release 1.1 (tag ``v1.1``, commit bd74806) held
-the views of run Q, and release 1.0 (tag ``v1.0``, commit ac99a4f) those
-of run L.
+Release 1.3 (tag ``v1.3``) holds the views of run U (``runs/run_u.rst``).
+It carries two RTL repairs after release 1.2, the tag compare with the
+most recent IU ending only on that IU's own answer and a command response
+of the wrong length dropped whole, and one flow change: the SRAM pins get
+no antenna diodes of their own. Run U built both layouts from an empty folder at
+seven threads a stage, and ``make signoff`` on the commit that adds the
+views of that build gave SIGNOFF PASS for A0 and B0. Release 1.3 keeps
+the outlines, macros, port list, edges, layers, pitches and shapes of
+release 1.2, and 957 of the 991 pins stand at new places along their
+edges, so the chip takes release 1.3's pin files. The README's table of
+targets gives every target with its figure, and ``signoff/pending``
+lists the open own targets (the tree's spread, insertion delay, trims
+and buffers; the margins of SRAM pins; the routed recovery stage; A0's
+cells read in B0's core; the logic cell ceiling). Release 1.2 (tag
+``v1.2``, commit 8779154) held the views of run T, release 1.1 (tag
+``v1.1``, commit bd74806) those of run Q, and release 1.0 (tag ``v1.0``,
+commit ac99a4f) those of run L.
 
-The sign-off figures of both layouts in run T are listed in the following
+The sign-off figures of both layouts in run U are listed in the following
 table.
 
 ==================  ==============================  ==============================
-Check               A0, run T                       B0, run T
+Check               A0, run U                       B0, run U
 ==================  ==============================  ==============================
 routed repair       three rounds, the clock round   three rounds, the clock round
                     and a last round                and a last round
-setup, slow         +0.076 ns, met                  +0.097 ns, met
-hold                +0.017 ns (fast), met           +0.050 ns (fast), met
+setup, slow         +0.087 ns, met                  +0.176 ns, met
+hold                +0.050 ns (fast), met           +0.051 ns (fast), met
 capacitance         met, worst an SRAM output at    met, worst an SRAM output at
-                    61.57 fF of its 64 fF           62.06 fF of its 64 fF
-port register skew  0.170 ns, met                   0.168 ns, met
-clock slew, typ     115.2 ps, met                   114.9 ps, met
+                    62.52 fF of its 64 fF           56.01 fF of its 64 fF
+slew, slow          met, worst an SRAM data input   met, worst an SRAM data input
+                    at 0.512 of 0.595 ns            at 0.592 of 0.595 ns
+port register skew  0.160 ns, met                   0.172 ns, met
+clock slew, typ     112.6 ps, met                   108.8 ps, met
 routing, LVS        pass, LVS 11 of 11              pass, LVS 11 of 11
 DRC                 pass, 862 rules                 pass, 862 rules
 views check         pass at every corner            pass at every corner
 ==================  ==============================  ==============================
 
-A command response packet of the wrong length is not dropped whole in
-release 1.2 (``runs/rtl_repairs.rst``, section 2). The RTL after release
-1.2 repairs it, together with the tag compare with the most recent IU, and
-leaves the SRAM pins without antenna diodes of their own
-(``runs/run_u.rst``). Its layout, run U, is built but not signed off, and
-its views are not in ``views/``, so the pins, clocks, power and outline
-figures of this datasheet are release 1.2's. With the repair the host sees
-a command response's ERDY only after the microcontroller has sent the
-packet's last word.
+With the repair of the wrong-length response the host sees a command
+response's ERDY only after the microcontroller has sent the packet's last
+word.

@@ -1,5 +1,5 @@
 =====================================================================
-A0 and B0 run U: three repairs after release 1.2
+A0 and B0 run U: three repairs after release 1.2 (release 1.3)
 =====================================================================
 
 1. Repairs
@@ -182,31 +182,93 @@ tree buffers                      2,524 / 2,535           2,504 / 2,509
 The flow's tree scripts did not change, so the differences come from the
 netlist and its placement.
 
-6. Not run and open
-===================
+6. Sign-off
+===========
 
-- The sign-off runs of run U are not made. A0's final database, which
-  A0's own run and B0's frozen check need, was written at 22:25, and
-  ``make signoff`` takes about 75 minutes. The views of run U are not
-  committed, so ``views/`` still holds release 1.2's.
+Commit 0a56b3e copied the views of run U into ``views/``, and ``make
+signoff THREADS=7`` ran on it in the same clone and folder from 22:55 to
+00:25 (89 min). ``make`` found every stage current, since the commits
+after e85f86a change documents, the pending list and the views, none of
+them an input of a flow stage. The clone stands outside the project's
+usual folder, where the specification's locked limits cannot be read, so
+sign-off's ``lock`` check was not applicable in these runs; ``make test``
+runs it on every commit, and the ``--release`` runs of section 7 ran it.
+The verdicts are listed in the following table.
+
+========  ====================================================================
+Revision  ``signoff run signoff/satl_REV.toml -j 7 --record``
+========  ====================================================================
+A0        SIGNOFF PASS: 29 passed; N/A lock, frozen, levels, faults, record
+B0        SIGNOFF PASS: 30 passed; N/A lock, levels, faults, record
+========  ====================================================================
+
+B0's ``frozen`` check passed 3 of 3 against A0's final database. The
+figures of the record runs (``runs/signoff.csv`` and each run's report)
+are listed in the following table.
+
+==============================  ========================================  ========================================
+Figure                          A0                                        B0
+==============================  ========================================  ========================================
+setup, slow                     +0.087 ns                                 +0.176 ns
+hold, fast                      +0.050 ns                                 +0.051 ns
+worst capacitance               SRAM ``A_DOUT[31]``, 62.52 of 64 fF       SRAM ``A_DOUT[27]``, 56.01 of 64 fF
+worst slew, slow                SRAM ``A_DIN[55]``, 0.512 of 0.595 ns     SRAM ``A_DIN[21]``, 0.592 of 0.595 ns
+port register skew, slow        0.160 ns                                  0.172 ns
+clock slew, typical             112.6 ps                                  108.8 ps
+workload power, typical         117.7 mW (clock network 27.8 mW)          117.3 mW (clock network 27.9 mW)
+static IR drop, VDD / VSS       0.082% / 0.091%                           0.086% / 0.107%
+LVS                             11 of 11, 217,109 instances               11 of 11, 207,568 instances
+DRC                             862 rules, none violated                  862 rules, none violated
+logic cells (``size``)          66,774, 15,504 registers                  the same netlist
+==============================  ========================================  ========================================
+
+``make signoff`` exited with status 2, for two of the project's own
+checks:
+
+- the clock reports fail on the tree's spread, ``clk`` 0.308 ns (A0) and
+  0.301 ns (B0) and A0's ``mcu_clk`` 0.195 ns, against 150 ps
+  (``signoff/pending``, clock_skew);
+- the floorplan check fails on A0: its cells, read in the B0 core, take
+  54.1% (``signoff/pending``, b0_utilization). On B0 it passed at 53.8%.
+
+Every other check of ``make signoff`` passed: the scan shift (16 chains,
+15,504 flip-flops, 119 s on A0 and 117 s on B0), the views check (timing
+models within 0.39 ps (A0) and 0.23 ps (B0) of flat timing), the pin
+comparison (991 pins, no finding) and the four-state reset run (2
+passed). The pictures ``a0_route.png`` and ``b0_route.png`` are drawn
+from run U's final GDS.
+
+7. Release runs and open items
+==============================
+
+``signoff run signoff/satl_REV.toml --release -j 7`` ran on each revision
+on commit 0e321e7, which adds the record of section 6 and the pictures,
+in an output folder of its own, from a clone in the project's usual
+folder whose ``build`` link led to run U's build folder, from 00:33 to
+01:04. A0 gave SIGNOFF PASS with 31 passed (N/A frozen, levels, faults)
+and B0 SIGNOFF PASS with 32 passed (N/A levels, faults). ``lock`` passed
+3 of 3 and ``record`` 18 of 18 on each, and B0's ``frozen`` 3 of 3. Their
+DRC leaves out the kit's extra rules on a release of over 10,000 cells,
+which the runs of section 6 passed with all 862 rules.
+
+The following items stay open.
+
 - B0's last round leaves one clock buffer output, ``clock_clk_573/X``,
   at 0.28 pF, over the rounds' 0.27 pF margin and under the SDC's 0.3 pF
   (its ``9_eco_electrical_after.rpt``).
-- The picture ``run_u_b0_route.png`` (``make REV=b0 final-image``) is
-  B0's only.
+- B0's worst slew at sign-off is an SRAM data input at 0.592 of 0.595 ns,
+  and A0's worst capacitance an SRAM output at 62.52 of 64 fF, both
+  within 10% of their limits (``signoff/pending``, capacitance_margin).
 - The views of run U put 957 of the 991 pins at other places than
-  release 1.2's, on the same edges and layers (up to 343 um), so the chip
-  would take run U's pin files. A flow step that holds a release's pin
-  places is not written.
+  release 1.2's, on the same edges and layers (up to 343 um), and the
+  pins of the east edge's port 0 and of the north edge take a shorter
+  span, so the chip takes run U's pin files. A flow step that holds a
+  release's pin places is not written.
+- ``buffer_slew_drivers`` in ``flow/eco_final.tcl`` repeats the insertion
+  loop of ``buffer_weak_drivers``; one procedure would serve both, and
+  the change would run the last round again.
 
-The project's own checks of ``make signoff`` other than the sign-off runs
-and the floorplan check ran on run U's final databases after 22:28 and
-passed: the scan shift (16 chains, 15,504 flip-flops, 88 s on A0 and 82 s
-on B0), the views check (38 items on each revision, timing models within
-0.39 ps (A0) and 0.23 ps (B0) of flat timing), the pin comparison (991 pins, no
-finding) and the four-state reset run (2 passed).
-
-7. RTL checks and CI
+8. RTL checks and CI
 ====================
 
 ``signoff run signoff/satl_a0.toml --only lock,design,bench,mutants,coverage``

@@ -90,8 +90,8 @@ run_s A0 (91260ab)              round two, stopped    -3.85     -232.57    +0.02
 run_s B0 (91260ab)              round two, stopped    -0.93     -33.12     +0.04      0         0    1.624
 run_t A0 (f1a31e2)              make signoff          +0.08     0.00       +0.02      0         0    1.688
 run_t B0 (f1a31e2)              make signoff          +0.10     0.00       +0.05      0         0    1.680
-run_u A0 (fcdc74c, e85f86a)     last round            +0.09     0.00       +0.04      0         0    1.675
-run_u B0 (fcdc74c, e85f86a)     last round            +0.18     0.00       +0.05      0         0    1.666
+run_u A0 (0a56b3e)              make signoff          +0.09     0.00       +0.05      0         0    1.675
+run_u B0 (0a56b3e)              make signoff          +0.18     0.00       +0.05      0         0    1.666
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -177,10 +177,12 @@ that build; its rows give sign-off's slack check of the record runs (B0's
 repeated alone), the router's count of the last round and the floorplan
 check's area on the final DEF. Its layouts are release 1.2's.
 Run U (``run_u``) built the RTL repaired after release 1.2 (commit fcdc74c)
-with the SRAM diodes left out (commit 467db09) from an empty folder; its
-rows give the flow's final timing report after the last round with
-commit e85f86a and the floorplan check's area on the final DEF. It is not
-signed off.
+with the SRAM diodes left out (commit 467db09) from an empty folder, ran
+the last round with commit e85f86a and ``make signoff`` on commit
+0a56b3e, which adds the views of that build; its rows give sign-off's
+slack check of the record runs, the router's count of the last round and
+the floorplan check's area on the final DEF. Its layouts are release
+1.3's.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture
@@ -199,14 +201,11 @@ by ``scripts/layout_image.py`` with the colours below.
 ``run_p_a0_route.png`` and ``run_p_b0_route.png`` show the routed A0 and
 B0 of run P, drawn from its final GDS files in the same way.
 
-``run_u_b0_route.png`` shows the routed B0 of run U (not signed off),
-drawn from its final GDS through ``make final-image`` in the same way.
-
-``a0_route.png`` and ``b0_route.png`` show the routed A0 and B0 of run T
-(release 1.2), drawn from its final GDS through ``make final-image``:
-Metal2 red, Metal3 green, Metal4 yellow and Metal5 blue. The pictures of
-releases 1.0 (run K's GDS, which run L rebuilt unchanged) and 1.1 (run Q)
-are in their commits. Metal5 carries most of the long horizontal routes between the west
+``a0_route.png`` and ``b0_route.png`` show the routed A0 and B0 of run U
+(release 1.3), drawn from its final GDS by ``scripts/layout_image.py`` as
+``make final-image`` calls it: Metal2 red, Metal3 green, Metal4 yellow
+and Metal5 blue. The pictures of releases 1.0 (run K's GDS, which run L
+rebuilt unchanged), 1.1 (run Q) and 1.2 (run T) are in their commits. Metal5 carries most of the long horizontal routes between the west
 pins and the drive ports, over both halves of the logic.
 
 ``a0_congestion.png`` shows the overflow of ``a0_global_route`` per 20 um
@@ -222,6 +221,7 @@ laid where no track is free, and the cluster north-west of the pair is the
 horizontal overflow that the layer reductions then removed. Runs C2 and D
 ended with no overflow, so their maps are empty.
 
-``signoff.csv`` holds the main figures of sign-off run 3 of ``a0_full_pass``.
-It is written by ``signoff run signoff/satl_a0.toml --record`` and is not
+``signoff.csv`` holds the main figures of the last record runs of both
+revisions, those of run U's ``make signoff`` on commit 0a56b3e. It is
+written by ``signoff run signoff/satl_REV.toml --record`` and is not
 edited by hand.
