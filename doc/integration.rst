@@ -456,7 +456,9 @@ edges, so the chip takes release 1.3's pin files. The README's table of
 targets gives every target with its figure, and ``signoff/pending``
 lists the open own targets (the tree's spread, insertion delay, trims
 and buffers; the margins of SRAM pins; the routed recovery stage; A0's
-cells read in B0's core; the logic cell ceiling). Release 1.2 (tag
+cells read in B0's core; the logic cell ceiling; antenna ratios of up to
+249.5 at gates inside the SRAMs that a stricter copy of the kit's
+antenna deck reads, against 200, while sign-off's checks pass). Release 1.2 (tag
 ``v1.2``, commit 8779154) held the views of run T, release 1.1 (tag
 ``v1.1``, commit bd74806) those of run Q, and release 1.0 (tag ``v1.0``,
 commit ac99a4f) those of run L.

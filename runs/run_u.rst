@@ -264,6 +264,27 @@ The following items stay open.
   pins of the east edge's port 0 and of the north edge take a shorter
   span, so the chip takes run U's pin files. A flow step that holds a
   release's pin places is not written.
+- Antenna ratios at SRAM pins. Sign-off's antenna check (OpenROAD's,
+  on the kit's abstracts) and its DRC pass, but the kit's antenna deck
+  made stricter as the sign-off command's closing notes give it (no
+  credit for a driver that only a higher metal joins; KLayout, about 33
+  minutes a run) reads, on run U's final GDS, cumulative Metal3 ratios
+  over the 220 that those notes let stand at gates inside the SRAMs: on
+  A0 249.5 and 223.9 (two gates of ``u_port0.u_segbuf.u_bank2``), on B0
+  238.8 and 234.3 (``u_port0.u_segbuf.u_bank3``) and 220.1
+  (``u_port1.u_segbuf.u_bank2``). The gates lie under the address and
+  clock pins; B0's two nets of 234.3 and 220.1 are most likely those of
+  ``A_CLK``. The other markers read 200.0 to 207.0. Run on release 1.2's
+  B0 GDS (run T, a diode at every SRAM pin), the same deck read at most
+  201.9, and run on the kit's SRAM GDS alone it reads nothing, so these
+  come from the SRAM pins' routes without their own diodes (commit
+  467db09). OpenROAD reads the same nets from the abstracts' gate areas
+  at about a third of these ratios (``A_CLK`` of B0's
+  ``u_port0.u_segbuf.u_bank3``: 77.35 at Metal3), so antenna repair
+  leaves them. The repair is not made; it needs a run-time copy of the
+  SRAM abstract with the gate areas of the GDS, or diodes at the SRAM
+  clock and address pins again, and a routed pass and sign-off
+  (``signoff/pending``, antenna_strict).
 - ``buffer_slew_drivers`` in ``flow/eco_final.tcl`` repeats the insertion
   loop of ``buffer_weak_drivers``; one procedure would serve both, and
   the change would run the last round again.
@@ -279,6 +300,7 @@ and 28 of 30 and 20 of 20 mutants caught. The two survivors are release
 stuck at 1 in a bank wrapper), and every mutant drawn in the new store and
 compare logic was caught. The CI rehearsal (a clean clone, empty HOME,
 ``.ci/run`` at the lowest priority beside run U's routed rounds) gave rc 0
-in 2,010 s on commit 10e06a8 and in 1,367 s on commit 7dd5c46. The
-commits after 7dd5c46 change the last routed round, which CI does not
-run, the text of pending rows and documents.
+in 2,010 s on commit 10e06a8 and in 1,367 s on commit 7dd5c46, and
+on commit 94ed7be (release documents, beside two runs of the stricter
+antenna deck) in 1,629 s. The commits after 94ed7be change documents
+and the text of pending rows.

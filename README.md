@@ -450,7 +450,19 @@ What stays open in release 1.3 is listed in `signoff/pending`:
   output at 0.28 pF, over the rounds' 0.27 pF and under the SDC's 0.3 pF;
 - the recovery on the routed database is not written;
 - the logic cells exceed the 64,000 that the specification's limits give
-  as the ceiling (cell_ceiling).
+  as the ceiling (cell_ceiling);
+- antenna ratios at SRAM pins (antenna_strict): sign-off's antenna and
+  DRC checks pass, but the kit's antenna deck made stricter as the
+  sign-off command's closing notes give it (no credit for a driver that
+  only a higher metal joins), run on the final GDS, reads gates inside
+  the SRAMs at cumulative Metal3 ratios of up to 249.5 (A0, two gates of
+  `u_port0.u_segbuf.u_bank2`) and 238.8 (B0, three gates of
+  `u_port0.u_segbuf.u_bank3` and `u_port1.u_segbuf.u_bank2`) against
+  200, where those notes let up to 220 stand. Release 1.2's B0, with a
+  diode at every SRAM pin, read at most 201.9 in the same run. OpenROAD
+  reads the same nets from the kit's SRAM abstracts, whose gate areas
+  give about a third of these ratios (77 for `A_CLK` of B0's
+  `u_port0.u_segbuf.u_bank3`), so antenna repair leaves them.
 
 Also open, outside the pending list: 957 of the 991 pins moved against
 release 1.2, on the same edges and layers (a flow step that holds the pin
@@ -487,7 +499,7 @@ are in their commits and in `runs/run_l.rst`, `runs/run_q.rst` and
 | slew, capacitance, fanout | Liberty and SDC | met; SRAM output at 62.52 of 64 fF, worst slew (SRAM data input) 0.512 of 0.595 ns | met; SRAM output at 56.01 of 64 fF, worst slew (SRAM data input) 0.592 of 0.595 ns, one clock buffer output at 0.28 pF after the last round | met; 10% margin open on SRAM pins and B0's clock buffer |
 | SRAM clock lead | 0.5 to 0.8 ns | 0.590 to 0.743 ns (tree checkpoint) | 0.627 to 0.729 ns (tree checkpoint) | met |
 | global route overflow | 0 | 0 | 0 | met |
-| routing, antenna | clean | routing 6 of 6 (0 violations), antenna 1 of 1 | routing 6 of 6 (0 violations), antenna 1 of 1 | met |
+| routing, antenna | clean | routing 6 of 6 (0 violations), antenna 1 of 1; stricter deck: SRAM gates up to 249.5 | routing 6 of 6 (0 violations), antenna 1 of 1; stricter deck: SRAM gates up to 238.8 | met at sign-off; stricter deck over 220 open (`antenna_strict`) |
 | DRC, LVS | clean | DRC pass (862 rules), LVS 11 of 11 (217,109 instances) | DRC pass (862 rules), LVS 11 of 11 (207,568 instances) | met |
 | RTL to layout (`rtl`), equivalence, gate simulation | pass | rtl 6 of 6, equiv 6 of 6, gatesim 24 of 24 | rtl 6 of 6, equiv 6 of 6, gatesim 24 of 24 | met |
 | locked limits (`lock`) | equal to the specification's | 3 of 3 (`--release` run) | 3 of 3 (`--release` run) | met |
@@ -538,10 +550,10 @@ points, pin comparison, views check, four-state reset run), `signoff run
 signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`, the A0
 flow through placement with the early sign-off and the floorplan check
 (`make flow-ci`), and then B0 through placement from that A0 placement with
-the same two checks. The CI rehearsal on a clean clone with an empty HOME passed in 1,367 s on
-commit 7dd5c46, at the lowest priority beside routed rounds of run U; the
-commits after it change the last routed round, which CI does not run, the
-text of pending rows and documents. One pytest case is skipped
+the same two checks. The CI rehearsal on a clean clone with an empty HOME
+passed in 1,629 s on commit 94ed7be, at the lowest priority beside two
+runs of the stricter antenna deck; the commits after it change documents
+and the text of pending rows. One pytest case is skipped
 in `make test`: `tests/test_scan_shift.py`'s full-netlist shift run, which
 needs a built netlist and runs with `SCAN_SHIFT_TEST=1`; `make signoff`
 runs the scan shift on each final netlist (`make scan-shift`). Other
