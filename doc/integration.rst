@@ -443,7 +443,7 @@ are also committed in ``views/a0/`` and ``views/b0/``, and sign-off's
 9. Status
 =========
 
-Release 1.3 (tag ``v1.3``) holds the views of run U (``runs/run_u.rst``).
+Release 1.3 (tag ``v1.3``, commit 6ebd827) holds the views of run U (``runs/run_u.rst``).
 It carries two RTL repairs after release 1.2, the tag compare with the
 most recent IU ending only on that IU's own answer and a command response
 of the wrong length dropped whole, and one flow change: the SRAM pins get

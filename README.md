@@ -1,14 +1,18 @@
 # Ukulele-SATL
 
-**Status: release 1.3 (tag `v1.3`) is the signed-off release: SIGNOFF
-PASS for A0 and B0 (run U, `runs/run_u.rst`).** It carries three repairs
-after release 1.2 (section "Release 1.3"): the tag compare with the most
-recent IU ends only on that IU's own answer, a command response of the
-wrong length is dropped whole, and the SRAM pins get no antenna diodes of
-their own, which brings B0's cells to 53.8% of its core less macros,
-within the 54% target. Two of the project's own checks in `make signoff`
-still fail, as listed in `signoff/pending`: the clock tree's spread, and
-the floorplan check's reading of A0's cells in the B0 core (54.1%).
+**Status: release 1.3 (commit 6ebd827, tag `v1.3`) is the signed-off
+release: SIGNOFF PASS for A0 and B0 (run U, `runs/run_u.rst`).** It
+carries three repairs after release 1.2 (section "Release 1.3"): the tag
+compare with the most recent IU ends only on that IU's own answer, a
+command response of the wrong length is dropped whole, and the SRAM pins
+get no antenna diodes of their own, which brings B0's cells to 53.8% of
+its core less macros, within the 54% target. Two of the project's own
+checks in `make signoff` still fail, as listed in `signoff/pending`: the
+clock tree's spread, and the floorplan check's reading of A0's cells in
+the B0 core (54.1%). A stricter copy of the kit's antenna deck, which
+sign-off does not run, reads gates inside the SRAMs at antenna ratios of
+up to 249.5 against 200 since the SRAM pins lost their diodes
+(`antenna_strict`); that repair is not made.
 
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
 controller, built as one flat block (`satl`) in IHP SG13G2 at 140 MHz with
@@ -333,8 +337,9 @@ change.
 
 ## Release 1.3
 
-Release 1.3 is the commit tagged `v1.3` where the tag has travelled with
-the copy. It holds the RTL of commit fcdc74c, the flow of commit e85f86a
+Release 1.3 is commit 6ebd827 (`6ebd827e079696dab10ffe08e6b4c60c72ab6bbc`),
+tagged `v1.3` where the tag has travelled with the copy; `git checkout
+6ebd827` builds it. It holds the RTL of commit fcdc74c, the flow of commit e85f86a
 and the views of run U (`runs/run_u.rst`).
 
 Top-level simulation of release 1.2 found two more defects at the ports,
