@@ -281,7 +281,9 @@ The following items stay open.
   467db09). OpenROAD reads the same nets from the abstracts' gate areas
   at about a third of these ratios (``A_CLK`` of B0's
   ``u_port0.u_segbuf.u_bank3``: 77.35 at Metal3), so antenna repair
-  leaves them. The repair is not made; it needs a run-time copy of the
+  leaves them: the kit's abstract gives every SRAM pin a gate area of
+  0.20085 um2, about three times what the GDS connects to these pins by
+  that ratio. The repair is not made; it needs a run-time copy of the
   SRAM abstract with the gate areas of the GDS, or diodes at the SRAM
   clock and address pins again, and a routed pass and sign-off
   (``signoff/pending``, antenna_strict).
