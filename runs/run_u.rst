@@ -283,7 +283,11 @@ The following items stay open.
   ``u_port0.u_segbuf.u_bank3``: 77.35 at Metal3), so antenna repair
   leaves them: the kit's abstract gives every SRAM pin a gate area of
   0.20085 um2, about three times what the GDS connects to these pins by
-  that ratio. The repair is not made; it needs a run-time copy of the
+  that ratio. With 0.066 um2 on every SRAM pin in a scratch copy of the
+  abstracts, ``check_antennas`` on the final DEFs finds 154 (A0) and 127
+  (B0) nets over the limit, against none with the kit's abstracts, so
+  one gate area for every pin does not match the GDS either; each pin's
+  gate area is to be measured from the kit's SRAM GDS first. The repair is not made; it needs a run-time copy of the
   SRAM abstract with the gate areas of the GDS, or diodes at the SRAM
   clock and address pins again, and a routed pass and sign-off
   (``signoff/pending``, antenna_strict).
