@@ -1200,11 +1200,11 @@ within the block's 1.0% (``runs/a0_full_pass.rst``).
 10. Scan
 ========
 
-Scan uses 16 chains. Chains 0 to 14 hold the ``clk`` domain, 983 or 984
-flip-flops each, and chain 15 holds the ``mcu_clk`` domain with 478
-flip-flops, 15,229 in all, and no chain crosses clocks (chains traced on the
-final netlists of A0 run G3 and B0 run G). At 25 MHz a chain of 984 loads
-in 39 us. Flip-flops are replaced by scan flip-flops before the power
+Scan uses 16 chains. Chains 0 to 14 hold the ``clk`` domain, 1,001 or
+1,002 flip-flops each, and chain 15 holds the ``mcu_clk`` domain with 478
+flip-flops, 15,504 in all, and no chain crosses clocks (chains traced on the
+final netlists of run U, release 1.3). At 25 MHz a chain of 1,002 loads
+in 40 us. Flip-flops are replaced by scan flip-flops before the power
 grid is built and stitched in placement order. No chain ends on the first
 stage of a synchronizer. Clock gates take ``scan_en`` as their test enable,
 and ``test_mode`` routes ``rst_n`` and ``mcu_rst_n`` around their
