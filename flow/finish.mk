@@ -6,7 +6,7 @@
 
 TIMED = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(LOGS)/$(1).time
 
-FINISH_STAMPS = $(addprefix $(STAMPS)/,detail_route.hash extract_route.hash eco.hash eco2.hash eco3.hash eco_clock.hash eco_final.hash fill.hash final.hash views.hash)
+FINISH_STAMPS = $(addprefix $(STAMPS)/,detail_route.hash extract_route.hash eco.hash eco2.hash eco3.hash eco_clock.hash eco_final.hash eco_antenna.hash fill.hash final.hash views.hash)
 $(FINISH_STAMPS): $(SRAM_VIEWS)
 
 # ----------------------------------------------------------------------------
@@ -87,7 +87,23 @@ CLOCK_EDITS = $(if $(filter levels,$(CLOCK_TREE)),flow/eco_clock_$(REV).tcl)
 $(eval $(call eco_round,eco_clock,eco3,$(BUILD_DIR)/eco3,../eco3/,flow/eco_clock.tcl $(CLOCK_EDITS)))
 $(eval $(call eco_round,eco_final,eco_clock,$(BUILD_DIR)/eco_clock,../eco_clock/,flow/eco_final.tcl))
 
-LAST_ECO = eco_final
+# Then the antenna round (eco_antenna.tcl): SRAM inputs judged with the
+# metal that the macro connects to the gate inside, measured from the
+# kit's SRAM layouts (scripts/sram_antenna.py), where the routing stage
+# and the rounds judge them without it (run U: address nets of three SRAMs
+# at 220.1 to 249.5 in the kit's deck made stricter, against 200).
+SRAM_GDS_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+SRAM_ANTENNA = $(foreach cell,$(SRAM_CELLS),$(BUILD_DIR)/kit/$(cell)_antenna.csv)
+
+$(BUILD_DIR)/kit/%_antenna.csv: $(SRAM_GDS_DIR)/%.gds $(KIT_LEF_DIR)/%.lef scripts/sram_antenna.py
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/sram_antenna.py -rd gds=$(SRAM_GDS_DIR)/$*.gds -rd lef=$(KIT_LEF_DIR)/$*.lef -rd csv=$@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+$(STAMPS)/eco_antenna.hash: $(SRAM_ANTENNA)
+$(eval $(call eco_round,eco_antenna,eco_final,$(BUILD_DIR)/eco_final,../eco_final/,flow/eco_antenna.tcl flow/sram_antenna.tcl $(SRAM_ANTENNA)))
+
+LAST_ECO = eco_antenna
 
 $(STAMPS)/fill.hash: FORCE $(STAMPS)/$(LAST_ECO).done
 	$(call hash_inputs,$(BUILD_DIR)/$(LAST_ECO)/9_eco.odb flow/fill.tcl $(COMMON_TCL))

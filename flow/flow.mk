@@ -47,6 +47,7 @@ STAMPS = $(BUILD_DIR)/stamps
 LOGS   = $(BUILD_DIR)/logs
 
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+KIT_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_CELLS  = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 SRAM_VIEWS  = $(foreach cell,$(SRAM_CELLS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(BUILD_DIR)/kit/$(cell)_$(corner).lib))
 
