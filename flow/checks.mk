@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : scan shift, pin comparison and path shares
+# checks.mk : scan shift, pin comparison, path shares, views and antennas
 # ============================================================================
 
 REV           ?= a0
@@ -58,3 +58,45 @@ path-shares:
 check-views:
 	$(CHECKS_PYTHON) scripts/check_views.py --views build/$(REV)/views --def build/$(REV)/11_final.def \
 	  --work build/$(REV)/check_views --threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Stricter antenna deck on the final GDS
+# ----------------------------------------------------------------------------
+
+# The kit's antenna deck credits a gate with any diode or driver on its
+# net, also one that only a higher metal joins. The stricter copy, made
+# at run time by the sed recipe of the sign-off command's closing notes,
+# credits a diode only at the layers that join it, and so reads the
+# ratios that a long wire builds up before the driver is joined, as at the
+# SRAM inputs. A ratio up to 10% over the rule's limit may stand
+# (scripts/check_antenna_strict.py). A substitution that finds nothing to
+# replace stops the target, since the copy would then not be stricter.
+# The deck takes about 35 minutes a layout on one thread, so it runs
+# beside make signoff (make antenna-strict REV=a0), not in CI.
+ANTENNA_DECK_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STRICT_DECK   = build/antenna_strict/antenna_strict.drc
+ANTENNA_STRICT_GDS   ?= build/$(REV)/11_final.gds
+ANTENNA_STRICT_DIR   ?= build/antenna_strict/$(REV)
+ANTENNA_STRICT_THREADS ?= 2
+
+.PHONY: antenna-strict
+$(ANTENNA_STRICT_DECK): $(ANTENNA_DECK_DIR)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|" $< > $@.new
+	@for pattern in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' \
+	  "script_dir = '$(ANTENNA_DECK_DIR)'"; do \
+	  grep -qF "$$pattern" $@.new || { echo "FAIL antenna_strict: the deck has no line to make stricter for: $$pattern"; rm -f $@.new; exit 1; }; \
+	done
+	@mv $@.new $@
+
+antenna-strict: $(ANTENNA_STRICT_DECK)
+	@test -f $(ANTENNA_STRICT_GDS) || { echo "FAIL antenna_strict: $(ANTENNA_STRICT_GDS) not found"; exit 1; }
+	@mkdir -p $(ANTENNA_STRICT_DIR)
+	@rm -f $(ANTENNA_STRICT_DIR)/antenna_strict.lyrdb
+	klayout -b -r $(ANTENNA_STRICT_DECK) -rd input=$(ANTENNA_STRICT_GDS) -rd topcell=$(SATL_TOP) \
+	  -rd report=$(ANTENNA_STRICT_DIR)/antenna_strict.lyrdb -rd threads=$(ANTENNA_STRICT_THREADS) \
+	  > $(ANTENNA_STRICT_DIR)/antenna_strict.log 2>&1 \
+	  || { tail -n 20 $(ANTENNA_STRICT_DIR)/antenna_strict.log; echo "FAIL antenna_strict: the deck stopped"; exit 1; }
+	$(CHECKS_PYTHON) scripts/check_antenna_strict.py $(ANTENNA_STRICT_DIR)/antenna_strict.lyrdb
+
