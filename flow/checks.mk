@@ -73,10 +73,12 @@ check-views:
 # replace stops the target, since the copy would then not be stricter.
 # The deck takes about 35 minutes a layout on one thread, so it runs
 # beside make signoff (make antenna-strict REV=a0), not in CI.
+# Each revision writes its own copy of the deck, so that two runs side by
+# side do not write the same file.
 ANTENNA_DECK_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_STRICT_DECK   = build/antenna_strict/antenna_strict.drc
 ANTENNA_STRICT_GDS   ?= build/$(REV)/11_final.gds
 ANTENNA_STRICT_DIR   ?= build/antenna_strict/$(REV)
+ANTENNA_STRICT_DECK   = $(ANTENNA_STRICT_DIR)/antenna_strict.drc
 ANTENNA_STRICT_THREADS ?= 2
 
 .PHONY: antenna-strict
