@@ -72,7 +72,10 @@ check-views:
 # (scripts/check_antenna_strict.py). A substitution that finds nothing to
 # replace stops the target, since the copy would then not be stricter.
 # The deck takes about 35 minutes a layout on one thread, so it runs
-# beside make signoff (make antenna-strict REV=a0), not in CI.
+# beside make signoff (make antenna-strict REV=a0), not in CI. The deck
+# reads a relative report path from the GDS's folder, and KLayout exits
+# with 0 after an error in the deck, so the paths are absolute and the
+# log is read for errors.
 # Each revision writes its own copy of the deck, so that two runs side by
 # side do not write the same file.
 ANTENNA_DECK_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -96,9 +99,11 @@ antenna-strict: $(ANTENNA_STRICT_DECK)
 	@test -f $(ANTENNA_STRICT_GDS) || { echo "FAIL antenna_strict: $(ANTENNA_STRICT_GDS) not found"; exit 1; }
 	@mkdir -p $(ANTENNA_STRICT_DIR)
 	@rm -f $(ANTENNA_STRICT_DIR)/antenna_strict.lyrdb
-	klayout -b -r $(ANTENNA_STRICT_DECK) -rd input=$(ANTENNA_STRICT_GDS) -rd topcell=$(SATL_TOP) \
-	  -rd report=$(ANTENNA_STRICT_DIR)/antenna_strict.lyrdb -rd threads=$(ANTENNA_STRICT_THREADS) \
+	klayout -b -r $(ANTENNA_STRICT_DECK) -rd input=$(abspath $(ANTENNA_STRICT_GDS)) -rd topcell=$(SATL_TOP) \
+	  -rd report=$(abspath $(ANTENNA_STRICT_DIR))/antenna_strict.lyrdb -rd threads=$(ANTENNA_STRICT_THREADS) \
 	  > $(ANTENNA_STRICT_DIR)/antenna_strict.log 2>&1 \
 	  || { tail -n 20 $(ANTENNA_STRICT_DIR)/antenna_strict.log; echo "FAIL antenna_strict: the deck stopped"; exit 1; }
+	@! grep -n '^ERROR' $(ANTENNA_STRICT_DIR)/antenna_strict.log \
+	  || { echo "FAIL antenna_strict: the deck reported an error (KLayout exits 0 on it)"; exit 1; }
 	$(CHECKS_PYTHON) scripts/check_antenna_strict.py $(ANTENNA_STRICT_DIR)/antenna_strict.lyrdb
 
