@@ -15,7 +15,9 @@ and S1 to S6 from a second one. Cases T1 to T11 were found by the project's
 own review, made while the SATL bridge design specification derived its
 sizes and margins, and their fixes are part of that specification. Cases P7
 to P16 were found by top-level simulation of release 1.1 against the
-specifications, and each test named for them failed on release 1.1. A high
+specifications, and each test named for them failed on release 1.1. Cases
+P17 and P18 were found on release 1.2, and case P19 by running the kit's
+antenna deck made stricter on release 1.3's GDS. A high
 fault breaks the function or a target, a medium fault puts a target or a
 budget at risk or costs much area, and a low fault leaves a margin or a rule
 unstated. The findings are listed in the following table, with the
@@ -126,7 +128,8 @@ marked as having no bench check, or only a partial one, is a listed gap.
        clock tree and repair of the first full pass, tie cells included.
        After the repairs at the ports (cases P7 to P16) B0 ended at 54.2%
        in release 1.2 (run T), and at 53.8% in release 1.3 (run U, case
-       P18); A0's cells read in the B0 core take 54.1%, which the floorplan
+       P18) and release 1.4 (run V); A0's cells read in the B0 core take
+       54.1%, which the floorplan
        check fails (``signoff/pending``, b0_utilization).
      - synthesis now, utilization of routed A0 and B0 at sign-off
    * - R11. A ``TAG_ENTRIES`` of 24 or 29 gave rings of 42.67 or 35.3 words,
@@ -575,8 +578,22 @@ marked as having no bench check, or only a partial one, is a listed gap.
    * - P18. B0's standard cells took 54.2% of its core less macros against
        the 54% target in release 1.2, and the two repairs above add cells.
      - medium
-     - The SRAM pins get no diodes of their own before antenna repair,
-       since the kit's abstracts give their gate and diffusion areas
-       (runs/run_u.rst). B0 of run U takes 53.8%.
-     - Floorplan check of ``make signoff`` (run U: passes on B0, fails
+     - The SRAM pins get no diode at every pin before antenna repair
+       (runs/run_u.rst); the SRAM inputs are judged with the macros'
+       inner metal and get diodes only where they need them (case P19).
+       B0 of run V takes 53.8%.
+     - Floorplan check of ``make signoff`` (run V: passes on B0, fails
        on A0's cells read in the B0 core at 54.1%)
+   * - P19. OpenROAD's antenna check and repair count only the top's
+       routes at an SRAM input and leave out the metal that the macro
+       connects to the gate inside, up to 74 times the gate area on an
+       address pin, so with the diodes of every SRAM pin gone (case P18)
+       the kit's antenna deck made stricter read address nets of three
+       SRAMs at 220.1 to 249.5 against 200 in release 1.3.
+     - medium
+     - Each SRAM input's gate area and inner metal are measured in the
+       kit's GDS, and a last routed round judges the SRAM inputs with a
+       model that counts the inner metal, and repairs them
+       (runs/run_v.rst).
+     - ``make antenna-strict`` on each final GDS (run V: passes, 200.5 and 200.2 at
+       most; fails on run U's A0 GDS at 249.5)

@@ -1026,6 +1026,19 @@ track over a macro. A net that joins both ports' regions crosses the middle
 pair through one of its channels or west of it. A channel of 100 um offers
 208 tracks on each of Metal2 and Metal4, about 250 after the reductions.
 
+Antenna repair runs on the global routes, after detailed routing and in
+each routed round, with the kit's diode ``sg13g2_antennanp``. The SRAM
+abstracts give each input's gate area, but OpenROAD's check counts only
+the top's routes at a macro input, while the kit's deck also counts the
+metal that the macro connects to the gate inside, up to 74 times the
+gate area on an address pin. The last routed round therefore gives every
+SRAM input a model gate area scaled by the share of the limit that its
+inner metal leaves, less a margin of 10 (``flow/sram_antenna.tcl``, from
+the kit's GDS by ``scripts/sram_antenna.py``), and repairs what that
+finds (``runs/run_v.rst``). The kit's deck made stricter, which credits a
+diode only at the layers that join it, is run on each final GDS by
+``make antenna-strict``.
+
 7.5 Pins
 --------
 

@@ -272,25 +272,21 @@ The following items stay open.
   over the 220 that those notes let stand at gates inside the SRAMs: on
   A0 249.5 and 223.9 (two gates of ``u_port0.u_segbuf.u_bank2``), on B0
   238.8 and 234.3 (``u_port0.u_segbuf.u_bank3``) and 220.1
-  (``u_port1.u_segbuf.u_bank2``). The gates lie under the address and
-  clock pins; B0's two nets of 234.3 and 220.1 are most likely those of
-  ``A_CLK``. The other markers read 200.0 to 207.0. Run on release 1.2's
+  (``u_port1.u_segbuf.u_bank2``). The gates lie under address pins
+  (``A_ADDR[7]``, ``[5]`` and ``[4]`` on A0, ``A_ADDR[7]`` and ``[1]``
+  of one SRAM and ``A_ADDR[1]`` of the other on B0, traced in run V; an
+  earlier reading here took two of B0's for ``A_CLK``). The other markers read 200.0 to 207.0. Run on release 1.2's
   B0 GDS (run T, a diode at every SRAM pin), the same deck read at most
   201.9, and run on the kit's SRAM GDS alone it reads nothing, so these
   come from the SRAM pins' routes without their own diodes (commit
-  467db09). OpenROAD reads the same nets from the abstracts' gate areas
-  at about a third of these ratios (``A_CLK`` of B0's
-  ``u_port0.u_segbuf.u_bank3``: 77.35 at Metal3), so antenna repair
-  leaves them: the kit's abstract gives every SRAM pin a gate area of
-  0.20085 um2, about three times what the GDS connects to these pins by
-  that ratio. With 0.066 um2 on every SRAM pin in a scratch copy of the
-  abstracts, ``check_antennas`` on the final DEFs finds 154 (A0) and 127
-  (B0) nets over the limit, against none with the kit's abstracts, so
-  one gate area for every pin does not match the GDS either; each pin's
-  gate area is to be measured from the kit's SRAM GDS first. The repair is not made; it needs a run-time copy of the
-  SRAM abstract with the gate areas of the GDS, or diodes at the SRAM
-  clock and address pins again, and a routed pass and sign-off
-  (``signoff/pending``, antenna_strict).
+  467db09). OpenROAD's check reads the same nets under 200 (``A_ADDR[7]``
+  of A0's ``u_port0.u_segbuf.u_bank2``: 186.4 at Metal3), so antenna
+  repair leaves them. The cause is that OpenROAD counts only the top's
+  routes at an SRAM input and leaves out the metal that the macro
+  connects to the gate inside; the abstracts' gate areas match the GDS
+  (``runs/run_v.rst``, section 1, which also shows that this record's
+  first reading, a gate area three times too large, was wrong). Release
+  1.4 (run V) repairs it.
 - ``buffer_slew_drivers`` in ``flow/eco_final.tcl`` repeats the insertion
   loop of ``buffer_weak_drivers``; one procedure would serve both, and
   the change would run the last round again.

@@ -92,6 +92,8 @@ run_t A0 (f1a31e2)              make signoff          +0.08     0.00       +0.02
 run_t B0 (f1a31e2)              make signoff          +0.10     0.00       +0.05      0         0    1.680
 run_u A0 (0a56b3e)              make signoff          +0.09     0.00       +0.05      0         0    1.675
 run_u B0 (0a56b3e)              make signoff          +0.18     0.00       +0.05      0         0    1.666
+run_v A0 (2cc1295)              make signoff          +0.09     0.00       +0.05      0         0    1.675
+run_v B0 (2cc1295)              make signoff          +0.18     0.00       +0.05      0         0    1.666
 ==============================  ====================  ========  =========  =========  ========  ===  ==========
 
 The first four runs were made on a netlist with the frozen ports and the
@@ -183,6 +185,13 @@ the last round with commit e85f86a and ``make signoff`` on commit
 slack check of the record runs, the router's count of the last round and
 the floorplan check's area on the final DEF. Its layouts are release
 1.3's.
+Run V (``run_v``) continued run U's build with one more routed round, which
+judges the SRAM inputs with the metal inside the macros (commit d28c5a9),
+and ran ``make signoff`` on commit 2cc1295, which adds the views of that
+build (B0's ``signoff run`` again in a run of its own); its rows give
+sign-off's slack check of the record runs, the router's count of the
+antenna round and the floorplan check's area on the final DEF. Its
+layouts are release 1.4's.
 ``a0_flow_checks`` records how each stop of the flow was made to fail once.
 
 2. Picture
@@ -201,11 +210,13 @@ by ``scripts/layout_image.py`` with the colours below.
 ``run_p_a0_route.png`` and ``run_p_b0_route.png`` show the routed A0 and
 B0 of run P, drawn from its final GDS files in the same way.
 
-``a0_route.png`` and ``b0_route.png`` show the routed A0 and B0 of run U
-(release 1.3), drawn from its final GDS by ``scripts/layout_image.py`` as
+``a0_route.png`` and ``b0_route.png`` show the routed A0 and B0 of run V
+(release 1.4), drawn from its final GDS by ``scripts/layout_image.py`` as
 ``make final-image`` calls it: Metal2 red, Metal3 green, Metal4 yellow
 and Metal5 blue. The pictures of releases 1.0 (run K's GDS, which run L
-rebuilt unchanged), 1.1 (run Q) and 1.2 (run T) are in their commits. Metal5 carries most of the long horizontal routes between the west
+rebuilt unchanged), 1.1 (run Q), 1.2 (run T) and 1.3 (run U) are in their
+commits; release 1.4's differ from release 1.3's only where the antenna
+round rerouted a few nets. Metal5 carries most of the long horizontal routes between the west
 pins and the drive ports, over both halves of the logic.
 
 ``a0_congestion.png`` shows the overflow of ``a0_global_route`` per 20 um
@@ -222,6 +233,7 @@ horizontal overflow that the layer reductions then removed. Runs C2 and D
 ended with no overflow, so their maps are empty.
 
 ``signoff.csv`` holds the main figures of the last record runs of both
-revisions, those of run U's ``make signoff`` on commit 0a56b3e. It is
+revisions, those of run V's ``make signoff`` on commit 2cc1295 (B0's from
+``make signoff-check-b0`` on the same commit). It is
 written by ``signoff run signoff/satl_REV.toml --record`` and is not
 edited by hand.

@@ -1,18 +1,16 @@
 # Ukulele-SATL
 
-**Status: release 1.3 (commit 6ebd827, tag `v1.3`) is the signed-off
-release: SIGNOFF PASS for A0 and B0 (run U, `runs/run_u.rst`).** It
-carries three repairs after release 1.2 (section "Release 1.3"): the tag
-compare with the most recent IU ends only on that IU's own answer, a
-command response of the wrong length is dropped whole, and the SRAM pins
-get no antenna diodes of their own, which brings B0's cells to 53.8% of
-its core less macros, within the 54% target. Two of the project's own
-checks in `make signoff` still fail, as listed in `signoff/pending`: the
-clock tree's spread, and the floorplan check's reading of A0's cells in
-the B0 core (54.1%). A stricter copy of the kit's antenna deck, which
-sign-off does not run, reads gates inside the SRAMs at antenna ratios of
-up to 249.5 against 200 since the SRAM pins lost their diodes
-(`antenna_strict`); that repair is not made.
+**Status: release 1.4 (tag `v1.4`) is the signed-off
+release: SIGNOFF PASS for A0 and B0 (run V, `runs/run_v.rst`).** It
+holds release 1.3's RTL and layout with one more routed round, which
+judges the SRAM inputs with the metal that each macro connects to the
+gate inside and repairs them (section "Release 1.4"): the kit's antenna
+deck made stricter, now run by `make antenna-strict`, reads no ratio over
+220 on either final GDS, where it read up to 249.5 on release 1.3. B0's
+cells take 53.8% of its core less macros, within the 54% target. Two of
+the project's own checks in `make signoff` still fail, as listed in
+`signoff/pending`: the clock tree's spread, and the floorplan check's
+reading of A0's cells in the B0 core (54.1%).
 
 Ukulele-SATL is the UASP-to-SATA translation bridge of a dual-bay USB dock
 controller, built as one flat block (`satl`) in IHP SG13G2 at 140 MHz with
@@ -21,12 +19,12 @@ dock's USB protocol layer into SATA NCQ traffic for two drives, and forwards
 every other command to the dock microcontroller. It is delivered in two
 layouts, A0 and B0, where B0 gives up a strip of the north edge.
 
-<img src="runs/b0_route.png" alt="B0, routed, run U" width="560">
+<img src="runs/b0_route.png" alt="B0, routed, run V" width="560">
 
-B0 of release 1.3 after routing, three rounds of repair, the clock round
-and the last round (`runs/b0_route.png`, drawn from run U's final GDS;
-A0 is in `runs/a0_route.png`, also from run U). The pictures of earlier
-releases are those of their commits.
+B0 of release 1.4 after routing, three rounds of repair, the clock round,
+the last round and the antenna round (`runs/b0_route.png`, drawn from run
+V's final GDS; A0 is in `runs/a0_route.png`, also from run V). The
+pictures of earlier releases are those of their commits.
 
 ## Release 1.0
 
@@ -358,10 +356,12 @@ repair:
   of the sense memory, which were never used, and the ERDY is asked for
   only once the packet has shown its length (commit fcdc74c, bench
   `mcu_length`).
-- The routing stage no longer puts a diode at every SRAM pin, since the
-  kit's SRAM abstracts give the gate and diffusion areas that antenna
-  repair needs (commit 467db09). B0's diodes fell from 4,023 to 526 after
-  the first routed round.
+- The routing stage no longer puts a diode at every SRAM pin (commit
+  467db09). B0's diodes fell from 4,023 to 526 after the first routed
+  round. The commit held that the SRAM abstracts give antenna repair all
+  it needs; they do, but OpenROAD's repair leaves out the metal inside
+  the macro, and release 1.4 repairs the SRAM inputs that this left over
+  the rule.
 
 The last routed round also buffers every logic output over its slew limit
 (commit e85f86a), since run U's B0 kept one such net through every round.
@@ -456,18 +456,10 @@ What stays open in release 1.3 is listed in `signoff/pending`:
 - the recovery on the routed database is not written;
 - the logic cells exceed the 64,000 that the specification's limits give
   as the ceiling (cell_ceiling);
-- antenna ratios at SRAM pins (antenna_strict): sign-off's antenna and
-  DRC checks pass, but the kit's antenna deck made stricter as the
-  sign-off command's closing notes give it (no credit for a driver that
-  only a higher metal joins), run on the final GDS, reads gates inside
-  the SRAMs at cumulative Metal3 ratios of up to 249.5 (A0, two gates of
-  `u_port0.u_segbuf.u_bank2`) and 238.8 (B0, three gates of
-  `u_port0.u_segbuf.u_bank3` and `u_port1.u_segbuf.u_bank2`) against
-  200, where those notes let up to 220 stand. Release 1.2's B0, with a
-  diode at every SRAM pin, read at most 201.9 in the same run. OpenROAD
-  reads the same nets from the kit's SRAM abstracts, whose gate areas
-  give about a third of these ratios (77 for `A_CLK` of B0's
-  `u_port0.u_segbuf.u_bank3`), so antenna repair leaves them.
+- antenna ratios at SRAM pins (antenna_strict): the kit's antenna deck
+  made stricter read gates inside three SRAMs at up to 249.5 (A0) and
+  238.8 (B0) against 200, where up to 220 may stand, while sign-off's
+  antenna and DRC checks passed. Release 1.4 repairs it.
 
 Also open, outside the pending list: 957 of the 991 pins moved against
 release 1.2, on the same edges and layers (a flow step that holds the pin
@@ -479,39 +471,163 @@ runs the last round again and was left for the next flow change.
 Release 1.2's diode step before global routing (`flow/antenna.tcl`) is
 no longer in the tree; it runs at commit 8779154 (release 1.2).
 
+## Release 1.4
+
+Release 1.4 is the commit tagged `v1.4`, where the tag has travelled with
+the copy; `git checkout v1.4` builds it. It holds
+the RTL of commit fcdc74c (release 1.3's), the flow of commit d28c5a9 and
+the views of run V (`runs/run_v.rst`). The only change from release 1.3
+is the antenna protection of the SRAM inputs (design review case P19):
+
+- Release 1.3's GDS broke the kit's antenna rule at gates inside three
+  SRAMs, under address pins, by the kit's deck made stricter as the
+  sign-off command's closing notes give it: 249.5 and 223.9 on A0,
+  238.8, 234.3 and 220.1 on B0, against 200 and the 220 that those
+  notes let stand. OpenROAD's antenna check and repair count only the
+  top's routes at an SRAM input, and leave out the metal that the macro
+  itself connects to the gate, up to 74 times the gate area on an
+  address pin. The SRAM abstracts' gate areas are right: the kit's GDS
+  gives 0.20085 um2 on these pins, as they do.
+- `scripts/sram_antenna.py` measures each SRAM input's gate area and
+  inner metal in the kit's GDS at build time. A new last routed round,
+  `eco_antenna` (`flow/eco_antenna.tcl`, `flow/sram_antenna.tcl`), gives
+  each SRAM input an antenna model whose gate area is scaled by the
+  share of the limit that its inner metal leaves, less a margin of 10,
+  and routes with the usual antenna rounds. On run U's layouts it found
+  10 nets on A0 and 6 on B0, and added 11 and 6 diodes; the router left
+  no violation and no antenna net, and the slack of the round's
+  extraction stayed at release 1.3's.
+- `make antenna-strict REV=a0` (and `b0`) runs the stricter deck on the
+  final GDS and fails on a ratio over 1.1 times the rule's limit; it takes
+  about 35 minutes a layout, so it runs beside `make signoff` and not in
+  CI. It fails on release 1.3's A0 (249.5; on B0 its verdict script fails
+  run U's earlier deck report at 238.8) and passes on release 1.4's.
+
+Run V built release 1.4 as follows:
+
+1. run U's build folder was copied, and in a clone of commit d28c5a9
+   `make REV=a0 THREADS=7 eco` and the same for B0 found every stage up
+   to the last round current and ran the SRAM measurement and the
+   antenna round (1,460 s and 1,450 s);
+2. commit 2cc1295 copied the views of that build, and `make signoff
+   THREADS=7` on it, in a clone in the project's usual folder over the
+   same build folder, built fill, the final database, GDS and views and
+   ran every check, from 05:05 to 06:52. The kernel stopped B0's
+   `signoff run` for memory 16 minutes in, while two runs of the stricter
+   deck shared the machine (an earlier `make signoff` on 83bee64 had met
+   the same stop and failed `rebuilt` on release 1.3's committed views,
+   and was stopped); the rest of B0's checks in that `make signoff` ran.
+   `make signoff-check-b0 THREADS=7 SIGNOFF_FLAGS=--record` on the same
+   commit then ran B0's `signoff run` and checks again, from 05:36 to
+   07:10 (its own clock report fails on the tree's spread, as on A0,
+   which is the make error; its other checks passed), beside the A0 run
+   and, from 06:41, a run of the stricter deck on release 1.3's A0 GDS;
+3. `make antenna-strict` ran on each final GDS on commit 0886f1b, which
+   changes only that target;
+4. `signoff run signoff/satl_REV.toml --release -j 7` ran on each
+   revision on commit a34dabf, which adds the record of step 2 and the
+   pictures, in an output folder of its own, over the same build folder,
+   from 07:08 to 07:40; `lock` passed 3 of 3 and `record` 18 of 18 on
+   each. Their DRC leaves out the kit's extra rules on a release of over
+   10,000 cells, which the runs of step 2 passed with all 862 rules. The
+   release commit differs from a34dabf in documents and the pending list.
+
+The verdicts of both revisions are listed in the following table.
+
+| Revision | `make signoff` (`signoff run --record`) | `signoff run --release` | `make antenna-strict` |
+|---|---|---|---|
+| A0 | SIGNOFF PASS: 30 passed; N/A frozen, levels, faults, record | SIGNOFF PASS: 31 passed; N/A frozen, levels, faults (on a34dabf) | PASS: 8 markers, worst 200.5 (release 1.3: FAIL, 249.5) |
+| B0 | SIGNOFF PASS: 31 passed; N/A levels, faults, record (run of its own) | SIGNOFF PASS: 32 passed; N/A levels, faults (on a34dabf) | PASS: 44 markers, worst 200.2 (release 1.3: FAIL, 238.8) |
+
+`make signoff` and `make signoff-check-b0` exited with status 2, since
+the clock reports fail on the tree's spread and the floorplan check fails
+on A0's cells read in the B0 core, as in release 1.3; every other check
+passed, B0's `signoff run` in the second (`runs/run_v.rst`, section 5).
+
+Release 1.3's and release 1.4's figures are compared, A0 / B0, in the
+following table. Release 1.4's sign-off figures come from the record runs
+of step 2 (`runs/signoff.csv` and their reports), and the areas from the
+floorplan check on the final DEF. The clock tree is release 1.3's, so
+its figures at the tree checkpoint are those of the table of release 1.3.
+
+| Figure | Release 1.3 (run U) | Release 1.4 (run V) |
+|---|---|---|
+| stricter antenna deck, worst ratio (limit 200, 220 may stand) | 249.5 / 238.8, at SRAM address inputs | 200.5 / 200.2, at standard-cell gates |
+| diodes added by the antenna round | none | 11 / 6 |
+| standard cells, floorplan check | 1,674,753 / 1,666,225 um2 | 1,674,813 / 1,666,258 um2 |
+| utilization (core less macros) | 45.6% / 53.8% | 45.6% / 53.8% (target 54% for B0, met) |
+| setup / hold at sign-off | +0.087 / +0.050, +0.176 / +0.051 ns | +0.087 / +0.050, +0.176 / +0.051 ns |
+| workload power at sign-off, typical (clock network) | 117.70 (27.79) / 117.28 (27.87) mW | 117.70 (27.79) / 117.28 (27.87) mW |
+| port register skew at sign-off, slow | 0.160 / 0.172 ns | 0.160 / 0.173 ns |
+| clock slew at typical, sign-off | 112.6 / 108.8 ps | 112.6 / 108.8 ps |
+| worst capacitance at sign-off | SRAM outputs at 62.52 / 56.01 fF of 64 fF | the same |
+| worst slew at sign-off, slow | 0.512 / 0.592 ns of 0.595 ns | 0.511 / 0.592 ns of 0.595 ns |
+| static IR drop, VDD / VSS | 0.082% / 0.091%, 0.086% / 0.107% | 0.082% / 0.091%, 0.086% / 0.107% |
+| LVS, instances compared | 217,109 / 207,568 | 217,121 / 207,577 |
+| views against flat timing | within 0.39 / 0.23 ps | within 0.88 / 0.23 ps |
+| pins at the previous release's places | 34 of 991 | 991 of 991 |
+
+What stays open in release 1.4 is listed in `signoff/pending`:
+
+- the `clk` spread (both revisions), A0's `mcu_clk` spread (0.195 ns)
+  and the tree buffers miss their targets, and B0 misses the insertion
+  delay by 0.014 ns and the trims (321 against 258);
+- the floorplan check reads A0's cells in the B0 core at 54.1%, over
+  54%, while B0's own cells take 53.8% (b0_utilization);
+- SRAM pins end within 10% of their limits (capacitance_margin), and B0
+  keeps one clock buffer output at 0.28 pF, over the rounds' 0.27 pF
+  and under the SDC's 0.3 pF;
+- the recovery on the routed database is not written (recovery_routed);
+- the logic cells exceed the 64,000 that the specification's limits give
+  as the ceiling (cell_ceiling).
+
+Also open, outside the pending list: the routing stage's own antenna
+repair (`flow/detail_route.tcl`) still judges the SRAM inputs without
+their inner metal, so a build from an empty folder routes them as
+release 1.3 did and the antenna round repairs them afterwards; the model
+could be applied there too, which would change detailed routing and was
+not run. The antenna round's report of the nets before its repair
+(`9_eco_antennas_before.rpt`) came out empty, so the nets are named from
+the same check on run U's final DEFs (`runs/run_v.rst`). 957 of the 991
+pins stand at other places than release 1.2's (none moved against
+release 1.3), and `buffer_slew_drivers` in `flow/eco_final.tcl` repeats
+the insertion loop of `buffer_weak_drivers`.
+
 ## Targets and measured results
 
 The targets of the requirements and the locked limits are listed below
-with the figures of release 1.3 (run U) and the check that gave them.
+with the figures of release 1.4 (run V) and the check that gave them.
 Sign-off figures come from the `signoff run signoff/satl_REV.toml
---record` runs of step 3 of release 1.3 (`runs/signoff.csv` and their
+--record` runs of step 2 of release 1.4 (`runs/signoff.csv` and their
 reports), clock figures from `make clock-report` on the tree checkpoint
-with placement estimates, and the project's scripts ran on the final
-databases within the same `make signoff`. The figures of earlier releases
-are in their commits and in `runs/run_l.rst`, `runs/run_q.rst` and
-`runs/run_t.rst`.
+with placement estimates (release 1.3's tree, which release 1.4 keeps),
+and the project's scripts ran on the final databases within the same
+`make signoff` runs. The figures of earlier releases are in their commits
+and in `runs/run_l.rst`, `runs/run_q.rst`, `runs/run_t.rst` and
+`runs/run_u.rst`.
 
-| Target | Limit | A0, run U | B0, run U | State |
+| Target | Limit | A0, run V | B0, run V | State |
 |---|---|---|---|---|
 | setup, slow corner, 5% OCV, 0.2 ns uncertainty | WNS >= 0 at 7.142 ns | +0.087 ns | +0.176 ns | met |
 | hold, every corner | >= 0 | +0.050 ns (fast) | +0.051 ns (fast) | met |
-| flow and sign-off timing on one database | within 25 ps | setup equal to the ps, hold 7 ps better at sign-off (flow +0.087 / +0.043 ns) | setup and hold equal to the ps (flow +0.176 / +0.051 ns) | met |
+| flow and sign-off timing on one database | within 25 ps | setup and hold equal to the ps (antenna round +0.087 / +0.050 ns) | setup and hold equal to the ps (antenna round +0.176 / +0.051 ns) | met |
 | port budgets: USB 3.2 ns, SATA 2.5 ns, channel 7.5 ns | SDC no easier | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | the same | met |
-| port register skew | 0.5 ns | 0.160 ns | 0.172 ns | met |
+| port register skew | 0.5 ns | 0.160 ns | 0.173 ns | met |
 | clock skew (own target) | 150 ps | `clk` 0.308 ns, `mcu_clk` 0.195 ns | `clk` 0.301 ns, `mcu_clk` 0.097 ns | open |
 | clock slew at typical, routed | 150 ps | 112.6 ps | 108.8 ps | met |
 | clock slew at typical, tree checkpoint (own report) | 150 ps | 114 ps | 116 ps | met |
-| slew, capacitance, fanout | Liberty and SDC | met; SRAM output at 62.52 of 64 fF, worst slew (SRAM data input) 0.512 of 0.595 ns | met; SRAM output at 56.01 of 64 fF, worst slew (SRAM data input) 0.592 of 0.595 ns, one clock buffer output at 0.28 pF after the last round | met; 10% margin open on SRAM pins and B0's clock buffer |
+| slew, capacitance, fanout | Liberty and SDC | met; SRAM output at 62.52 of 64 fF, worst slew (SRAM data input) 0.511 of 0.595 ns | met; SRAM output at 56.01 of 64 fF, worst slew (SRAM data input) 0.592 of 0.595 ns, one clock buffer output at 0.28 pF after the last round | met; 10% margin open on SRAM pins and B0's clock buffer |
 | SRAM clock lead | 0.5 to 0.8 ns | 0.590 to 0.743 ns (tree checkpoint) | 0.627 to 0.729 ns (tree checkpoint) | met |
 | global route overflow | 0 | 0 | 0 | met |
-| routing, antenna | clean | routing 6 of 6 (0 violations), antenna 1 of 1; stricter deck: SRAM gates up to 249.5 | routing 6 of 6 (0 violations), antenna 1 of 1; stricter deck: SRAM gates up to 238.8 | met at sign-off; stricter deck over 220 open (`antenna_strict`) |
-| DRC, LVS | clean | DRC pass (862 rules), LVS 11 of 11 (217,109 instances) | DRC pass (862 rules), LVS 11 of 11 (207,568 instances) | met |
+| routing, antenna | clean | routing 6 of 6 (0 violations), antenna 1 of 1 | routing 6 of 6 (0 violations), antenna 1 of 1 | met |
+| antenna ratio, kit's deck made stricter (`make antenna-strict`) | 200, up to 220 may stand | 200.5 at most (8 markers, none at an SRAM) | 200.2 at most (44 markers, none at an SRAM) | met |
+| DRC, LVS | clean | DRC pass (862 rules), LVS 11 of 11 (217,121 instances) | DRC pass (862 rules), LVS 11 of 11 (207,577 instances) | met |
 | RTL to layout (`rtl`), equivalence, gate simulation | pass | rtl 6 of 6, equiv 6 of 6, gatesim 24 of 24 | rtl 6 of 6, equiv 6 of 6, gatesim 24 of 24 | met |
-| locked limits (`lock`) | equal to the specification's | 3 of 3 (`--release` run) | 3 of 3 (`--release` run) | met |
+| locked limits (`lock`) | equal to the specification's | 3 of 3 (record and `--release` runs) | 3 of 3 (record and `--release` runs) | met |
 | B0 logic, ports and pin order against A0 | frozen | n/a | frozen 3 of 3, pin comparison 991 pins | met |
 | static IR drop per rail | 3% (block target 1%) | 0.082% VDD, 0.091% VSS | 0.086% VDD, 0.107% VSS | met |
 | power on the workload | 5% below release 1.0 (125.80 / 125.66 mW) | 117.70 mW at typical (-6.4%) | 117.28 mW at typical (-6.7%) | met |
-| utilization in the B0 outline | 54% (floorplan settings) | A0's cells in the B0 core: 54.1% (45.6% of A0's own core less macros) | 53.8% (1,666,225 um2) | met on B0; the floorplan check fails on A0's reading (`b0_utilization`) |
+| utilization in the B0 outline | 54% (floorplan settings) | A0's cells in the B0 core: 54.1% (45.6% of A0's own core less macros) | 53.8% (1,666,258 um2) | met on B0; the floorplan check fails on A0's reading (`b0_utilization`) |
 | size, logic cells (buffers and ties aside) | about 32,000 planned; the specification's ceiling 64,000 | 66,774 | the same netlist | over the ceiling (`size` check passed against its own bar of 1.5 times 64,000) |
 | tag-table entries per port, each drive's NCQ queue depth and the reset value of register 02h | 16 to 32, planned 32 | 16 | 16 | met |
 | write cut-through (`bench_cut_through_cycles`) | <= 8 cycles | 8 | 8 | met, no margin |
@@ -519,8 +635,8 @@ are in their commits and in `runs/run_l.rst`, `runs/run_q.rst` and
 | sustained rate (`bench_min_sata_min_mbps`) | >= 600 MB/s | 600 at seeds 1 to 8 | 600 at seeds 1 to 8 | met |
 | mutation check | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | the same | met |
 | coverage | 90% of lines and branches | 98.71% lines, 98.35% branches | the same | met |
-| scan shift, every chain | pass | 16 chains, 15,504 flip-flops, 119 s | 16 chains, 117 s | met |
-| views against layout and flat timing | pass | 38 items, models within 0.39 ps | 38 items, within 0.23 ps | met |
+| scan shift, every chain | pass | 16 chains, 15,504 flip-flops, 127 s | 16 chains, 114 s | met |
+| views against layout and flat timing | pass | models within 0.88 ps | within 0.23 ps | met |
 | hand-off views equal the build (`rebuilt`) | 5 of 5 | 5 of 5 | 5 of 5 | met |
 | four-state reset run | no unknown control output | pass (RTL, in `make signoff` and CI) | the same RTL | met |
 
@@ -574,11 +690,12 @@ targets:
 | `make synth`, `floorplan`, `place` | flow stages of `REV=a0` or `REV=b0` |
 | `make cts`, `clock-report` | clock trees (by region; `CLOCK_TREE=levels` for release 1.0's tree, in `build/REV-levels`, which `make signoff` does not judge) and the own skew, insertion and SRAM lead report |
 | `make route_repair`, `global_route` | repair with global-route parasitics and the recovery that sizes cells down, then a fresh global route |
-| `make finish` | detailed route, three rounds of repair on the routed database at sign-off's corners, the clock round (its geometric rule; with `CLOCK_TREE=levels` also release 1.0's named edits) and the last round (a buffer beside each weak driver of a long net on a failing path and beside each logic output over its slew limit, SRAM inputs over their slew limit, sizing, pin swaps, hold), fill, final database, GDS and views |
+| `make finish` | detailed route, three rounds of repair on the routed database at sign-off's corners, the clock round (its geometric rule; with `CLOCK_TREE=levels` also release 1.0's named edits), the last round (a buffer beside each weak driver of a long net on a failing path and beside each logic output over its slew limit, SRAM inputs over their slew limit, sizing, pin swaps, hold) and the antenna round (SRAM inputs judged with the macros' inner metal, measured from the kit's GDS), fill, final database, GDS and views |
 | `make views` | hand-off views in `build/REV/views` (integration datasheet, section 8) |
 | `make check-views` | abstract, pin file and timing models against the final DEF and flat timing at each corner |
 | `make place-image`, `final-image` | placed and routed pictures in `runs/` |
 | `make scan-shift`, `compare-pins`, `path-shares` | scan shift simulation of every chain; A0 to B0 pin comparison; worst paths split into logic and wire |
+| `make antenna-strict` | the kit's antenna deck made stricter (a diode or driver counts only at the layers that join it) on `build/REV/11_final.gds`, failing on a ratio over 1.1 times a rule's limit; about 35 minutes a layout, outside `make signoff` and CI |
 | `make signoff` | A0 and B0 from a clean checkout to GDS and views, side by side once A0 is placed (logs in `build/signoff-logs/`), then on each `signoff run --record`, the clock report, the scan shift, path shares, views check and floorplan check, then the pin comparison and the four-state reset run; `make signoff REV=a0` judges A0 alone |
 
 Release 1.0's named clock edits, `flow/eco_clock_a0.tcl` and
@@ -591,7 +708,7 @@ match a tree built on the repaired RTL was not checked.
 
 Runs repeat exactly only at a fixed thread count. The Makefile's default
 is `THREADS=7`, so that A0 and B0 can run side by side on 15 cores, and
-every figure of runs H, J, K, L, M, O, P, Q, S, T and U comes from it. Earlier records name their own count
+every figure of runs H, J, K, L, M, O, P, Q, S, T, U and V comes from it. Earlier records name their own count
 (eight for A0 and six for B0 up to run G). B0 (`REV=b0`) starts from A0's
 global placement checkpoint and builds it first where it is missing.
 
