@@ -447,7 +447,7 @@ are also committed in ``views/a0/`` and ``views/b0/``, and sign-off's
 9. Status
 =========
 
-Release 1.4 (tag ``v1.4``) holds the views of run V
+Release 1.4 (tag ``v1.4``, commit f269cb7) holds the views of run V
 (``runs/run_v.rst``). It keeps release 1.3's RTL and layout and adds one
 routed round, which judges the SRAM inputs with the metal that each macro
 connects to the gate inside and adds 11 diodes on A0 and 6 on B0, so

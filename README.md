@@ -1,6 +1,6 @@
 # Ukulele-SATL
 
-**Status: release 1.4 (tag `v1.4`) is the signed-off
+**Status: release 1.4 (commit f269cb7, tag `v1.4`) is the signed-off
 release: SIGNOFF PASS for A0 and B0 (run V, `runs/run_v.rst`).** It
 holds release 1.3's RTL and layout with one more routed round, which
 judges the SRAM inputs with the metal that each macro connects to the
@@ -473,8 +473,9 @@ no longer in the tree; it runs at commit 8779154 (release 1.2).
 
 ## Release 1.4
 
-Release 1.4 is the commit tagged `v1.4`, where the tag has travelled with
-the copy; `git checkout v1.4` builds it. It holds
+Release 1.4 is commit f269cb7 (`f269cb73c8f9396aaf33b4b32f1becfdd336f877`),
+tagged `v1.4` where the tag has travelled with the copy; `git checkout
+f269cb7` builds it. It holds
 the RTL of commit fcdc74c (release 1.3's), the flow of commit d28c5a9 and
 the views of run V (`runs/run_v.rst`). The only change from release 1.3
 is the antenna protection of the SRAM inputs (design review case P19):
