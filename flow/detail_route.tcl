@@ -15,9 +15,11 @@ set_route_layers
 # Antenna repair on the global routes
 # ----------------------------------------------------------------------------
 
-# The SRAM abstracts give the gate area of every input and the diffusion
-# area of every output, so the SRAM pins are judged here like any other
-# pin and get no diodes of their own.
+# The repair reads the SRAM abstracts' gate and diffusion areas but not
+# the metal that a macro connects to an input's gate inside it, so it
+# passes SRAM inputs that the kit's deck fails. The last routed round
+# (eco_antenna.tcl) judges the SRAM inputs with that metal counted
+# (sram_antenna.tcl) and repairs them.
 if {![grt::have_routes]} {
   error "8_global_route.odb holds no global routes"
 }

@@ -587,7 +587,11 @@ repair (`flow/detail_route.tcl`) still judges the SRAM inputs without
 their inner metal, so a build from an empty folder routes them as
 release 1.3 did and the antenna round repairs them afterwards; the model
 could be applied there too, which would change detailed routing and was
-not run. The antenna round's report of the nets before its repair
+not run. A commit after the release states this in the comment at the
+head of that repair, in place of the claim that the SRAM pins need no
+diodes of their own; it changes comments only, but since the stamps hash
+each stage's input files, a build of it reruns detailed routing and every
+later stage, which was not done. The antenna round's report of the nets before its repair
 (`9_eco_antennas_before.rpt`) came out empty, so the nets are named from
 the same check on run U's final DEFs (`runs/run_v.rst`). 957 of the 991
 pins stand at other places than release 1.2's (none moved against
