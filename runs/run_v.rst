@@ -279,3 +279,11 @@ The RTL is release 1.3's. The record runs of section 5 ran sign-off's
 bench (16 of 16 items), mutation and coverage checks on it again: 98.71%
 of lines and 98.35% of branches, and 28 of 30 and 20 of 20 mutants
 caught, as in release 1.3 (``runs/run_u.rst``, section 8).
+
+The CI rehearsal (a clean clone, empty HOME, ``.ci/run`` at the lowest
+priority beside the two ``--release`` runs) gave rc 0 in 2,183 s on commit
+a34dabf, with 102 pytest cases passed (the new
+``tests/test_check_antenna_strict.py`` among them) and one skipped, the
+full-netlist scan shift that ``make signoff`` runs instead. The commits
+after a34dabf change documents, the pending list and comments of
+``flow/detail_route.tcl``, which CI does not run.

@@ -677,9 +677,10 @@ signoff/satl_a0.toml --only lock,design,bench,mutants,coverage`, the A0
 flow through placement with the early sign-off and the floorplan check
 (`make flow-ci`), and then B0 through placement from that A0 placement with
 the same two checks. The CI rehearsal on a clean clone with an empty HOME
-passed in 1,629 s on commit 94ed7be, at the lowest priority beside two
-runs of the stricter antenna deck; the commits after it change documents
-and the text of pending rows. One pytest case is skipped
+passed in 2,183 s on commit a34dabf, at the lowest priority beside the two
+`--release` runs of release 1.4 (102 pytest cases passed, one skipped);
+the commits after it change documents, the pending list and comments of
+`flow/detail_route.tcl`, a stage that CI does not run. One pytest case is skipped
 in `make test`: `tests/test_scan_shift.py`'s full-netlist shift run, which
 needs a built netlist and runs with `SCAN_SHIFT_TEST=1`; `make signoff`
 runs the scan shift on each final netlist (`make scan-shift`). Other
